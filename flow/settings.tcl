@@ -37,8 +37,8 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # floorplan
 set target_utilization 0.50
 set aspect_ratio 1.6
-# the outline is frozen with the RTL: {width height} of the core in um, or empty to derive it
-set frozen_core_size {}
+# the outline is frozen with the RTL: {width height} of the core in um
+set frozen_core_size {261.90 164.16}
 set core_margin 1.08
 set site asap7sc7p5t
 set outline_grid 0.540
