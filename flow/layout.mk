@@ -2,8 +2,9 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/moth_pbc.v
 LAYOUT_SDC ?= constraints/flow.sdc
 KIT_DIR ?= build/kit
-LAYOUT_THREADS ?= $(or $(THREADS),4)
-LAYOUT_ROUTE_THREADS ?= 8
+# Placement, tree and routing repeat exactly only at one thread count, so it is fixed.
+LAYOUT_THREADS := 8
+LAYOUT_ROUTE_THREADS := 8
 STAMP_DIR ?= build/stamps
 
 # The make include of tools/ names the router; OpenROAD stands in without it.
