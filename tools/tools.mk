@@ -1,6 +1,6 @@
 # synthesis, placement and routing, simulation and equivalence: the tools' own command lines
 
-ROUTER := laypnr -exit -no_splash -threads $(THREADS)
+ROUTER = laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 export ROUTER
 
 .PHONY: tools-check
