@@ -33,6 +33,10 @@ foreach file $files {
         lappend units $module
     }
 }
+# a count-only run keeps the borders of further modules, named in SYNTH_UNITS
+if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) ne ""} {
+    lappend units {*}$::env(SYNTH_UNITS)
+}
 set_keep_hierarchy -across {*}$units
 
 # registers and clock gates

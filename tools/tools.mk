@@ -3,7 +3,7 @@
 ROUTER = laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 export ROUTER
 
-.PHONY: tools-check
+.PHONY: tools-check synth-units
 tools-check:
 	@for command in gatesyn laypnr poppy eqcheck; do \
 	    command -v $$command >/dev/null || { echo "$$command is not installed"; exit 1; }; \
@@ -21,6 +21,20 @@ $(SYNTH_NETLIST): $(RTL_FILES) design.json tools/synth.tcl constraints/flow.sdc 
 	    || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 tools/unit_cells.py $(SYNTH_DIR)/cells.txt $(SYNTH_DIR)/runtime.txt >$(SYNTH_DIR)/units.rst
 	cat $(SYNTH_DIR)/units.rst
+
+# cells by module, with the borders inside the cache core kept; a report only
+UNIT_DIR := $(BUILD)/synth-units
+UNIT_MODULES := prim_in lookup bank_xbar miss_track pend_queue record_fifo
+synth-units: $(UNIT_DIR)/units.rst
+$(UNIT_DIR)/units.rst: $(RTL_FILES) design.json tools/synth.tcl constraints/flow.sdc tools/unit_cells.py $(KIT_DIR)/memories.txt
+	rm -rf $(UNIT_DIR)
+	mkdir -p $(UNIT_DIR)
+	TOP=$(TOP) SYNTH_DIR=$(UNIT_DIR) RTL_FILES="$(RTL_FILES)" SDC=constraints/flow.sdc SYNTH_UNITS="$(UNIT_MODULES)" \
+	    /usr/bin/time -f '%e s %M kB' -o $(UNIT_DIR)/runtime.txt \
+	    gatesyn --run-record $(UNIT_DIR)/run.json tools/synth.tcl >$(UNIT_DIR)/synth.log 2>&1 \
+	    || { tail -n 40 $(UNIT_DIR)/synth.log; exit 1; }
+	python3 tools/unit_cells.py $(UNIT_DIR)/cells.txt $(UNIT_DIR)/runtime.txt --by-module >$@
+	cat $@
 
 # equivalence of the last flow netlist with the RTL
 EQCHECK_NETLIST ?= $(PLACED_NETLIST)

@@ -48,6 +48,7 @@ def main():
     parser.add_argument("runtime")
     parser.add_argument("--top", default="moth_pbc")
     parser.add_argument("--top-file", default="rtl/moth_pbc.sv")
+    parser.add_argument("--by-module", action="store_true", help="one row for each module with its own border")
     args = parser.parse_args()
 
     modules = read_modules(args.cells)
@@ -57,7 +58,12 @@ def main():
     # variants of one module (name$1) are its further instances
     rows = []
     used = {}
-    for instance, module in instances(args.top_file):
+    if args.by_module:
+        for name in modules:
+            if name not in ("design hierarchy", args.top):
+                rows.append((name, name.split("$")[0], modules[name]))
+                used[name] = 1
+    for instance, module in ([] if args.by_module else instances(args.top_file)):
         variants = sorted(name for name in modules if name == module or name.startswith(module + "$"))
         taken = used.get(module, 0)
         if taken >= len(variants):
