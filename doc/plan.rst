@@ -51,6 +51,22 @@ clock gates and a 275-bit read multiplexer, an estimate) to the broadcast.
 ``cache_core`` groups the list input, lookup, miss tracking, pending queue and
 bank crossbar under one module boundary.
 
+The synthesis of the frozen RTL corrects the planned size to about 36,700 cells,
+and about 45,000 once scan, the clock trees, port buffers and timing repair are
+added. The table gives the count by unit from a synthesis that keeps each unit's
+border (``make synth-units``, run 09 in runs/).
+
+========================== ========== ========= ===================================================
+Unit                       Estimate   Synthesis Reason for the difference
+========================== ========== ========= ===================================================
+broadcast with record FIFO 19,700     15,412    slots and lane registers as planned, smaller selects
+miss and return tracking   9,000      12,347    slot, request and tile tables in flops
+lookup and bank crossbar   8,000      2,638     tags and data in macros, crossbar is an AND-OR select
+decompress                 6,000      4,563     converters work on 16-bit fields
+the rest                   9,000      1,744     control sits in the other units
+Total                      51,700     36,704
+========================== ========== ========= ===================================================
+
 ``DECOMP_WIDTH`` is the sizing parameter, set in the package between 12 and 16,
 and the hit rate is ``DECOMP_WIDTH``/16 primitives per clock. It is 16. A
 narrower decompressor needs a gearbox that carries components across primitive
