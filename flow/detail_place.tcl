@@ -11,6 +11,7 @@ check_constraints
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $port_buffer]
 set port_buffers 0
+set kept_buffers 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} continue
@@ -20,7 +21,15 @@ foreach port [$block getBTerms] {
       set logic 1
     }
   }
-  if {!$logic} continue
+  # A buffer that placement left on the port is kept, since repair removed one
+  # (l2_rvalid) and handed the port to logic.
+  if {!$logic} {
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 1
+    }
+    incr kept_buffers
+    continue
+  }
   # The port keeps its net, and the cells on it move to a new one behind the buffer.
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$port_buffers]
   set inner [odb::dbNet_create $block port_net_$port_buffers]
@@ -41,7 +50,7 @@ foreach port [$block getBTerms] {
   $buffer setDoNotTouch 1
   incr port_buffers
 }
-puts "ports: $port_buffers buffers put between ports and logic"
+puts "ports: $port_buffers buffers put between ports and logic, $kept_buffers ports keep their own"
 
 # repair before the tree: slew, load and fanout, then setup with ideal clocks
 estimate_parasitics -placement
