@@ -85,14 +85,17 @@ FINAL_TARGET ?= layout-final
 FINAL_DEF ?= $(LAYOUT_DIR)/final.def
 signoff:
 	$(MAKE) $(FINAL_TARGET)
+	$(MAKE) handoff
 	$(MAKE) power-sources-check POWER_DEF=$(FINAL_DEF)
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 -include tb/bench.mk
 -include checks/checks.mk
 

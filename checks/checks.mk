@@ -175,3 +175,88 @@ checks_cases: $(CASES)/made $(CHECK_BUILD)/cells.v
 	@echo "expect FAIL: a DEF without rows"
 	@! $(call case_utilization,no_rows)
 	@echo "checks_cases: every check passed its good case and failed its bad one"
+
+# hand-off views: pins, names and the timing abstracts against the block's flat timing
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CHECK := $(CHECK_BUILD)/handoff
+HANDOFF_TIMER ?= sta -no_splash -exit
+# Port slacks of an abstract may differ from the flat block's by this much, in ps. The budgets
+# count from the early and late arrival of the one register nearest the mean, while the
+# abstract gives each clock's insertion as its fewest and most figures, which become the
+# outside registers' arrival. These differed by up to 8 ps at SS and FF on the routed layout,
+# and interpolation in the abstract's tables adds up to about 2 ps. The slow view read as the
+# fast one is off by up to 279 ps.
+HANDOFF_TOLERANCE := 10
+HANDOFF_CHECK_NAMES := handoff_pins handoff_views $(foreach mode,func scan,$(foreach corner,ss ff,handoff_timing_$(mode)_$(corner)))
+HANDOFF_CONFIG := --config signoff/moth_pbc.toml --config signoff/moth_pbc.limits.toml
+handoff_corner_libs = $(call check_libs,$(shell echo $(1) | tr a-z A-Z))
+handoff_driver_lib = $(firstword $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(shell echo $(1) | tr a-z A-Z)_nldm_2*.lib*))
+handoff_timing = $(PYTHON) checks/handoff_timing.py --corner $(2) --mode $(1) --abstract $(3) \
+  --netlist $(HANDOFF_DIR)/moth_pbc.v --spef $(HANDOFF_DIR)/moth_pbc_$(2).spef --sdc constraints/$(1).sdc \
+  --libs "$(call handoff_corner_libs,$(2))" --driver-lib "$(call handoff_driver_lib,$(2))" $(HANDOFF_CONFIG) \
+  --tolerance $(HANDOFF_TOLERANCE) --timer "$(HANDOFF_TIMER)"
+
+.PHONY: handoff-check handoff-check-bad $(HANDOFF_CHECK_NAMES:%=check_%)
+
+handoff-check:
+	@failed=""; \
+	for name in $(HANDOFF_CHECK_NAMES); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check_$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi; \
+	echo "hand-off checks passed"
+
+check_handoff_pins:
+	@$(CHECK_RUN) handoff_pins $(HANDOFF_CHECK)/pins.log \
+	  $(PYTHON) checks/handoff_pins.py --lef $(HANDOFF_DIR)/moth_pbc.lef --def $(HANDOFF_DIR)/moth_pbc.def
+
+check_handoff_views:
+	@$(CHECK_RUN) handoff_views $(HANDOFF_CHECK)/views.log \
+	  $(PYTHON) checks/handoff_views.py $(addprefix $(HANDOFF_DIR)/moth_pbc,.odb .def .gds .v .lef _ss.spef _ff.spef \
+	  _ss.lib _ff.lib _func.sdc _scan.sdc)
+
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+HANDOFF_TIMING_CHECKS := $(filter check_handoff_timing_%,$(HANDOFF_CHECK_NAMES:%=check_%))
+$(HANDOFF_TIMING_CHECKS): check_handoff_timing_%:
+	@$(CHECK_RUN) handoff_timing_$* $(HANDOFF_CHECK)/timing_$*.log \
+	  $(call handoff_timing,$(call handoff_mode,$*),$(call handoff_corner,$*),$(HANDOFF_DIR)/moth_pbc_$(call handoff_corner,$*).lib) \
+	  --work $(HANDOFF_CHECK)/timing_$*
+
+# Bad inputs: copies of the built views with one fault each, and two abstracts that a slip in
+# the flow would give. The timing cases reuse the flat reports of the good runs.
+HANDOFF_BAD := $(HANDOFF_CHECK)/bad
+# a bad input must fail with a figure, not because the check could not run
+handoff_rejected = grep -q "^CHECK $(1) FAIL [0-9]" $(2) || { echo "$(2): the check did not measure the bad input"; exit 1; }
+
+$(HANDOFF_BAD)/functional_ss.lib: flow/timing_model.tcl constraints/func.sdc $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) MODEL_CORNER=ss MODEL_SDC=constraints/func.sdc MODEL_LIB=$@ \
+	  $(LAYOUT_TOOL) flow/timing_model.tcl > $(HANDOFF_BAD)/functional_ss.log 2>&1 || { tail -n 20 $(HANDOFF_BAD)/functional_ss.log; exit 1; }
+
+handoff-check-bad: $(HANDOFF_BAD)/functional_ss.lib
+	$(PYTHON) tests/cases/handoff/bad_views.py --lef $(HANDOFF_DIR)/moth_pbc.lef --netlist $(HANDOFF_DIR)/moth_pbc.v \
+	  --out $(HANDOFF_BAD)
+	@for case in swapped_lanes moved_layer missing_pin; do \
+	  echo "expect FAIL: $$case.lef"; \
+	  ! $(CHECK_RUN) handoff_pins $(HANDOFF_BAD)/$$case.log \
+	    $(PYTHON) checks/handoff_pins.py --lef $(HANDOFF_BAD)/$$case.lef --def $(HANDOFF_DIR)/moth_pbc.def || exit 1; \
+	  $(call handoff_rejected,handoff_pins,$(HANDOFF_BAD)/$$case.log); \
+	done
+	@echo "expect FAIL: a netlist that names fakeram_256x128"
+	@! $(CHECK_RUN) handoff_views $(HANDOFF_BAD)/withdrawn.log \
+	  $(PYTHON) checks/handoff_views.py $(HANDOFF_DIR)/moth_pbc.lef $(HANDOFF_BAD)/withdrawn.v
+	@$(call handoff_rejected,handoff_views,$(HANDOFF_BAD)/withdrawn.log)
+	@test -f $(HANDOFF_CHECK)/timing_scan_ss/flat.txt -a -f $(HANDOFF_CHECK)/timing_func_ff/flat.txt || \
+	  { echo "run make handoff-check first: the timing cases reuse its flat reports"; exit 1; }
+	@echo "expect FAIL: an abstract written from the functional constraints, timed in mode scan"
+	@! $(CHECK_RUN) handoff_timing_scan_ss $(HANDOFF_BAD)/functional_scan_ss.log \
+	  $(call handoff_timing,scan,ss,$(HANDOFF_BAD)/functional_ss.lib) --work $(HANDOFF_BAD)/functional_scan_ss \
+	  --flat-from $(HANDOFF_CHECK)/timing_scan_ss
+	@$(call handoff_rejected,handoff_timing_scan_ss,$(HANDOFF_BAD)/functional_scan_ss.log)
+	@echo "expect FAIL: the slow abstract in place of the fast one"
+	@! $(CHECK_RUN) handoff_timing_func_ff $(HANDOFF_BAD)/slow_as_fast.log \
+	  $(call handoff_timing,func,ff,$(HANDOFF_DIR)/moth_pbc_ss.lib) --work $(HANDOFF_BAD)/slow_as_fast \
+	  --flat-from $(HANDOFF_CHECK)/timing_func_ff
+	@$(call handoff_rejected,handoff_timing_func_ff,$(HANDOFF_BAD)/slow_as_fast.log)
+	@echo "handoff-check-bad: every bad input failed its check"

@@ -112,9 +112,14 @@ $(addprefix $(LAYOUT_DIR)/final,.odb .def .v .lef .spef) &: $(call stamps,flow/f
 MODEL_CORNERS = ss tt ff
 SDC_MODES = func scan
 
-$(MODEL_CORNERS:%=$(LAYOUT_DIR)/final_%.lib): $(LAYOUT_DIR)/final_%.lib: $(call stamps,flow/timing_model.tcl flow/settings.tcl constraints/func.sdc \
+# Timing abstracts, one corner a session. They are written from the layout's constraints,
+# whose scan_en is free, so that the shift and enable arcs of mode scan stay in the model. A
+# functional file would hold scan_en at 0 and drop them.
+MODEL_SDC = constraints/flow.sdc
+
+$(MODEL_CORNERS:%=$(LAYOUT_DIR)/final_%.lib): $(LAYOUT_DIR)/final_%.lib: $(call stamps,flow/timing_model.tcl flow/settings.tcl $(MODEL_SDC) \
   $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef)
-	$(call layout_stage,flow/timing_model.tcl,final_$*_lib,MODEL_CORNER=$*)
+	$(call layout_stage,flow/timing_model.tcl,final_$*_lib,MODEL_CORNER=$* MODEL_SDC=$(MODEL_SDC))
 
 $(SDC_MODES:%=$(LAYOUT_DIR)/final_%.sdc): $(LAYOUT_DIR)/final_%.sdc: $(call stamps,flow/mode_sdc.tcl flow/settings.tcl constraints/%.sdc \
   $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef)

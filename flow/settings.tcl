@@ -130,8 +130,8 @@ set setup_margin 0
 set hold_margin 10
 set eco_hold_margin 3
 
-# hand-off views: the timing abstract is made in mode func
-set model_sdc [env_or MODEL_SDC constraints/func.sdc]
+# hand-off views: the timing abstract is made with scan_en free, so that it serves both modes
+set model_sdc [env_or MODEL_SDC constraints/flow.sdc]
 
 # fill
 # one filler set for each threshold flavour, whose implants the fillers continue

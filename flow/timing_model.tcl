@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # One corner a session: with several loaded, a view takes the slow corner's clock-to-output.
 set corner [env_or MODEL_CORNER ss]
 set corner_libs [dict get [list ss $slow_libs tt $typical_libs ff $fast_libs] $corner]
+set model_lib [env_or MODEL_LIB $layout_dir/final_$corner.lib]
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
@@ -19,10 +20,10 @@ foreach master $macro_masters {
 read_db $layout_dir/final.odb
 read_spef $layout_dir/final.spef
 
-# The functional constraints without their driving cells, which the model would count into
-# every arc from a port. The integrator's own drivers take their place.
+# The constraints come without their driving cells, which the model would count into every
+# arc from a port, the clock ports' included. The integrator's own drivers take their place.
 set source [open $model_sdc]
-set model_sdc_file $layout_dir/model_$corner.sdc
+set model_sdc_file [file rootname $model_lib]_model.sdc
 set sink [open $model_sdc_file w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell *" [string trim $line]]} {
@@ -35,4 +36,4 @@ set ::clock_tree_built 1
 read_sdc $model_sdc_file
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name moth_pbc_$corner $layout_dir/final_$corner.lib
+write_timing_model -library_name moth_pbc_$corner $model_lib

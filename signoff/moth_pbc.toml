@@ -151,3 +151,16 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["scan"]
 reason = "the synchronizers are on no chain and scan bypasses no reset, so shift and capture see the functional reset structure"
+
+# release views, equal to the ones that make handoff builds
+[[rebuilt]]
+committed = "views/moth_pbc_ss.lib"
+built = "build/handoff/moth_pbc_ss.lib"
+
+[[rebuilt]]
+committed = "views/moth_pbc_ff.lib"
+built = "build/handoff/moth_pbc_ff.lib"
+
+[[rebuilt]]
+committed = "views/moth_pbc.lef"
+built = "build/handoff/moth_pbc.lef"

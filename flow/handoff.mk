@@ -1,0 +1,52 @@
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS = ss ff
+HANDOFF_MODES = func scan
+EXTRACTION_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/moth_pbc,.odb .def .gds .v)
+HANDOFF_SPEF = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/moth_pbc_%.spef)
+HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/moth_pbc_%.lib)
+HANDOFF_SDC = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/moth_pbc_%.sdc)
+HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/moth_pbc.lef $(HANDOFF_SDC)
+RELEASE_VIEWS = $(addprefix views/,moth_pbc_ss.lib moth_pbc_ff.lib moth_pbc.lef)
+
+.PHONY: handoff handoff-release
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+# database, layout and netlist as the final stage wrote them
+$(HANDOFF_COPIES): $(HANDOFF_DIR)/moth_pbc.%: $(LAYOUT_DIR)/final.%
+	@mkdir -p $(@D)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+# The kit's extraction rules hold one RC model, so the slow corner's maximum RC and the fast
+# corner's minimum RC are the same extraction. With more models this step stops, and each
+# corner needs an extraction of its own.
+$(HANDOFF_SPEF): $(HANDOFF_DIR)/moth_pbc_%.spef: $(LAYOUT_DIR)/final.spef
+	@models=$$(grep -c '^DensityModel' $(EXTRACTION_RULES)); \
+	test "$$models" -eq 1 || { echo "$(EXTRACTION_RULES) holds $$models RC models: extract each corner on its own"; exit 1; }
+	@mkdir -p $(@D)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+# Views that are read outside the project get their own first line. The tool's stamp is dropped.
+define stamped_view
+	@mkdir -p $(@D)
+	{ echo '$(1)'; sed -e '1{/generated-by:/d;}' $<; } > $@.new
+	mv $@.new $@
+endef
+
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/moth_pbc_%.lib: $(LAYOUT_DIR)/final_%.lib
+	$(call stamped_view,/* generated from the routed database by make handoff (flow/timing_model.tcl at corner $*) */)
+
+$(HANDOFF_DIR)/moth_pbc.lef: $(LAYOUT_DIR)/final.lef
+	$(call stamped_view,# generated from the routed database by make handoff (flow/final.tcl))
+
+$(HANDOFF_SDC): $(HANDOFF_DIR)/moth_pbc_%.sdc: $(LAYOUT_DIR)/final_%.sdc
+	$(call stamped_view,# generated from the routed database by make handoff (flow/mode_sdc.tcl in mode $*))
+
+# the committed release views, taken from a built hand-off
+handoff-release: $(HANDOFF_LIBS) $(HANDOFF_DIR)/moth_pbc.lef
+	@mkdir -p views
+	cp $^ views/
+	@git status --short views
