@@ -104,7 +104,7 @@ bench: tb-verilator
 sim: tb-fourstate
 
 # continuous integration
-CI_STEPS := ci-signoff design-files kit-test synth $(PLACE_TARGET) equivalence early $(LAYOUT_CHECK_TARGET) floorplan-check-bad
+CI_STEPS := ci-signoff tb-assert-cases tb-random-start design-files kit-test synth $(PLACE_TARGET) equivalence early $(LAYOUT_CHECK_TARGET) floorplan-check-bad
 .PHONY: ci-signoff
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-ci

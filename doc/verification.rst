@@ -130,6 +130,14 @@ beat came after the last read that showed IDLE (less three clocks). The three
 clocks are the reach that the interface specification gives commands, taken
 here for STATUS in the other direction.
 
+IDLE is also bounded from below where fills are known to be pending. The plan
+(section Miss handling and ordering) fences a fill until every older queue entry
+has been released, and keeps beat 0 of every line in the first of two single-port
+return buffer macros, so a fill reads that macro once and at most one fill is
+written per clock. When 60 lines have returned behind entries that no release
+token lets go, none of their fills can be written before the lanes return
+credits at clock C, and a read that returns IDLE = 1 before C + 60 fails.
+
 ``CMD.CLEAR_COUNTERS`` and ``CMD.CLEAR_ERROR`` act within three core clocks of
 the write's acceptance. An increment or an error response up to three clocks
 after the write may or may not be cleared. One before the write must be cleared,
@@ -137,6 +145,71 @@ and one later than three clocks after it must be kept.
 
 ``scan_out`` is not checked. It is driven low in the RTL, but the netlists that
 the sign-off command simulates drive it from the scan chains.
+
+RTL checks
+----------
+
+The RTL holds 34 concurrent assertions, which the simulators evaluate in every
+run. Each is disabled while the module's synchronized reset is 1 or unknown, and
+until that reset has been 1 on two rising edges in a row of the module's own
+clock. The second edge lets registers behind clock gates take the reset too.
+The flag that records this (``checks_on``) and the checks stand together under
+``ifndef SYNTHESIS``, so synthesis reads none of them. Synthesis of the changed
+RTL gave a netlist identical to that of the RTL at 29ebb98.
+
+================ ======================================================== ===========
+Module           Checks                                                   Seen before
+                                                                          reset
+================ ======================================================== ===========
+``bcast``        ``pending_in_use``, ``no_overwrite``, ``single_write``    1 of 3
+``bcast_lane``   ``credit_range``, ``one_slot``, ``slot_held``,            5 of 5
+                 ``quarter_flags``, ``slot_steady``
+``cache_core``   ``no_bank_clash``                                         0 of 1
+``lookup``       ``no_lookup_in_sweep``, ``no_line_twice``                 1 of 2
+``miss_track``   ``no_queue_overflow``, ``one_per_id``,                    3 of 3
+                 ``no_beat_overflow``
+``slot_table``   ``one_slot_per_line``, ``no_reader_overflow``,            5 of 6
+                 ``no_reader_underflow``, ``no_merge_on_free``,
+                 ``no_alloc_in_use``, ``no_free_with_readers``
+``pend_queue``   ``token_taken``, ``token_flag``, ``token_bound``,         5 of 7
+                 ``ring_bound``, ``stale_oldest``, ``one_read``,
+                 ``one_write``
+``tile_list``    ``tail_behind_second``, ``second_behind_head``,           3 of 4
+                 ``one_next``, ``leave_ready``
+``prim_in``      ``no_input_overflow``                                     0 of 1
+``record_fifo``  ``no_overflow``, ``no_underflow``                         1 of 2
+================ ======================================================== ===========
+
+The last column counts the checks that failed before reset on the RTL of
+29ebb98, whose checks waited only for a known reset. The block's reset pin is
+low from 0.2 ns, but the synchronizer's output flops keep their random start
+values for two edges, and the checks judged that random state.
+``+test=registers`` was run from 300 random starts in Verilator
+(``+verilator+rand+reset+2``, seeds 1 to 300) and from 100 random two-state starts
+in the four-state simulator (seeds 1 to 100). Checks failed in 147 and 47 of
+them, 24 checks in all, and ``ring_bound`` and ``stale_oldest`` only in the
+simulator. In Verilator every failure came on the first two edges. The
+simulator prints no time with a failure. The ten checks never seen failing
+depend on register values as well, and are gated in the same way. With the
+gated checks, no start of either set failed, and every run of ``tb/runs.txt``
+passed from random starts with seeds 1, 4, 6, 7 and 8 and from all ones, 66
+runs (``tb-random-start``). Seeds 4, 6, 7 and 8 are among those that failed
+before.
+
+Each check is shown to fail on a bad state. ``moth_pbc_assert_tb`` in
+``tests/cases/assertions`` holds every input of the block idle, applies both
+resets for 20 clocks, waits 200 clocks for the sweep, and then forces internal
+signals into a state that one check forbids, over one rising edge (two for
+``slot_steady`` and ``no_free_with_readers``, whose checks span two clocks). The
+cases of the tile lists also force the lists' clock gate open.
+``tests/cases/assertions/cases.txt`` names each case and the check that must
+fail. ``tb-assert-cases`` runs each case from a random start of its own seed
+and passes it only if no check fails before the force and the named check fails
+after it. The case ``none`` forces nothing and must see no check fail. All 35
+cases passed. Other checks may fail on the same forced state, and the log of
+each case counts them. On the RTL of 29ebb98 the same target failed 16 of the
+35 cases, each on checks that failed before reset, and ``tb-random-start``
+failed 44 of its 66 runs.
 
 Runs
 ----
@@ -234,7 +307,11 @@ Run                     Content
                         with an empty mask in way 0 of a set while 600 hits on the
                         way-0 lines of the other 127 sets keep that bank group busy
                         in every clock. Its line must count as a hit in four
-                        lookups from 150 clocks on
+                        lookups from 150 clocks on. Every lane out of credits, a
+                        hit for each lane so that some wait for a release token,
+                        and 60 misses with empty masks returned behind them.
+                        STATUS.IDLE must read 0 until 60 clocks after the credits
+                        come back
 ``+test=random +seed``  Eight phases of 250 entries over 1 to 8 sets of 1 to 8
                         lines, random masks (empty ones too), tiles, formats, gaps,
                         L2 behaviour and credit return, with invalidates, error
@@ -307,10 +384,29 @@ a miss that waits for a release token.
 Results
 -------
 
-The sign-off command's function checks were run on the RTL of commits 8de83fc
-and 97b6459, which do not differ in the RTL or the design description, with the
-testbench described here, which is not yet committed. The figures below name
-the run folder under ``build/tb2``.
+The latest function checks ran in the verification worktree at commit 29ebb98,
+with ``signoff run signoff/moth_pbc.toml --only
+lock,design,bench,coverage,mutants -j 3``. ``signoff-func`` ran on that commit
+as it stands. ``signoff-func2`` ran with the changes described here, which are
+not yet committed on it: the gated RTL checks, the fenced-fill scenario in
+``fill_race`` and the check cases. The lock check had nothing to compare in the
+worktree (N/A).
+
+================= ============= ========== ========== ================= ========
+Run folder        Bench runs    Lines      Branches   Mutants, all      Control
+================= ============= ========== ========== ================= ========
+``signoff-func``  11 of 11 pass 629 of 629 264 of 264 29 of 30 (bar 26) 19 of 20
+``signoff-func2`` 11 of 11 pass 689 of 689 284 of 284 29 of 30 (bar 26) 20 of 20
+================= ============= ========== ========== ================= ========
+
+The coverage check reads the RTL without ``SYNTHESIS`` defined, so it counts the
+60 lines and 20 branches of the checks' reset flags, all of which are reached.
+The figures of the workload run (hit latency 8, rate 1,000, width 16, the load
+and idle windows below) were the same in both runs.
+
+Earlier runs were made on the RTL of commits 8de83fc and 97b6459, which do not
+differ in the RTL or the design description, with the testbench of that time.
+The figures below name the run folder under ``build/tb2``.
 
 =============== ============================================ =====================================
 Run folder      Configuration                                Outcome
@@ -349,37 +445,74 @@ mutants, control logic     19 of 20 (bar 14)           ``signoff-6``
 simulation time            3.2 s for all 11 runs       ``signoff-5`` (``rtl_simulation_s``)
 ========================== =========================== =============================================
 
-The rate figure gives 1000 x 1.6 / 16 = 100% of the plan. In Verilator 5.046 every
-run but ``fill_race`` passes, each in under 0.5 s, after a build of about 40 s.
-The four-state simulator gives the same outcome, ten of eleven runs in about 7 s
-including compilation. All runs but ``fill_race`` also passed in Verilator from
-all-ones and random register starts (``+verilator+rand+reset+1`` and ``+2``,
-seed 5) with the RTL's assertions switched off. With them on, a random start
-stops at 1 ns on the assertion ``pending_in_use`` in the broadcast unit, which
-is judged before the block's reset has acted.
+The rate figure gives 1000 x 1.6 / 16 = 100% of the plan. At 97b6459, in
+Verilator 5.046, every run but ``fill_race`` passed, each in under 0.5 s, after a
+build of about 40 s, and a random start stopped at 1 ns on the check
+``pending_in_use`` in the broadcast unit. Both are answered at 29ebb98 (see
+RTL checks and Misses).
 
 Misses
 ------
 
-``+test=fill_race`` fails on the design as it stands. A fill whose bank group
-release reads keep busy is offered every third clock and never goes first, so it
-waited from 4,186 ns to 4,309 ns in a Verilator run and was written only in a
-clock that happened to have no release read. The interface specification lets a
-fill wait eight clocks. One of the four lookups, the first of which came about
-150 clocks after the miss, counted as a merge (``PRIM/HIT/MISS/MERGE
-601/599/1/1, expected 601/600/1/0``). The scenario stays in the run. Until the
-design ages its fills, the sign-off command's bench check fails on it, and its
-coverage and mutant checks can't run. On a copy of the RTL whose age counter is
-cleared only by a written fill, every run passes.
+No run fails at 29ebb98. ``+test=fill_race`` failed at 97b6459, before the fill
+age fix in ``rtl/fill_ctrl.sv``. A fill whose bank group release reads kept busy
+was offered every third clock and never went first, so it waited from 4,186 ns
+to 4,309 ns in a Verilator run and was written only in a clock that happened to
+have no release read. The interface specification lets a fill wait eight
+clocks. One of the four lookups, the first of which came about 150 clocks after
+the miss, counted as a merge (``PRIM/HIT/MISS/MERGE 601/599/1/1, expected
+601/600/1/0``). The scenario stays in the run, and it passed in ``signoff-func``
+and ``signoff-func2``.
 
 Mutants
 -------
 
-The sign-off command drew 30 mutants over all modules and 20 in control logic.
-In the run in ``build/signoff-function`` (commit c5aaffe, the testbench before
-these changes) 25 of 30 and 18 of 20 were caught, below the bar of 26 for all
-modules. The survivors of that run and of the later ones, and what was done
-about each:
+The sign-off command draws 30 mutants over all modules and 20 in control logic.
+In ``signoff-func`` (29ebb98) two survived. Both keep their numbers in
+``signoff-func2``.
+
+======== =================================================== =================================
+Mutant   Change                                              Answer
+======== =================================================== =================================
+99       the miss tracking's empty flag ignores occupied     caught in ``signoff-func2`` by the
+         return buffer slots                                 fenced fills of ``fill_race``
+         (``rtl/miss_track.sv``, ``~any_occupied`` stuck at
+         1), so STATUS.IDLE and the end of a drain do not
+         wait for pending fills
+8        tile 0's list reads the queue memory whenever it    equivalent at the ports, argued
+         holds a newest entry that is not the next one       below, and kept as a survivor
+         (``rtl/tile_list.sv``, ``leave & second_valid``
+         stuck at 1)
+======== =================================================== =================================
+
+Mutant 99 makes STATUS.IDLE read 1 and an invalidate's drain end while fills
+are still waiting. The earlier runs bounded STATUS.IDLE from above only, so an
+early IDLE passed them. It is the change of mutant 100 of an earlier draw, which
+the re-reads of ``fill_race`` caught while fills did not age. The new scenario fences 60
+fills behind queue entries that wait for release tokens. On the RTL,
+STATUS.IDLE read 1 93 clocks after the credits came back. With the mutant
+applied to a copy of the RTL it read 1 after 34 clocks, below the bound of 60,
+and the run failed. In ``signoff-func2`` the sign-off command caught it with
+``fill_race``.
+
+Mutant 8 changes only when the queue memory is read, never what the block
+uses. The memory has one read port, and its address is the read index of the
+tile that wins release, so an extra read by tile 0 in a clock where another
+tile reads as it leaves uses the same address. A list uses read data only in
+the clock after its own read (``fetch``), when it takes the entry as its next
+one. ``fetch`` is set only in a clock where the list leaves, and there the
+mutated and the original read differ only when the newest entry is held with
+no next one, which the check ``tail_behind_second`` rules out. An extra read
+changes the stored index and a macro's read data, but a list uses them only in
+the clock after a read of its own, which loads both again. ``scan_out`` is
+driven low in the RTL. With the
+same change applied to all four tile lists in a copy of the RTL, all eleven runs
+passed, while the RTL check ``one_read`` failed in each of them. The sign-off
+command runs mutants without assertions, so this mutant stays a survivor within
+the bar.
+
+Survivors of earlier draws, at commit c5aaffe and after, and what was done about
+each (numbers of those draws):
 
 ======== =================================================== =================================
 Mutant   Change                                              Answer
@@ -414,10 +547,10 @@ applied to that copy it fails again.
 Limits
 ------
 
-* STATUS.IDLE is bounded from above only. N counts every line returned since
-  IDLE was last read as 1, which is loose after a long busy spell, and a STATUS
-  read is taken to lag the core by three clocks, which the interface
-  specification does not state.
+* STATUS.IDLE is bounded from below only in the fenced-fill scenario. The upper
+  bound's N counts every line returned since IDLE was last read as 1, which is
+  loose after a long busy spell, and a STATUS read is taken to lag the core by
+  three clocks, which the interface specification does not state.
 * Pseudo-LRU is taken to never choose the way used last, which the interface
   specification implies by the name only.
 * The aged-fill scenario relies on lines that land in the same way of an empty
@@ -440,6 +573,8 @@ From the project's root:
    make -f tb/bench.mk tb-model       # reference model against the vectors
    make -f tb/bench.mk tb-verilator   # every run in Verilator
    make -f tb/bench.mk tb-fourstate   # every run in the four-state simulator
+   make -f tb/bench.mk tb-random-start   # every run from random and all-ones starts
+   make -f tb/bench.mk tb-assert-cases   # each RTL check against its forced state
 
 ``tb-fourstate`` takes the simulator's command line from ``FOURSTATE_SIM``,
 which the tools include sets. Adding ``+trace`` to a run prints the register port

@@ -46,10 +46,6 @@ module bcast
     end
 
     assign freeing[s] = occupied[s] & ~|(pending[s] & ~finish_by_slot[s]);
-
-    // checks wait until the synchronized reset is known in four-state runs
-    pending_in_use: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      (pending[s] == '0) || occupied[s]);
   end
 
   assign available = ~occupied | freeing;
@@ -153,10 +149,29 @@ module bcast
   assign lane_stall = |stall;
   assign idle = ~|occupied;
 
-  no_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // Checks start after two edges of the synchronized reset, which gated registers
+  // need too. A two-state run from a random start breaks them before that.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= rst === 1'b1;
+    if (reset_seen && rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  for (genvar s = 0; s < BCAST_SLOTS; s++) begin : g_pending
+    pending_in_use: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+      (pending[s] == '0) || occupied[s]);
+  end
+
+  no_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     (write_slot & occupied & ~freeing) == '0);
 
-  single_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  single_write: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     $onehot0(write_slot) && (|write_slot == (in_valid && in_ready)));
+`endif
 
 endmodule

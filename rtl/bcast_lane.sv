@@ -113,21 +113,35 @@ module bcast_lane
     lane_tile <= next_tile;
   end
 
+`ifndef SYNTHESIS
+  // Checks start after two edges of the synchronized reset, which gated registers
+  // need too. A two-state run from a random start breaks them before that.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= rst === 1'b1;
+    if (reset_seen && rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks wait until the synchronized reset is known in four-state runs
-  credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     credits <= 4'(LANE_CREDITS));
 
-  one_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  one_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     $onehot0(select) && (has_slot == |select));
 
   // a started primitive keeps its slot until its fourth quarter
-  slot_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  slot_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     (taken != 4'b0000) |-> has_slot);
 
-  quarter_flags: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  quarter_flags: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     (have == |(taken & phase_bit)) && (last == &(taken | phase_bit)));
 
-  slot_steady: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  slot_steady: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     (beat && !last) |=> (select == $past(select)));
+`endif
 
 endmodule

@@ -276,8 +276,22 @@ module cache_core
     .rec_data         (rec_data)
   );
 
-  no_bank_clash: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+`ifndef SYNTHESIS
+  // Checks start after two edges of the synchronized reset, which gated registers
+  // need too. A two-state run from a random start breaks them before that.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    reset_seen <= core_rst === 1'b1;
+    if (reset_seen && core_rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_bank_clash: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !checks_on)
     fill_write_grant |-> (release_pair & (fill_group ? 4'b1100 : 4'b0011)) == '0);
+`endif
 
   // status
   assign rest_empty = input_empty & miss_empty & queue_empty;

@@ -171,10 +171,24 @@ module lookup
   assign open = ctrl_run & (mode_next == RUN);
   assign busy = mode != RUN;
 
+`ifndef SYNTHESIS
+  // Checks start after two edges of the synchronized reset, which gated registers
+  // need too. A two-state run from a random start breaks them before that.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= rst === 1'b1;
+    if (reset_seen && rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The sweep begins only on an empty core. A lookup that read its tag word
   // before the sweep cleared the set would write the old partner way back.
-  no_lookup_in_sweep: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_lookup_in_sweep: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     sweep |-> !entry_valid && pipe_empty);
+`endif
 
   // tag read and compare
   assign s2_set = s2_addr[12:6];
@@ -265,8 +279,10 @@ module lookup
                | (nonempty & ~ring_room);
   assign advance = evaluate & ~replay & ~stall;
 
-  no_line_twice: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  no_line_twice: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     evaluate |-> (hit_way & (hit_way - 1'b1)) == '0);
+`endif
 
   // slot table updates, from cycle 3
   assign alloc = s3_valid & s3_miss;

@@ -138,8 +138,22 @@ module miss_track
   // room for a miss in cycle 2 behind one in cycle 3
   assign request_room = (queue_count + 2'(request)) < 2'd2;
 
-  no_queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // Checks start after two edges of the synchronized reset, which gated registers
+  // need too. A two-state run from a random start breaks them before that.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= rst === 1'b1;
+    if (reset_seen && rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     queue_push |-> queue_count != 2'd2 || queue_pop);
+`endif
 
   // lowest free ID
   find_first #(
@@ -210,8 +224,10 @@ module miss_track
     end
   end
 
-  one_per_id: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  one_per_id: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     beat_accept |-> id_busy[l2_rid]);
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -240,8 +256,10 @@ module miss_track
     end
   end
 
-  no_beat_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  no_beat_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     beat_accept |-> beat_count != 2'd2);
+`endif
 
   // A pop is decided late in the clock, so neither gate waits for it. The head's
   // gate opens for any beat traffic and the head loads on its own enable. The

@@ -180,14 +180,28 @@ module pend_queue
     end
   end
 
-  token_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // Checks start after two edges of the synchronized reset, which gated registers
+  // need too. A two-state run from a random start breaks them before that.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= rst === 1'b1;
+    if (reset_seen && rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  token_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     release_valid |-> tokens != '0);
 
-  token_flag: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  token_flag: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     token_any == (tokens != '0));
 
-  token_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  token_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     tokens <= TOKEN_W'(RELEASE_TOKENS));
+`endif
 
   // ring position and age of the oldest unreleased entry
   always_ff @(posedge clk) begin
@@ -233,11 +247,13 @@ module pend_queue
 
     assign age = ring_tail - head_index[t];
 
-    ring_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+    ring_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       head_valid[t] |-> age < RING_W'(PQ_ENTRIES));
 
-    stale_oldest: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    stale_oldest: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       head_valid[t] |-> age <= ring_occupancy);
+`endif
   end
 
   // tile lists, clocked while they hold an entry or take one
@@ -306,10 +322,12 @@ module pend_queue
   assign stored = memory_data[stored_index[7]];
   assign stored_ready = stored[ENTRY_W-1];
 
-  one_read: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  one_read: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     (tile_read & (tile_read - 1'b1)) == '0);
 
-  one_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  one_write: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     (tile_write & (tile_write - 1'b1)) == '0);
+`endif
 
 endmodule

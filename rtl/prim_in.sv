@@ -64,8 +64,22 @@ module prim_in
     end
   end
 
-  no_input_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // Checks start after two edges of the synchronized reset, which gated registers
+  // need too. A two-state run from a random start breaks them before that.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= rst === 1'b1;
+    if (reset_seen && rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_input_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     accept |-> entry_free || !spare_valid);
+`endif
 
   assign entry_addr = entry[ADDR_W-6:0];
   assign entry_tile = entry[ADDR_W-5 +: 2];

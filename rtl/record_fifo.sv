@@ -66,13 +66,27 @@ module record_fifo
   assign head_valid = count != '0;
   assign head_data = entry[read_ptr];
 
+`ifndef SYNTHESIS
+  // Checks start after two edges of the synchronized reset, which gated registers
+  // need too. A two-state run from a random start breaks them before that.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= rst === 1'b1;
+    if (reset_seen && rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The release tokens bound the records in flight, so a push never meets a full
   // queue that is not also popped. The checks wait until the synchronized reset
   // is known in four-state runs.
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     !(push && !pop && count == (RECORD_FIFO_PTR_W + 1)'(RECORD_FIFO_DEPTH)));
 
-  no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     !(pop && !head_valid));
+`endif
 
 endmodule

@@ -162,8 +162,22 @@ module slot_table
     end
   end
 
-  one_slot_per_line: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // Checks start after two edges of the synchronized reset, which gated registers
+  // need too. A two-state run from a random start breaks them before that.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= rst === 1'b1;
+    if (reset_seen && rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  one_slot_per_line: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     alloc |-> !line_taken);
+`endif
 
   // The free slot for the next clock is chosen a clock ahead. It leaves out the
   // slot now offered, which the lookup may take and which is marked occupied
@@ -327,20 +341,22 @@ module slot_table
       end
     end
 
-    no_reader_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+    no_reader_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       merge_here |-> readers[s] != READER_FULL);
 
-    no_reader_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    no_reader_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       release_here |-> occupied[s] && readers[s] != '0);
 
-    no_merge_on_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    no_merge_on_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       merge_here |-> occupied[s]);
 
-    no_alloc_in_use: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    no_alloc_in_use: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       allocate_here |-> !occupied[s]);
 
-    no_free_with_readers: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    no_free_with_readers: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       occupied[s] && filled[s] && readers[s] != '0 |=> occupied[s]);
+`endif
   end
 
 endmodule

@@ -162,16 +162,30 @@ module tile_list
     end
   end
 
-  tail_behind_second: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // Checks start after two edges of the synchronized reset, which gated registers
+  // need too. A two-state run from a random start breaks them before that.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= rst === 1'b1;
+    if (reset_seen && rst === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  tail_behind_second: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     tail_valid |-> second_valid);
 
-  second_behind_head: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  second_behind_head: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     second_valid |-> head_valid);
 
-  one_next: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  one_next: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     !(next_valid && fetch));
 
-  leave_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  leave_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     leave |-> head_valid && head_ready);
+`endif
 
 endmodule
