@@ -364,8 +364,12 @@ Scan and cells
 
 Full scan uses 16 chains, 15 on core_clk and one on cfg_clk, each within one
 domain. Flops are swapped for scan flops after the floorplan and stitched by
-location after a first global placement, and the core chains are balanced in
-length (about 590 flops each, an estimate). ``scan_en`` gets its own buffer tree.
+location after a first global placement, so that the placed design has its chains.
+Once the clock trees stand, the chains are stitched again along each tree, leaf by
+leaf, with the later-clocked branch first, because a shift hop between two leaves
+needs hold delay under the 5% derate while a hop within a leaf needs none (run 08
+in runs/). The 15 core chains are balanced at 674 or 675 flops and the cfg_clk
+chain has 45. ``scan_en`` gets its own buffer tree.
 Cells are RVT and LVT, with SLVT only where timing needs it, up to the
 specification's 35% of cells.
 

@@ -243,6 +243,208 @@ foreach group $groups {
       [rise_arrival [iterm_pin $iterm] ss]]
   }
 }
+
+# scan chains in tree order
+# Chains stitched by place hop between leaves of the tree, and each such hop loses fast-corner
+# hold to the derated clock paths below its branch point. They are stitched again along a walk
+# down each tree, leaf by leaf, with the later branch of a net first, since a hop towards an
+# earlier clock gains hold.
+set scan_arrival {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_arrival [$inst getName] [rise_arrival [get_pins [$inst getName]/CLK] ff]
+  }
+}
+
+proc mean_arrival {leaves} {
+  set total 0.0
+  set count 0
+  foreach leaf $leaves {
+    foreach inst $leaf {
+      set total [expr {$total + [dict get $::scan_arrival [$inst getName]]}]
+      incr count
+    }
+  }
+  expr {$total / $count}
+}
+
+# scan flops below a clock net, as a list of leaves in walk order
+proc tree_leaves {net} {
+  set flops {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "CLK"} {
+      lappend flops $inst
+      continue
+    }
+    if {[string match ICG* $master] && $pin eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } else {
+      continue
+    }
+    if {$output eq "NULL"} continue
+    set leaves [tree_leaves $output]
+    if {[llength $leaves]} {
+      lappend branches [list [mean_arrival $leaves] $leaves]
+    }
+  }
+  if {[llength $flops]} {
+    lappend branches [list [mean_arrival [list $flops]] [list $flops]]
+  }
+  set ordered {}
+  foreach branch [lsort -real -decreasing -index 0 $branches] {
+    lappend ordered {*}[lindex $branch 1]
+  }
+  return $ordered
+}
+
+# within a leaf, each next flop is the nearest one left
+proc leaf_order {leaves} {
+  set ordered {}
+  lassign {0 0} x y
+  foreach leaf $leaves {
+    set left $leaf
+    while {[llength $left]} {
+      set best 0
+      set best_distance ""
+      set index 0
+      foreach inst $left {
+        lassign [$inst getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set inst [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend ordered $inst
+      lassign [$inst getLocation] x y
+    }
+  }
+  return $ordered
+}
+
+set walks {}
+set leaf_counts {}
+foreach clock {core_clk cfg_clk} {
+  set leaves [tree_leaves [[$block findBTerm $clock] getNet]]
+  dict set leaf_counts $clock [llength $leaves]
+  dict set walks $clock [leaf_order $leaves]
+}
+set walked [expr {[llength [dict get $walks core_clk]] + [llength [dict get $walks cfg_clk]]}]
+if {$walked != [dict size $scan_arrival]} {
+  error "the clock trees reach $walked of [dict size $scan_arrival] scan flops"
+}
+
+set core_chains [expr {$scan_chain_count - 1}]
+set core_walk [dict get $walks core_clk]
+set total [llength $core_walk]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set length [expr {$total / $core_chains + ($chain < $total % $core_chains ? 1 : 0)}]
+  dict set chains $chain [lrange $core_walk $start [expr {$start + $length - 1}]]
+  incr start $length
+}
+dict set chains $cfg_chain [dict get $walks cfg_clk]
+
+# the net after the scan_in port and its buffers, where the chain starts
+proc head_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $net
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return [head_net [[$inst findITerm Y] getNet]]
+    }
+  }
+  error "no scan input behind [$net getName]"
+}
+
+set heads {}
+set tails {}
+dict for {chain members} $chains {
+  dict set heads $chain [head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  dict set tails $chain [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+}
+set hop_buffers {}
+set scan_inputs [lmap name [dict keys $scan_arrival] {[$block findInst $name] findITerm SI}]
+foreach iterm [concat $scan_inputs [lmap buffer [dict values $tails] {$buffer findITerm A}]] {
+  set driver [[$iterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    dict set hop_buffers [[$driver getInst] getName] 1
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+}
+foreach iterm $scan_inputs {
+  $iterm disconnect
+}
+
+set report [open $report_dir/cts_scan_chains.txt w]
+dict for {chain members} $chains {
+  set clock [expr {$chain == $cfg_chain ? "cfg_clk" : "core_clk"}]
+  puts $report "chain $chain $clock [llength $members] scan_in\[$chain\] scan_out\[$chain\]"
+  set previous [dict get $heads $chain]
+  set leaf_changes 0
+  set previous_leaf ""
+  foreach inst $members {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr leaf_changes
+    }
+    set previous_leaf $leaf
+    puts $report "  [$inst getName]"
+  }
+  foreach pattern $scan_exclude_patterns {
+    if {[string match $pattern [[lindex $members end] getName]]} {
+      error "chain $chain would end on synchronizer flop [[lindex $members end] getName]"
+    }
+  }
+  set buffer [dict get $tails $chain]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $previous
+  $buffer setLocation {*}[[lindex $members end] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "scan chain %2d: %5d flops, %4d changes of leaf" $chain [llength $members] $leaf_changes]
+}
+close $report
+
+# buffers of the old hops that now drive nothing
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach name [dict keys $hop_buffers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    set found 1
+  }
+}
+puts [format "scan chains: %d core_clk and %d cfg_clk leaves, %d old hop buffers removed" \
+  [dict get $leaf_counts core_clk] [dict get $leaf_counts cfg_clk] $removed]
+detailed_placement
+estimate_parasitics -placement
+
 puts -nonewline [report_clock_arrivals]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

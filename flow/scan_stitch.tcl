@@ -26,7 +26,8 @@ foreach clock [dict keys $flops] {
 }
 
 # Flops are taken in thin bands across the die, each band in the other direction from the last,
-# and the run is cut into chains of equal length.
+# and the run is cut into chains of equal length. The clock tree stage stitches them again in
+# the order of the tree, so this order serves placement and the checks before the tree.
 proc serpentine {members band_count} {
   set members [lsort -integer -index 2 $members]
   set per_band [expr {int(ceil(double([llength $members]) / $band_count))}]
