@@ -413,11 +413,15 @@ dict for {chain members} $chains {
       error "chain $chain would end on synchronizer flop [[lindex $members end] getName]"
     }
   }
+  # the scan_out buffer is held from repair as a port buffer, and is let go for the move only
   set buffer [dict get $tails $chain]
+  set held [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $previous
   $buffer setLocation {*}[[lindex $members end] getLocation]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch $held
   puts [format "scan chain %2d: %5d flops, %4d changes of leaf" $chain [llength $members] $leaf_changes]
 }
 close $report
