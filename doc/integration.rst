@@ -170,15 +170,18 @@ power model. The standard-cell figure is an estimate until the workload has run
 on the routed netlist. At idle (clocks running, no primitives) standard-cell
 power is at most 15% of its full-load figure.
 
-The block's grid is fed from bumps of 16 um, 50 um apart on each rail, with the
-VDD and VSS lattices staggered by 25 um and centred on the block. Each bump lies
-over three M9 straps of its own net, which are the block's supply pins. The
-block's static drop, from feed points on those straps under each bump down to
-the cells and macro supply pins, must stay within the specification's 3% of the
-supply on each rail, and the plan's estimate is at most about 2.4%. The drop
-above the feed points (bumps, package and the shader core's own grid) adds to
-it, and is the shader core's share. A different bump plan needs the block's
-analysis rerun with its feed points.
+The block's grid is fed from bumps of 16 um in four rows 50 um apart and ten
+columns 25 um apart, centred on the block. The rails alternate along each row,
+VDD first at the bottom left, and the order is reversed from one row to the next,
+so each rail has 20 bumps, 50 um apart along a row. Each bump lies over two M9
+straps of its own net, which are the block's supply pins. The block's static
+drop, from feed points on those straps under each bump down to the cells and
+macro supply pins, must stay within the specification's 3% of the supply on each
+rail. Sign-off's ir check measured 1.64% on VDD and 2.48% on VSS on the routed
+layout of run 07 (29ebb98 with that run's grid). The drop above the feed points
+(bumps, package and the shader core's own grid) adds to it, and is the shader
+core's share. A different bump plan needs the block's analysis rerun with its
+feed points.
 
 Hand-off views
 --------------

@@ -540,18 +540,22 @@ M5    vertical   0.12          10.8, and 5.4 over the macros     rails up, macro
 M6    horizontal 0.288         10.8
 M7    vertical   0.544         10.8
 M8    horizontal 1.6           12.5
-M9    vertical   3 x 1.6       50, three straps 6 um apart under block supply pins
-                               each bump column
+M9    vertical   2 x 2.0       25, in every bump column, 4.1     block supply pins
+                               um from the other net's straps
 ===== ========== ============= ================================= ===========================================
 
 The vias between M6 and M7 and between M8 and M9 are drawn at a wider cut pitch
 than the grid generator's default, whose arrays break the via spacing rules.
 
-Bumps of 16 um stand 50 um apart on each rail, the VDD and VSS lattices staggered
-by 25 um in x and y and centred on the die. Each bump lies over the three M9
-straps of its net. The IR analysis feeds each bump's current in at four points
-along each of these straps, 12 points a bump spread over the pad, as the pad
-itself would, and not at one point in its centre (design review, R9). The limit
+Bumps of 16 um stand in four rows 50 um apart and ten columns 25 um apart,
+centred on the die. Both rails share the rows. They alternate along each row, so
+that the bumps of one rail are 50 um apart, and the order is reversed from one
+row to the next, VDD first in the bottom row. Each rail then has 20 bumps, and
+at every corner of the die the corner site and its neighbour in the row hold one
+bump of each rail. Each bump lies over the two M9 straps of its net in its
+column. The IR analysis feeds each bump's current in at four
+points along each of these straps, 8 points a bump spread over the pad, as the
+pad itself would, and not at one point in its centre (design review, R9). The limit
 is the specification's 3% on each rail, judged at the typical supply of 0.70 V,
 which is 21 mV.
 
@@ -568,22 +572,28 @@ collects *j* per um of its length and is fed at points 2\ *L* apart drops
 bumps down.
 
 The M8 straps (*r* = 0.25 ohm/um) each collect a band 12.5 um wide
-(*j* = 45 uA/um) and carry it to the outer M9 strap of the nearest column, at most
-25 - 6 = 19 um away. That step is 2.0 mV. The three M9 straps of a column
-(*r* = 0.083 ohm/um together) collect a band 50 um wide (*j* = 180 uA/um) and
-carry it to the nearest feed point, 25 - 6 = 19 um away between two bumps of the
-rail, which is 2.7 mV. Near the bottom edge the lowest bump row of one rail can
-lie farther from the edge than half a pitch, and its column is then fed from one
-side only. Because the lattice is centred on the die, that distance *d* is at
-most 45.5 um. With *L* = *d* - 6 the M9 step is 5.8 mV at the estimated outline
-(*d* = 33.9 um, on VSS) and 11.7 mV at the worst *d*. These steps ignore the M7
-straps, which carry current in parallel with M9.
+(*j* = 45 uA/um) and carry it to the nearest M9 strap of the rail, at most about
+12.5 um away, since every bump column carries both rails. That step is under
+1 mV. The M9 straps of a rail are fed at the rail's bumps, which stand 50 um
+apart along each row and 100 um apart in a column, so that the M8 mesh between
+neighbouring columns carries a share of each column's current to the bump of the
+next one. The figures below were derived for the earlier plan, in which the rails
+took alternate columns on staggered 50 um lattices, and are kept as its record.
+That plan gave VSS only 15 bumps over this die and failed sign-off's limit at
+the left edge (run 07 in runs/). For the plan above the figure that counts is
+sign-off's on the routed layout.
 
 Below M8, each M5 strap over a macro (*r* = 3.9 ohm/um) collects a band 5.4 um
 wide of the macro's 2.85 W/mm2 and is fed by M6 every 10.8 um, which is 1.3 mV.
 M6 and M7 add 0.9 and 0.6 mV, and the vias a few tenths, so the drop from M8 to
 a macro's M4 supply pins is about 3.0 mV. In the lane band the cells draw about
 2.1 W/mm2 (estimate), and the rails, M5, M6 and M7 add about 3.6 mV.
+
+The pending-queue macros are the exception. In sign-off's power each draws
+6.5 mW (5.5 mW from its Liberty view and the specification's 1 mW) over 8.36 by
+33.6 um, about 23 W/mm2, and at the 5.4 um pitch only one or two M5 straps of
+each net cross a macro that narrow. They get their own M5 straps 2.16 um apart,
+four of each net over each macro.
 
 ================================================== =========== ========== ========== ==========
 Place                                              Above M8    Below M8   Total      Of 0.70 V

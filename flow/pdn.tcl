@@ -20,11 +20,15 @@ foreach {layer width pitch offset} $strap_plan {
 
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
 set core_lx [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-foreach net {VDD VSS} column [lrange [bump_lines $die_width] 0 1] {
-  foreach strap_offset $bump_strap_offsets {
-    set offset [expr {fmod($column - $core_lx + $strap_offset - $bump_strap_width / 2 + $bump_pitch, $bump_pitch)}]
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $bump_strap_width -pitch $bump_pitch -offset $offset
+set sites [bump_sites $die_width $die_height]
+set column [lindex $sites 0 1]
+set column_pitch [expr {$bump_pitch / 2}]
+dict for {net strap_offsets} $bump_strap_offsets {
+  foreach strap_offset $strap_offsets {
+    set offset [expr {fmod($column - $core_lx + $strap_offset + $column_pitch, $column_pitch)}]
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $bump_strap_width -pitch $column_pitch -offset $offset
   }
 }
 
@@ -39,11 +43,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # macros: M5 straps over each one, down to its M4 supply pins
 lassign $macro_strap macro_layer macro_width macro_pitch macro_offset
 # The halo is kept under the rows' own, or the first rail above a macro misses the core straps.
-define_pdn_grid -name macros -macro -cells [join $macro_masters |] -voltage_domains CORE \
-  -halo [lrepeat 4 $macro_grid_halo]
+define_pdn_grid -name macros -macro -cells [join [lsearch -all -inline -not -exact $macro_masters $queue_master] |] \
+  -voltage_domains CORE -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_stripe -grid macros -layer $macro_layer -width $macro_width -pitch $macro_pitch -offset $macro_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# pending-queue macros: denser M5 straps
+lassign $queue_macro_strap macro_layer macro_width macro_pitch macro_offset
+define_pdn_grid -name queue_macros -macro -cells $queue_master -voltage_domains CORE \
+  -halo [lrepeat 4 $macro_grid_halo]
+add_pdn_stripe -grid queue_macros -layer $macro_layer -width $macro_width -pitch $macro_pitch -offset $macro_offset
+add_pdn_connect -grid queue_macros -layers {M4 M5}
+add_pdn_connect -grid queue_macros -layers {M5 M6}
 
 pdngen -failed_via_report $report_dir/pdn_failed_vias.rpt
 
@@ -56,13 +68,10 @@ foreach net {VDD VSS} {
 
 # The drop analysis feeds each rail at points on the M9 straps under its bumps,
 # so every bump of the plan must have straps of its own net under all its points.
-set die_height [ord::dbu_to_microns [$die dy]]
-set columns [bump_lines $die_width]
-set rows [bump_lines $die_height]
 set half_bump [expr {$bump_size / 2}]
 set first_point [tcl::mathfunc::min {*}$feed_point_offsets]
 set last_point [tcl::mathfunc::max {*}$feed_point_offsets]
-foreach net {VDD VSS} parity {0 1} {
+foreach net {VDD VSS} {
   set strap_centers {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -73,24 +82,22 @@ foreach net {VDD VSS} parity {0 1} {
     }
   }
   set bumps 0
-  for {set i $parity} {$i < [llength $columns]} {incr i 2} {
-    set column [lindex $columns $i]
-    for {set j $parity} {$j < [llength $rows]} {incr j 2} {
-      set row [lindex $rows $j]
-      set under 0
-      foreach strap $strap_centers {
-        lassign $strap x y0 y1
-        if {abs($x - $column) < $half_bump && $y0 <= $row + $first_point && $y1 >= $row + $last_point} {
-          incr under
-        }
+  foreach site $sites {
+    lassign $site site_net column row
+    if {$site_net ne $net} continue
+    set under 0
+    foreach strap $strap_centers {
+      lassign $strap x y0 y1
+      if {abs($x - $column) < $half_bump && $y0 <= $row + $first_point && $y1 >= $row + $last_point} {
+        incr under
       }
-      if {$under != [llength $bump_strap_offsets]} {
-        error [format "bump of %s at (%.2f, %.2f) has its points on %d M9 straps of its net" $net $column $row $under]
-      }
-      incr bumps
     }
+    if {$under != [llength [dict get $bump_strap_offsets $net]]} {
+      error [format "bump of %s at (%.2f, %.2f) has its points on %d M9 straps of its net" $net $column $row $under]
+    }
+    incr bumps
   }
-  puts "bumps: $net $bumps, each over [llength $bump_strap_offsets] M9 straps"
+  puts "bumps: $net $bumps, each over [llength [dict get $bump_strap_offsets $net]] M9 straps"
 }
 
 write_db $layout_dir/2_pdn.odb

@@ -80,17 +80,26 @@ set strap_plan {
   M8 2.0 6.0 1.5
 }
 set macro_strap {M5 0.12 5.4 1.35}
+# The pending-queue macros draw about 23 W/mm2, three times the banks, through an edge
+# 8.36 um wide that the common pitch crosses with one or two straps a net. Their straps
+# are 2.16 um apart and kept off the pin edge.
+set queue_macro_strap {M5 0.12 2.16 0.27}
 set macro_grid_halo 0.54
 set v6_cut_pitch 0.08
 set v8_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
-# Bumps of each rail stand 50 um apart, the two rails staggered by half that in x and y.
-# Each bump covers three M9 straps of its own net.
+# Bump rows stand 50 um apart and are shared by both rails, which alternate along
+# each row and swap from one row to the next. Each rail then has as many bumps as
+# the other, 50 um apart along a row, and a bump near every corner of the die.
+# Every bump column carries two M9 straps of each net, interleaved, so that a bump
+# of either net covers two straps of its own.
 set bump_pitch 50.0
 set bump_size 16.0
-set bump_strap_width 1.6
-set bump_strap_offsets {-6.0 0.0 6.0}
+# The grid generator silently drops an M9 strap that comes within about 2 um of
+# another, so the four straps under a pad stand 4.1 um apart.
+set bump_strap_width 2.0
+set bump_strap_offsets {VDD {-6.15 2.05} VSS {-2.05 6.15}}
 set feed_point_offsets {-6.0 -2.0 2.0 6.0}
 
 # placement
@@ -157,16 +166,28 @@ proc router_options {command} {
   return {}
 }
 
-# bump columns and rows: the first of each belongs to VDD, and the nets alternate
-proc bump_lines {die_length} {
-  set step [expr {$::bump_pitch / 2}]
-  set count [expr {int(floor(($die_length - $::bump_size) / $step)) + 1}]
-  set first [expr {($die_length - $step * ($count - 1)) / 2}]
+# bump sites as {net x y}: columns half a pitch apart, rows a pitch apart, both
+# centred on the die, VDD at the bottom-left site
+proc bump_sites {die_width die_height} {
   set lines {}
-  for {set index 0} {$index < $count} {incr index} {
-    lappend lines [expr {$first + $index * $step}]
+  foreach length [list $die_width $die_height] step [list [expr {$::bump_pitch / 2}] $::bump_pitch] {
+    set count [expr {int(floor(($length - $::bump_size) / $step)) + 1}]
+    set first [expr {($length - $step * ($count - 1)) / 2}]
+    set positions {}
+    for {set index 0} {$index < $count} {incr index} {
+      lappend positions [expr {$first + $index * $step}]
+    }
+    lappend lines $positions
   }
-  return $lines
+  lassign $lines columns rows
+  set sites {}
+  for {set row_index 0} {$row_index < [llength $rows]} {incr row_index} {
+    for {set column_index 0} {$column_index < [llength $columns]} {incr column_index} {
+      set net [expr {($row_index + $column_index) % 2 == 0 ? "VDD" : "VSS"}]
+      lappend sites [list $net [lindex $columns $column_index] [lindex $rows $row_index]]
+    }
+  }
+  return $sites
 }
 
 proc read_libraries {} {
