@@ -7,6 +7,17 @@ import subprocess
 import sys
 
 FIGURES = ("load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns")
+GROUPS = (
+    ("clock_tree", "clock tree up to the gates"),
+    ("clock_gate", "clock gates"),
+    ("gated_clock_tree", "clock tree behind the gates"),
+    ("gated_register", "gated registers"),
+    ("ungated_register", "ungated registers"),
+    ("hold_buffer", "hold buffers"),
+    ("combinational", "other cells"),
+    ("ports", "ports"),
+)
+UNIT_ROWS = 15
 UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
 ANNOTATED_PERCENT = 95.0
 
@@ -102,7 +113,38 @@ def power(args, window, scope):
     if total_pins == 0 or "unannotated" not in counts:
         raise RuntimeError(f"no activity annotation report for the {window.name} window, see {log_path}")
     annotated = 100.0 * (total_pins - counts["unannotated"]) / total_pins
-    return float(match.group(1)), float(match.group(2)), annotated
+    groups = dict((name, (float(watts), int(cells)))
+                  for name, watts, cells in re.findall(r"^BREAKDOWN group (\w+) (\S+) (\d+)$", text, re.M))
+    missing = [name for name, _ in GROUPS + (("macro", ""),) if name not in groups]
+    if missing:
+        raise RuntimeError(f"no breakdown of {', '.join(missing)} in the {window.name} window, see {log_path}")
+    units = {}
+    for unit, group, watts in re.findall(r"^BREAKDOWN unit (\S+) (\w+) (\S+)$", text, re.M):
+        if group != "macro":
+            units.setdefault(unit, {})[group] = float(watts)
+    return float(match.group(1)), float(match.group(2)), annotated, groups, units
+
+
+def report_breakdown(groups, units):
+    # by group, standard cells then macros
+    print(f"idle_power: {'group':<30} {'idle mW':>9} {'load mW':>9} {'idle cells':>10} {'idle share':>10}")
+    idle_total = sum(groups["idle"][name][0] for name, _ in GROUPS)
+    for name, title in GROUPS:
+        idle, cells = groups["idle"][name]
+        load = groups["load"][name][0]
+        print(f"idle_power: {title:<30} {idle * 1e3:9.4f} {load * 1e3:9.4f} {cells:10d} {100.0 * idle / idle_total:9.1f}%")
+    print(f"idle_power: {'macros (not counted)':<30} {groups['idle']['macro'][0] * 1e3:9.4f} "
+          f"{groups['load']['macro'][0] * 1e3:9.4f}")
+
+    # units with the most idle power, and their largest group
+    titles = dict(GROUPS)
+    ranked = sorted(units["idle"].items(), key=lambda item: -sum(item[1].values()))
+    print(f"idle_power: {'unit':<42} {'idle mW':>9} {'load mW':>9}  largest idle group")
+    for unit, split in ranked[:UNIT_ROWS]:
+        load = sum(units["load"].get(unit, {}).values())
+        group, watts = max(split.items(), key=lambda item: item[1])
+        print(f"idle_power: {unit:<42} {sum(split.values()) * 1e3:9.4f} {load * 1e3:9.4f}  "
+              f"{titles.get(group, group)} {watts * 1e3:.4f}")
 
 
 def main():
@@ -171,9 +213,11 @@ def main():
     # power of each window, standard cells alone
     scope = f"{args.bench_top}/{args.dut}"
     figures_mw = {}
+    groups = {}
+    units = {}
     for window in windows:
         try:
-            total, macro, annotated = power(args, window, scope)
+            total, macro, annotated, groups[window.name], units[window.name] = power(args, window, scope)
         except (OSError, RuntimeError, subprocess.TimeoutExpired) as error:
             return fail(str(error))
         cells = (total - macro) * 1e3
@@ -184,6 +228,7 @@ def main():
             return fail(f"only {annotated:.1f}% of pins have activity in the {window.name} window")
     if figures_mw["load"] <= 0:
         return fail("no standard-cell power under load")
+    report_breakdown(groups, units)
 
     share = 100.0 * figures_mw["idle"] / figures_mw["load"]
     print(f"idle_power: {args.corner} corner, idle standard-cell power {share:.2f}% of full load")

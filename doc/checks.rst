@@ -110,6 +110,11 @@ The check fails when the run does not end with ``BENCH PASS``, when a window
 bound is missing, or when less than 95% of the pins receive activity from the
 trace.
 
+The log also breaks both windows down by group (the clock tree up to the clock
+gates, the gates, the tree behind them, gated and ungated registers, hold
+buffers, other cells and ports) and by unit. The breakdown is a report only, and
+the pass or fail rests on the total.
+
 Reset and unknown values
 ------------------------
 

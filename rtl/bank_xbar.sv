@@ -2,6 +2,8 @@ module bank_xbar
   import moth_pbc_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic [3:0]            release_pair,
   input  logic [7:0]            release_row,
@@ -25,6 +27,7 @@ module bank_xbar
   logic [PAIRS+1:0]      source;
   logic [RECORD_W-1:0]   pair_data [PAIRS];
   logic [RECORD_W-1:0]   selected [PAIRS + 2];
+  logic                  source_clk;
 
   for (genvar g = 0; g < 2; g++) begin : g_group
     assign read_group[g] = release_pair[2 * g] | release_pair[2 * g + 1];
@@ -54,7 +57,14 @@ module bank_xbar
   end
 
   // record select, in the clock after the read
-  always_ff @(posedge clk) begin
+  clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      (rst | (|release_pair) | (|release_rbuf) | (|source)),
+    .test_enable (scan_en),
+    .gated_clk   (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
     source <= {release_rbuf, release_pair};
   end
 

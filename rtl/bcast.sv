@@ -35,6 +35,8 @@ module bcast
   logic [BCAST_SLOTS*LANE_DATA_W-1:0]   quarter_bus;
   logic [2*BCAST_SLOTS-1:0]             slot_tile;
   logic [LANES-1:0]                     stall;
+  logic                                 state_enable;
+  logic                                 state_clk;
 
   // A slot frees on the edge its last lane takes its last quarter, and the stage
   // behind may write it on that same edge. This is what keeps four slots at one
@@ -54,8 +56,19 @@ module bcast
   // lowest available slot
   assign write_slot = {BCAST_SLOTS{in_valid}} & available & (~available + 1'b1);
 
+  // Slot state, release order and phase move only while a record arrives, a
+  // slot is occupied or a freed slot is still being reported.
+  assign state_enable = rst | in_valid | (|occupied) | (|slot_freed);
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
   // occupancy and pending lanes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (rst) begin
       occupied <= '0;
       pending <= '0;
@@ -81,7 +94,7 @@ module bcast
     for (genvar j = i + 1; j < BCAST_SLOTS; j++) begin : g_pair
       logic i_older;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge state_clk) begin
         if (rst) begin
           i_older <= 1'b0;
         end else if (write_slot[i]) begin
@@ -99,7 +112,7 @@ module bcast
   // The phase holds while every slot is empty, so the quarter bus is still at idle.
   assign next_phase = phase + {1'b0, |occupied};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (rst) begin
       phase <= 2'd0;
     end else begin

@@ -36,6 +36,8 @@ module bcast_lane
   logic [LANE_DATA_W-1:0]   next_data;
   logic [1:0]               next_tile;
   logic                     beat_clk;
+  logic                     state_enable;
+  logic                     state_clk;
 
   // oldest slot that still holds this lane's bit
   for (genvar s = 0; s < BCAST_SLOTS; s++) begin : g_select
@@ -67,11 +69,22 @@ module bcast_lane
     end
   end
 
+  // Lane state only moves with a credit, a slot to serve, a beat to end or a
+  // phase step, so its clock stops when the lane and the slots are empty.
+  assign state_enable = rst | lane_credit | credit_in | lane_valid | has_slot | (next_phase != phase);
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
   // Whether the lane already took the quarter on the bus (have) and whether it is
   // the only one left (last) are registered a clock ahead from the next phase, to
   // keep the phase decode off the slot-free path. A credit counts one clock after
   // the pin is sampled, so the lane can spend it on a beat three edges later.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (rst) begin
       credit_in <= 1'b0;
       credits <= 4'(LANE_CREDITS);

@@ -264,6 +264,8 @@ module cache_core
 
   bank_xbar u_bank_xbar (
     .clk              (core_clk),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
     .release_pair     (release_pair),
     .release_row      (release_row),
     .release_rbuf     (release_rbuf),

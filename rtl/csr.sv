@@ -3,6 +3,7 @@ module csr
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   input  logic                  csr_awvalid,
   output logic                  csr_awready,
@@ -59,13 +60,26 @@ module csr
   logic [1:0]            control;
   logic [2:0]            command;
   logic                  block_idle;
+  logic                  port_enable;
+  logic                  port_clk;
 
   // One transaction at a time. Address and data of a write are taken together,
   // and a write goes ahead of a read offered in the same clock.
   assign port_free = !(write_accept || write_respond || read_accept || read_respond);
   assign write_offered = csr_awvalid && csr_wvalid;
 
-  always_ff @(posedge clk) begin
+  // Handshakes, settings and commands change only with a request on the port,
+  // a transaction in progress or a command pulse to end.
+  assign port_enable = rst | csr_awvalid | csr_arvalid | !port_free | (|command);
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       write_accept <= 1'b0;
       write_respond <= 1'b0;
@@ -97,7 +111,7 @@ module csr
   assign write_mapped = csr_awaddr[CSR_ADDR_W-1:2] <= REG_LANE_STALL_COUNT[CSR_ADDR_W-1:2];
   assign write_lands = write_accept && csr_wstrb[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
       control <= 2'b11;
       command <= 3'b000;
@@ -113,7 +127,7 @@ module csr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (write_accept) begin
       csr_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
     end

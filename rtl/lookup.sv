@@ -133,6 +133,10 @@ module lookup
   logic              stall;
   logic              advance;
 
+  // control clock
+  logic              control_enable;
+  logic              control_clk;
+
   // drain and sweep
   always_comb begin
     mode_next = mode;
@@ -155,7 +159,18 @@ module lookup
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // Mode and the stage valids change only with an entry, a lookup in flight, a
+  // drain or sweep, or an invalidate.
+  assign control_enable = rst | entry_valid | s2_valid | s3_valid | (mode != RUN) | cmd_invalidate;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       mode <= SWEEP;
       sweep_set <= '0;
@@ -332,7 +347,7 @@ module lookup
   end
 
   // cycle 2 register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
       s2_fresh <= 1'b0;
@@ -352,7 +367,7 @@ module lookup
   end
 
   // cycle 3 register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
     end else begin

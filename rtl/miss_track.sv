@@ -113,10 +113,27 @@ module miss_track
   logic               filled_now;
   logic               any_occupied;
 
+  // control clock
+  logic               control_enable;
+  logic               control_clk;
+
+  // Request queue, ID table, beat count and error flag change only with a
+  // request, an outstanding read, a beat or a command. l2_rready rises in the
+  // first clock after reset, so a low l2_rready also opens the gate.
+  assign control_enable = rst | request | (queue_count != 2'd0) | l2_arvalid | (|id_busy) | l2_rvalid
+                        | (beat_count != 2'd0) | complete_seen | cmd_clear_error | ~l2_rready;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   assign queue_push = request;
   assign queue_pop = ar_load;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       queue_count <= '0;
     end else begin
@@ -167,7 +184,7 @@ module miss_track
 
   assign ar_load = (queue_count != 2'd0) & id_free_any & (~l2_arvalid | l2_arready);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       l2_arvalid <= 1'b0;
     end else if (ar_load) begin
@@ -204,7 +221,7 @@ module miss_track
     assign load_here = ar_load & (id_free == 4'(i));
     assign write_here = beat_go & (beat_head_id == 4'(i));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (rst) begin
         id_busy[i] <= 1'b0;
       end else if (load_here) begin
@@ -214,7 +231,7 @@ module miss_track
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (load_here) begin
         id_slot[i] <= queue_head[SLOT_W-1:0];
         id_second[i] <= 1'b0;
@@ -229,7 +246,7 @@ module miss_track
     beat_accept |-> id_busy[l2_rid]);
 `endif
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       l2_error <= 1'b0;
     end else if (beat_accept && l2_rresp != 2'b00) begin
@@ -246,7 +263,7 @@ module miss_track
                         | (beat_pop & beat_count == 2'd2);
   assign beat_tail_load = beat_accept & (beat_count != 2'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       beat_count <= '0;
       l2_rready <= 1'b0;
@@ -333,7 +350,7 @@ module miss_track
 
   // Held entries see a line complete one clock after its second beat is
   // written, when the slot table shows it too.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       complete_seen <= 1'b0;
     end else begin
@@ -341,7 +358,7 @@ module miss_track
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     complete_seen_slot <= complete_slot;
   end
 

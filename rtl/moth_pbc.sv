@@ -283,6 +283,7 @@ module moth_pbc
   csr u_csr (
     .clk                (cfg_clk),
     .rst                (cfg_rst),
+    .scan_en            (scan_en),
     .csr_awvalid        (csr_awvalid),
     .csr_awready        (csr_awready),
     .csr_awaddr         (csr_awaddr),

@@ -63,6 +63,9 @@ module pend_queue
   logic                arrive;
   logic                release_valid;
   logic                list_clk;
+  logic                control_active;
+  logic [1:0]          control_settle;
+  logic                control_clk;
 
   logic [TILES-1:0]    head_valid;
   logic [TILES-1:0]    head_ready;
@@ -140,7 +143,23 @@ module pend_queue
   assign release_fresh = |(winner & fresh_here);
   assign arrive = fresh_valid & ~release_fresh;
 
-  always_ff @(posedge clk) begin
+  // Pointer, tokens, ring tail and the oldest position move only while entries
+  // arrive, wait or leave, or tokens come back. The oldest position lags the
+  // tail by two registered rounds, so the gate stays open two clocks longer.
+  assign control_active = rst | fresh_valid | ~empty | rec_valid | (|slot_freed);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_active | (|control_settle)),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    control_settle <= {control_settle[0], control_active};
+  end
+
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       pointer <= '0;
       rec_valid <= 1'b0;
@@ -170,7 +189,7 @@ module pend_queue
 
   assign tokens_next = tokens - TOKEN_W'(release_valid) + returned;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       tokens <= TOKEN_W'(RELEASE_TOKENS);
       token_any <= 1'b1;
@@ -204,7 +223,7 @@ module pend_queue
 `endif
 
   // ring position and age of the oldest unreleased entry
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       ring_tail <= '0;
     end else begin
@@ -226,7 +245,7 @@ module pend_queue
     assign position[t] = head_valid[t] ? head_index[t] : ring_tail;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       oldest_pair[0] <= '0;
       oldest_pair[1] <= '0;

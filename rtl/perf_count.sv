@@ -45,13 +45,28 @@ module perf_count
   logic [2:0]                         command_start;
   logic                               clear;
   logic [EVENTS-1:0][CSR_DATA_W-1:0]  count;
+  logic [2:0]                         command_in;
+  logic                               sample_enable;
+  logic                               sample_clk;
 
   assign event_in = {ev_lane_stall, ev_input_stall, ev_l2_req, ev_merge, ev_miss, ev_hit, ev_accept};
 
   // Settings and commands are cfg_clk registers, taken over once on the
   // synchronous core_clk. A command is a pulse of one cfg_clk cycle and acts on
   // its rising edge only, so a reset of the register side never issues one.
-  always_ff @(posedge clk) begin
+  // The samples are clocked only while an input differs from its sample.
+  assign command_in = {command_clear_error, command_clear_counters, command_invalidate};
+  assign sample_enable = rst | (|event_in) | (|event_seen) | (set_run != run_seen) | (set_count_en != count_en_seen)
+                       | (command_in != command_seen) | (command_seen != command_last) | (first_sweep & ~status_busy);
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (rst) begin
       event_seen <= '0;
       run_seen <= 1'b0;
@@ -63,7 +78,7 @@ module perf_count
       event_seen <= event_in;
       run_seen <= set_run;
       count_en_seen <= set_count_en;
-      command_seen <= {command_clear_error, command_clear_counters, command_invalidate};
+      command_seen <= command_in;
       command_last <= command_seen;
       first_sweep <= first_sweep & status_busy;
     end

@@ -17,9 +17,17 @@ module record_fifo
   logic [RECORD_FIFO_PTR_W-1:0] read_ptr;
   logic [RECORD_FIFO_PTR_W:0]   count;
   logic [WIDTH-1:0]             entry [RECORD_FIFO_DEPTH];
+  logic                         pointer_clk;
 
   // pointers and fill level
-  always_ff @(posedge clk) begin
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (push | pop | rst),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (rst) begin
       write_ptr <= '0;
       read_ptr <= '0;
