@@ -413,13 +413,15 @@ dict for {chain members} $chains {
       error "chain $chain would end on synchronizer flop [[lindex $members end] getName]"
     }
   }
-  # the scan_out buffer is held from repair as a port buffer, and is let go for the move only
+  # The scan_out buffer is held from repair as a port buffer, so it stands at its
+  # port, and repair buffers the wire from the new last flop to it.
   set buffer [dict get $tails $chain]
   set held [$buffer isDoNotTouch]
   $buffer setDoNotTouch 0
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $previous
-  $buffer setLocation {*}[[lindex $members end] getLocation]
+  set box [[lindex [[[$buffer findITerm Y] getNet] getBTerms] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch $held
   puts [format "scan chain %2d: %5d flops, %4d changes of leaf" $chain [llength $members] $leaf_changes]
