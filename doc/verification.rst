@@ -384,13 +384,12 @@ a miss that waits for a release token.
 Results
 -------
 
-The latest function checks ran in the verification worktree at commit 29ebb98,
-with ``signoff run signoff/moth_pbc.toml --only
-lock,design,bench,coverage,mutants -j 3``. ``signoff-func`` ran on that commit
-as it stands. ``signoff-func2`` ran with the changes described here, which are
-not yet committed on it: the gated RTL checks, the fenced-fill scenario in
-``fill_race`` and the check cases. The lock check had nothing to compare in the
-worktree (N/A).
+These function checks ran at commit 29ebb98, with ``signoff run
+signoff/moth_pbc.toml --only lock,design,bench,coverage,mutants -j 3``.
+``signoff-func`` ran on that commit as it stands. ``signoff-func2`` ran with the
+changes described here on top of it, before they were committed as 3eb1ffc: the
+gated RTL checks, the fenced-fill scenario in ``fill_race`` and the check cases.
+The lock check had no lock to compare in that checkout (N/A).
 
 ================= ============= ========== ========== ================= ========
 Run folder        Bench runs    Lines      Branches   Mutants, all      Control

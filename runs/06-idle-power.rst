@@ -9,8 +9,8 @@ run it printed one total a window. It now also splits both windows by group and
 by unit, and the pass or fail is still the total against 15%.
 
 Both layouts were built by ``make layout-final`` from their own synthesis. The
-one before is commit 29ebb98. The one after is 29ebb98 with uncommitted RTL
-changes on top, and the flow is unchanged.
+one before is commit 29ebb98. The one after is 29ebb98 with the RTL changes
+that were then committed as 83c96e5, and the flow is unchanged.
 
 Cause
 -----

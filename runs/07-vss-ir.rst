@@ -3,7 +3,7 @@ Run 07: static drop on VSS at the pending-queue macros
 
 ``make layout-final`` and sign-off's ``ir`` check on the layout of 29ebb98 (before),
 and on 29ebb98 with a new bump plan and a denser grid over the pending-queue macros
-(after), from the same synthesized netlist. Each ir figure below comes from
+(after, committed as d1b295a), from the same synthesized netlist. Each ir figure below comes from
 ``signoff run signoff/moth_pbc.toml --only ir -j 2``, which ran the workload on the
 final netlist for its power (121 mW in every run). ``signoff/power.toml`` was written
 by ``make power-sources POWER_DEF=build/layout/final.def`` for each layout.

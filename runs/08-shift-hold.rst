@@ -4,7 +4,7 @@ Run 08: scan chains stitched in clock-tree order
 ``make kit`` and ``make layout-final`` from an empty build folder at 29ebb98
 (before), and ``make layout-final`` from an empty layout folder at 29ebb98+
 (after), which is that commit with the changes to ``flow/cts.tcl`` and
-``flow/scan_stitch.tcl`` that this record describes. Synthesis, the floorplan
+``flow/scan_stitch.tcl`` that this record describes (committed as 064b131). Synthesis, the floorplan
 and placement through stage 6 are identical in both builds. Only the clock
 tree stage and the stages after it differ.
 

@@ -8,9 +8,10 @@ through the clock tree, global routes at global route, extraction from detailed
 route on. Overflow counts gcell edges over the adjusted capacity of global
 routing, and DRC the markers the router leaves. Cells are standard cells without
 taps and fillers. The core is 261.90 by 164.16 um (42,994 um2) in every run.
-Every run lays out the synthesized netlist of the RTL of dc74845, which later
-commits left unchanged. Run 00's cell count is that netlist's. A commit with a plus sign is that commit
-with the flow of the run's record, before it was committed.
+Runs 00 to 05 lay out the synthesized netlist of the RTL of dc74845, and later
+runs that of their own commit. Run 00's cell count is that netlist's. A commit with
+a plus sign is that commit with the changes of the run's record, before they were
+committed. A field that the run's record does not give is left empty.
 
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 Run                                  Commit    Stage reached    Setup    TNS      Hold SS / FF      Overflow   DRC     Core um2 Cells
@@ -23,6 +24,10 @@ Run                                  Commit    Stage reached    Setup    TNS    
                                                                                                                pins
 04 extraction (`04`_)                a2a9f4c+  9_route          +77.2    0        +30.6 / +9.4      42         0       42,994   44,912
 05 final views (`05`_)               a2a9f4c+  final views      +58.1    0        +32.3 / +10.5     34         0       42,994   44,794
+06 idle power (`06`_)                29ebb98+  final views      +50.0    0        +31.4 / +9.1                         42,994   44,413
+07 VSS drop (`07`_)                  29ebb98+  final views      +68.8    0        +29.5 / +10.2                0       42,994
+08 shift hold (`08`_)                29ebb98+  final views      +68.1    0        +43.0 / +13.0     18         0       42,994   42,113
+09 cells by unit (`09`_)             35d9570   synthesis only   not timed                                                           36,704
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -30,3 +35,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _03: 03-route-macro-pins.rst
 .. _04: 04-route-extraction.rst
 .. _05: 05-final-views.rst
+.. _06: 06-idle-power.rst
+.. _07: 07-vss-ir.rst
+.. _08: 08-shift-hold.rst
+.. _09: 09-cells-by-unit.rst
