@@ -42,10 +42,10 @@ by these targets, so the inputs below must be built first.
 Variable                  Default                        Content
 ========================= ============================== ==========================================
 ``CHECK_SYNTH_NETLIST``   ``build/synth/moth_pbc.v``     synthesized netlist
-``CHECK_FINAL_NETLIST``   ``build/layout/6_final.v``     routed netlist
-``CHECK_FINAL_DEF``       ``build/layout/6_final.def``   routed layout
-``CHECK_FINAL_GDS``       ``build/layout/6_final.gds``   merged GDS
-``CHECK_FINAL_SPEF``      ``build/layout/6_final.spef``  extracted parasitics of the routed layout
+``CHECK_FINAL_NETLIST``   ``build/layout/final.v``       routed netlist
+``CHECK_FINAL_DEF``       ``build/layout/final.def``     routed layout
+``CHECK_FINAL_GDS``       ``build/layout/final.gds``     merged GDS
+``CHECK_FINAL_SPEF``      ``build/layout/final.spef``    extracted parasitics of the routed layout
 ``CHECK_SCAN_NETLIST``    the routed netlist             stitched netlist for the scan shift
 ``CHECK_FUNC_SDC``        ``constraints/func.sdc``       sign-off constraints of mode ``func``
 ``KIT_DIR``               ``build/kit``                  kit copy with its memory list
@@ -161,6 +161,33 @@ core area of the DEF, where the core is the extent of the rows. Fill and decap
 cells are free space. The figure is reported against the plan's starting point
 of 50%, which fixed the outline at RTL freeze, and the check passes whenever it
 can be measured. The share of the area left beside the macros is printed too.
+
+Hand-off views
+--------------
+
+``make handoff-check`` checks the views that ``make handoff`` builds in
+``build/handoff``, and ``make handoff-check-bad`` (after it) runs the same
+scripts on damaged copies, each of which must fail.
+
+============================== ================================================= ==========================================
+Check                          Figure                                            Bad input
+============================== ================================================= ==========================================
+``handoff_pins``               LEF pins that differ from the DEF's in name,      lanes 3 and 4 swapped, a pin moved to
+                               direction, layer, shape or edge, lanes out of     another layer, a pin left out
+                               order on the top edge, supply pins off M9
+``handoff_views``              views that name ``fakeram_256x128``               a netlist that names it
+``handoff_timing_MODE_CORNER`` largest difference of any port's setup or hold    the slow abstract read as the fast one,
+                               slack, abstract in a wrapper against the block's  and an abstract written with ``scan_en``
+                               flat timing with its SPEF (ps), limit 10          held at 0 timed in mode scan
+============================== ================================================= ==========================================
+
+The timing check reads each abstract as one cell, puts the port budgets of the
+sign-off configuration around it and clocks the outside registers at the clock
+pin's arrival plus the abstract's fewest (early) and most (late) insertion. The
+10 ps allow for the difference between that insertion and the register that the
+block's budgets count from, and for table interpolation. The abstract cannot
+give credit for the clock path that the outside and inside registers share, so
+its slack can also read lower than the flat slack by that credit.
 
 Bad inputs
 ----------

@@ -166,9 +166,12 @@ total                                         about 70 mW, 100 mA on each rail
 ============================================= ===================================
 
 The macro figures are the specification's assumptions, since the macros have no
-power model. The standard-cell figure is an estimate until the workload has run
-on the routed netlist. At idle (clocks running, no primitives) standard-cell
-power is at most 15% of its full-load figure.
+power model. On the routed layout of 56b528f the workload run gives 22.3 mW of
+standard-cell power at full load and 2.5 mW at idle (11.18%, limit 15%), at the
+typical corner. Sign-off's power check on the same layout reads 120.6 mW for the
+whole block, with the memories' Liberty power added to the specification's
+figures, which is about 172 mA on each rail at 0.70 V. Both are estimates,
+because the memory views are typical only.
 
 The block's grid is fed from bumps of 16 um in four rows 50 um apart and ten
 columns 25 um apart, centred on the block. The rails alternate along each row,
@@ -183,37 +186,157 @@ layout of run 07 (29ebb98 with that run's grid). The drop above the feed points
 core's share. A different bump plan needs the block's analysis rerun with its
 feed points.
 
+Scan
+----
+
+Scan has 16 chains of ``SDFH`` flops, each within one clock domain. Chains 0 to
+14 are on ``core_clk`` with 674 or 675 flops each, and chain 15 is on
+``cfg_clk`` with 45 flops. Chain *n* runs from ``scan_in[n]`` to
+``scan_out[n]``. The flops have only an inverted output, so a chain inverts
+between some of its flops, and the scan shift check flushes every chain with
+that in mind. The reset synchronizers are on no chain. ``scan_en`` selects the
+shift path of every scan flop and the test enable of every clock gate, so the
+gated registers shift too. In mode ``func`` the shader core must hold
+``scan_en`` at 0. Shift is timed at 100 MHz (mode ``scan``), with both clocks
+running. The chains follow the clock trees of the routed layout, so their
+order changes with every layout, and the final netlist gives it.
+
+Memories
+--------
+
+=================== ====== ====================================== =========================
+Memory              Count  Use                                    Unit
+=================== ====== ====================================== =========================
+fakeram_256x64      16     data banks, four bank pairs of four    bank crossbar
+                           macros, in two groups
+fakeram7_128x64     2      tags                                   lookup
+fakeram7_64x256     2      return buffer                          miss and return tracking
+fakeregfile_128x64  2      pending queue                          miss and return tracking
+=================== ====== ====================================== =========================
+
+The block uses these four memories of the kit's memory release and never the
+withdrawn ``fakeram_256x128``. ``kit/setup.sh DIR`` copies the installed ASAP7
+memory views into ``DIR`` without ``fakeram_256x128`` or any file that names
+it, and ``kit/setup.sh --check DIR`` checks such a copy. ``kit/memories.txt``
+lists the four memories used. Nothing else in the kit is copied or changed.
+The kit has no layout for these memories, so the block's GDS holds them as
+empty cells under their names, and the memory release's layouts are merged at
+chip level.
+
 Hand-off views
 --------------
 
-=============================== ==================================================== ==========
-View                            Content                                              State
-=============================== ==================================================== ==========
-routed database                 final layout as DEF, with the router's database      built
-GDS                             merged layout of the block                           built  
-SPEF                            extracted parasitics at the slow and fast corners    built  
-Liberty                         timing abstract at the slow and fast corners, one    built
-                                corner a file
-LEF                             abstract with pins, supply straps and obstructions   built  
-netlist                         final netlist, scan chains stitched                  built  
-SDC                             ``func.sdc`` and ``scan.sdc``                        written
-kit set-up                      ``kit/setup.sh`` with ``kit/memories.txt``           written
-=============================== ==================================================== ==========
+``make handoff`` builds every view from the final routed database into
+``build/handoff``, and runs the layout flow through ``make layout-final`` first
+where that is not up to date. The timing abstracts and the LEF are also
+committed in ``views/`` (``make handoff-release`` copies them there), and
+sign-off fails when the committed copies differ from the ones just built.
 
-``kit/setup.sh DIR`` copies the installed ASAP7 memory views into ``DIR``
-without the withdrawn ``fakeram_256x128`` or any file that names it, and
-``kit/setup.sh --check DIR`` checks such a copy. ``kit/memories.txt`` lists the
-four memories that the block uses. The kit has no layout for these memories, so
-the block's GDS holds them as empty cells under the macros' names, and the
-memory release's layouts are merged at chip level.
+============================ =========================== ================================================ ==========
+View                         File                        Content                                          Committed
+============================ =========================== ================================================ ==========
+routed database              ``moth_pbc.odb``,           final layout, as the router's database and as    no
+                             ``moth_pbc.def``            DEF
+GDS                          ``moth_pbc.gds``            merged layout, memories as empty cells under     no
+                                                         their names
+SPEF                         ``moth_pbc_ss.spef``,       extracted parasitics for the slow and the fast   no
+                             ``moth_pbc_ff.spef``        corner
+Liberty                      ``moth_pbc_ss.lib``,        timing abstract at SS and at FF                  ``views/``
+                             ``moth_pbc_ff.lib``
+LEF                          ``moth_pbc.lef``            outline, signal pins as placed, VDD and VSS on   ``views/``
+                                                         M9, obstructions on M1 to M9
+netlist                      ``moth_pbc.v``              final netlist, scan chains stitched, without     no
+                                                         fill and tap cells
+SDC                          ``moth_pbc_func.sdc``,      the mode's constraints as they resolve on the    no
+                             ``moth_pbc_scan.sdc``       routed netlist
+============================ =========================== ================================================ ==========
 
-Not yet delivered
------------------
+The kit's extraction rules hold one RC model, so there is no separate maximum
+and minimum RC. Both SPEF files hold the same extraction, named for the corner
+whose Liberty they are read with. The step stops if the rules ever hold more
+than one model, because each corner would then need its own extraction.
 
-``make layout-final`` builds the routed database, DEF, GDS, SPEF, LEF, Liberty
-views at the slow, typical and fast corners, the final netlist and the mode
-SDCs in ``build/layout/final*``. The whole sign-off run of commit 97b6459 left
-two items open: static IR drop on VSS (3.15% against 3%) and standard-cell idle
-power (15.26% of full load against 15%). The views have not been rebuilt since
-the fill-aging fix that followed that run, so the block is not signed off and
-its views are not yet a release.
+Each timing abstract is written in a session with only its own corner loaded,
+from the layout's constraints without their driving cells, so that no arc
+includes a driver at a port. ``scan_en`` is left free there, so one abstract
+serves both modes. The setup and hold arcs already contain the block's 5% OCV
+derates, and the clock-to-output arcs do not, so the shader core's own derate of
+cell delays applies to them.
+
+The SDC files are the block's sign-off constraints read on the routed netlist
+at the slow corner, with every port budget resolved against the register
+nearest the mean clock arrival (``-reference_pin``). They serve a flat run of
+the shader core with the block's netlist and SPEF. A run that uses the abstract
+instead counts the budgets from the insertion delay below.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The abstracts give each clock's insertion delay from its pin to the registers
+as a fewest and a most figure (``min_clock_tree_path`` and
+``max_clock_tree_path``). The shader core balances the clock of its registers
+that face the block to these figures. At the slew that a ``BUFx2_ASAP7_75t_R``
+gives the clock pin, the views of commit 56b528f give:
+
+========== ======= ============ ========== ==========
+Clock      Corner  Pin slew     Fewest     Most
+========== ======= ============ ========== ==========
+core_clk   SS      33 ps        233 ps     282 ps
+cfg_clk    SS      36 ps        152 ps     166 ps
+core_clk   FF      15 ps        144 ps     178 ps
+cfg_clk    FF      17 ps        100 ps     108 ps
+========== ======= ============ ========== ==========
+
+These figures leave out the 5% derate. With it, the project's clock tree check
+on the same layout reads a latest arrival of 295.2 ps with 35.0 ps of skew for
+``core_clk`` and 181.2 ps with 6.5 ps for ``cfg_clk``, at SS.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` checks the built views, and ``make handoff-check-bad``
+shows each check failing on a damaged copy.
+
+- The LEF's pins equal the DEF's in name, direction, layer, shape and edge, the
+  lanes lie in order along the top edge, the supply pins lie on M9 alone and
+  M1 to M9 are obstructed.
+- No view names ``fakeram_256x128``.
+- Each abstract, read into OpenSTA as one cell in a wrapper with the port
+  budgets, gives every port's setup and hold slack within 10 ps of the block's
+  own flat timing with its SPEF, in both modes at both corners.
+
+On the layout of 56b528f the first two pass and the timing check fails. The
+worst port slack of each interface in mode ``func`` (ps), flat and through the
+abstract, with the largest difference of any port of the interface (negative
+where the abstract reads less slack):
+
+========= ====== =========== =========== ========== =========== =========== ==========
+Ports     Check  SS flat     SS abstract SS largest FF flat     FF abstract FF largest
+========= ====== =========== =========== ========== =========== =========== ==========
+prim\_    setup  166.1       161.1       -5.0       341.6       334.6       -7.1
+prim\_    hold   78.3        77.8        -0.5       29.5        25.8        -3.7
+csr\_     setup  619.7       607.0       -14.0      831.0       822.5       -8.5
+csr\_     hold   44.1        50.7        -6.7       12.0        16.2        +4.3
+l2\_      setup  70.3        59.5        -10.8      221.4       210.0       -11.4
+l2\_      hold   65.7        65.1        -0.7       26.7        22.9        -3.9
+lane      setup  226.4       221.3       -5.2       395.0       387.7       -7.4
+lane      hold   58.3        58.1        +0.4       25.8        22.3        +3.6
+scan\_    setup  167.7       162.9       -5.5       311.0       303.8       -7.8
+scan\_    hold   70.1        70.0        -6.5       31.4        28.1        -4.3
+========= ====== =========== =========== ========== =========== =========== ==========
+
+Every difference beyond the tolerance reads the abstract pessimistic, on setup
+at ``csr_araddr`` and ``l2_rvalid``, and no port reads more than 4.3 ps better
+through the abstract. Mode ``scan`` gives the same differences. A top that
+times the block through the abstract therefore sees up to 14 ps less setup
+slack at those ports than the block has. The cause is not yet found.
+
+Open items
+----------
+
+The block is not signed off. The whole sign-off run on the layout of 56b528f
+failed only its record item, which a run with ``--record`` renews, and the
+project's own checks passed (idle power 11.18%, scan shift through all 16
+chains, clock insertion and skew, SLVT share 0%, withdrawn macro, four-state
+reset). The README gives the verdict of the latest run. The abstract timing
+check above is open in ``signoff/pending``.

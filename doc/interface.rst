@@ -317,7 +317,7 @@ Case                                             Outcome
 two lookups of one line, back to back (the two   the second waits for the first one's tag write and
 halves of a line)                                then finds the line fill pending: one L2 request,
                                                  both primitives served with the line's data
-a lookup of a line whose fill already has 15    the lookup waits until the fill completes; later
+a lookup of a line whose fill already has 15     the lookup waits until the fill completes; later
 waiting readers                                  entries wait behind it in list order
 a lookup that misses on a set whose other ways   the lookup waits until a way's fill completes;
 are all fill pending, or with no free return     later entries wait behind it in list order

@@ -27,7 +27,8 @@ Run                                  Commit    Stage reached    Setup    TNS    
 06 idle power (`06`_)                29ebb98+  final views      +50.0    0        +31.4 / +9.1                         42,994   44,413
 07 VSS drop (`07`_)                  29ebb98+  final views      +68.8    0        +29.5 / +10.2                0       42,994
 08 shift hold (`08`_)                29ebb98+  final views      +68.1    0        +43.0 / +13.0     18         0       42,994   42,113
-09 cells by unit (`09`_)             35d9570   synthesis only   not timed                                                           36,704
+09 cells by unit (`09`_)             35d9570   synthesis only                     not timed         not routed                  36,704
+10 closure (`10`_)                   56b528f   final views      +56.9    0        +33.7 / +11.4     17         0       42,994   42,706
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -39,3 +40,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _07: 07-vss-ir.rst
 .. _08: 08-shift-hold.rst
 .. _09: 09-cells-by-unit.rst
+.. _10: 10-closure.rst
