@@ -384,7 +384,37 @@ a miss that waits for a release token.
 Results
 -------
 
-These function checks ran at commit 29ebb98, with ``signoff run
+The latest figures come from the whole sign-off run on commit 56b528f
+(``signoff run signoff/moth_pbc.toml --record``, SIGNOFF PASS), whose bench,
+gatesim, coverage and mutant checks ran the testbench on the RTL of the
+clock-gated units, and from the project's idle-power check in ``make signoff``
+on the same layout.
+
+============================== ================================================= =========================
+Figure                         Value                                             Source
+============================== ================================================= =========================
+bench                          15 of 15 items, all 11 runs pass                  sign-off bench
+gatesim                        22 of 22 items, on the synthesized and the final  sign-off gatesim
+                               netlists
+line coverage                  100% (691 of 691)                                 sign-off coverage
+branch coverage                100% (284 of 284)                                 sign-off coverage
+mutants, all modules           29 of 30 (bar 85%), survivor 9 in                 sign-off mutants
+                               ``tile_list.sv``, see Mutants
+mutants, control logic         20 of 20 (bar 70%), 2 others proved equivalent    sign-off mutants
+``hit_latency_cycles``         8 (limit 9)                                       ``+test=workload``
+``hit_prims_per_kcycle``       1000 with ``decomp_width`` 16                     ``+test=workload``
+load window                    1,424 to 4,024 ns                                 ``+test=workload``
+idle window                    4,308 to 6,808 ns                                 ``+test=workload``
+idle standard-cell power       2.49 mW against 22.26 mW at full load, 11.18%     ``checks/idle_power.py``,
+                               (limit 15%), typical corner                       routed netlist and SPEF
+============================== ================================================= =========================
+
+The idle-power check runs the workload on the routed netlist in the four-state
+simulator with the memory models and cuts the two windows from its trace, so its
+window bounds (1,415 to 4,015 ns and 4,299 to 6,799 ns) differ from the
+sign-off run's by a few clocks.
+
+The function checks below ran at commit 29ebb98, with ``signoff run
 signoff/moth_pbc.toml --only lock,design,bench,coverage,mutants -j 3``.
 ``signoff-func`` ran on that commit as it stands. ``signoff-func2`` ran with the
 changes described here on top of it, before they were committed as 3eb1ffc: the

@@ -15,59 +15,69 @@ The routed layout: data banks in two rows at the bottom, tag and pending-queue
 memories at the left, return buffer at the right, lane outputs along the top
 edge.
 
+Release 1.0
+-----------
+
+Release 1.0 contains the RTL, testbench, constraints, flow, sign-off
+configuration, the timing abstracts and LEF in `views/`, and the documents, all
+at the release commit. The release run is recorded in
+[runs/11-release.rst](runs/11-release.rst), with the commit it ran on and its
+verdict. What stays open is under Status. The GDS, SPEF, netlist and routed
+database are rebuilt by `make handoff` and are not committed.
+
 Targets and results
 -------------------
 
 Figures come from the whole sign-off run on the routed layout of commit
-97b6459 (`signoff run signoff/moth_pbc.toml`), from the project's own checks on
-the same layout (`make checks`), and from the testbench's workload run. That
-run ended SIGNOFF FAIL; its failures are listed under Status. Memory power and
-every path through a memory rest on the kit's typical-only memory views, so
-they are estimates.
+56b528f (`signoff run signoff/moth_pbc.toml --record`, SIGNOFF PASS, console
+output in `runs/signoff/56b528f-record.txt`), from `make signoff` on the same
+layout for the project's own checks, and from the testbench's workload run in
+that sign-off. Memory power and every path through a memory rest on the kit's
+typical-only memory views, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup, SS with 5% OCV, both modes | 0 ps | +62.8 ps | sign-off slack |
-| hold, SS and FF | 0 ps | +10.3 ps (FF) | sign-off slack |
-| hit latency | 9 clocks | 8 clocks | `+test=workload` |
-| hit rate | 1,000 per 1,000 clocks | 1,000 | `+test=workload` |
-| decompressor width | 12 to 16 | 16 | `+test=workload` |
+| setup, SS with 5% OCV, both modes | 0 ps | +67.1 ps | sign-off slack |
+| hold, SS and FF, both modes | 0 ps | +11.3 ps (FF) | sign-off slack |
+| hit latency, primitive accept to first lane beat | 9 clocks | 8 clocks | `+test=workload`, figure `bench_hit_latency_cycles` |
+| hit rate | 1,000 per 1,000 clocks | 1,000 | `+test=workload`, figure `bench_hit_prims_per_kcycle` |
+| decompressor width | 12 to 16 | 16 | `+test=workload`, figure `bench_decomp_width` |
 | SLVT share of cells | 35% | 0% | `checks/slvt_share.py` |
-| static IR drop per rail | 3% | VDD within, VSS 3.15% (open) | sign-off ir |
-| idle standard-cell power | 15% of full load | 15.26% (open) | `checks/idle_power.py` |
-| core_clk insertion / skew | 350 / 80 ps | 295.0 / 26.7 ps | `checks/clock_tree.tcl` |
-| cfg_clk insertion / skew | 420 / 80 ps | 183.7 / 1.9 ps | `checks/clock_tree.tcl` |
-| withdrawn 256x128 macro | none | none in netlist, DEF, GDS, kit copy | `checks/withdrawn_macro.py` |
+| static IR drop, VDD / VSS | 3% | 1.64% / 2.48% | sign-off ir |
+| idle standard-cell power | 15% of full load | 11.18% (2.49 mW against 22.26 mW, typical) | `checks/idle_power.py` on the routed netlist with SPEF |
+| core_clk insertion / skew | 350 / 80 ps | 295.2 / 35.0 ps | `checks/clock_tree.tcl` |
+| cfg_clk insertion / skew | 420 / 80 ps | 181.2 / 6.5 ps | `checks/clock_tree.tcl` |
+| withdrawn 256x128 macro | none | none in netlist, DEF, GDS, kit copy and views | `checks/withdrawn_macro.py`, `checks/handoff_views.py` |
 | router DRC, DRC and LVS decks | 0 | 0 | sign-off routing, drc, lvs |
-| cells | about 50,000 | 36,389 synthesized, 44,794 routed | synthesis, run 05 |
-| core outline | 50% starting utilization | 261.90 x 164.16 um (42,994 um2) | floorplan, run 05 |
+| coverage, lines / branches | 90% | 100% / 100% | sign-off coverage |
+| mutants caught, all / control | 85% / 70% | 29 of 30 / 20 of 20 | sign-off mutants |
+| scan shift | 16 chains | 16 chains | `checks/scan_shift.py` |
+| cells | about 50,000 | 36,442 synthesized, 42,706 routed | sign-off size, run 10 |
+| die | 264.06 x 166.32 um (frozen) | 43,918 um2 | sign-off goals |
+
+The specification's estimate of about 50,000 cells is corrected in the plan
+to about 36,700 from synthesis, with the reason by unit (run 09).
 
 Status
 ------
 
-The design is not signed off. The RTL is frozen at the outline above: the
-core of 261.90 by 164.16 um (42,994 um2, die 264.06 by 166.32 um) that 50%
-utilization of the first synthesis gives at 1.6 to 1. Later RTL changes need a
-reason from a report, a review or a failing test.
+The whole sign-off run on the layout of 56b528f ended with SIGNOFF PASS for
+`moth_pbc`, the one flat level, and the project's own checks passed: scan shift
+through all 16 chains, four-state reset on RTL and netlist, clock insertion and
+skew, SLVT share, idle power, withdrawn macro and utilization (53.4%). Closed
+since the first pass: the VSS drop (run 07), idle power (run 06), the hold
+buffers on shift paths (run 08, 2,318 to 6), the port buffer of `l2_rvalid`,
+and the function checks at the current RTL (bench, gatesim, coverage, mutants).
 
-Closed in the whole run at 97b6459: lock, design, size, structure, crossings,
-equivalence and RTL comparison, placement, macros, grid, routing, DRC, LVS,
-corners, parasitics, slack, clocks, electrical, SDC, constrained, exceptions,
-power and goals. The block is flat, so flat timing across levels does not
-apply. Own checks passed: four-state reset (RTL and netlist), scan shift
-through all 16 chains, clock insertion and skew, SLVT share, withdrawn macro,
-utilization.
+Open, in `signoff/pending`: the hand-off check of the timing abstracts. Through
+the abstracts, the setup slack of `csr_araddr` and `l2_rvalid` reads up to
+14.0 ps (SS) and 11.4 ps (FF) less than the block's flat timing, against a
+tolerance of 10 ps. No port reads more than 4.3 ps better through an abstract.
+The cause is not yet found, so `make signoff` ends with that check failed. The
+worst paths and what would be tried next are in run 10.
 
-Open, in signoff/pending: static IR drop on VSS (3.15%) and idle power (15.26%).
-
-Fixed after that run: the testbench's aged-fill case in `+test=fill_race`
-showed that a waiting fill never aged past release reads on its bank group,
-which failed bench, gatesim and coverage in that run. `rtl/fill_ctrl.sv` now
-counts a fill's wait until the fill is written. At the current commit the
-bench passes all eleven runs (`signoff run --only design,bench`), and the
-mutant figures of 28 of 30 and 19 of 20 come from the testbench's run on the
-same change; the whole sign-off, gatesim and the layout have not been rerun on
-it. `runs/signoff.csv` was recorded from layout checks of 97b6459.
+The RTL is frozen at the outline above. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 Building and testing
 --------------------
@@ -77,7 +87,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks,
-the kit set-up with its bad inputs, synthesis, the layout flow through
+the testbench's assertion cases and random-start runs, the kit set-up with its
+bad inputs, synthesis, the layout flow through
 detailed placement, the equivalence check of the placed netlist against the
 RTL, the sign-off command's early check on the placed DEF, and the floorplan
 and scan check. `make signoff` rebuilds every result from a clean checkout to
@@ -89,11 +100,15 @@ GDS and runs the whole sign-off and the project's own checks.
 | `make synth` | netlist and cell count by unit in `build/synth` |
 | `make layout` | floorplan, power grid, scan, placement, `build/layout/placed.def` |
 | `make layout-final` | clock trees, routing, ECO, fill, GDS, DEF, netlist, SPEF, LEF and Liberty in `build/layout/final.*` |
+| `make handoff` | the hand-off views in `build/handoff` (see doc/integration.rst) |
+| `make handoff-check` | the views' own checks; `make handoff-check-bad` shows each failing on a damaged copy |
+| `make synth-units` | cell count by unit with the cache core's borders kept, a report only |
 | `make equivalence` | the last flow netlist proved equal to the RTL |
-| `make bench` | the testbench's runs in the four-state simulator |
+| `make bench` | the testbench's runs in Verilator, as sign-off runs them; `make sim` runs them in the four-state simulator |
+| `make tb-assert-cases` | each RTL assertion forced to fire once after reset; `make tb-random-start` runs every test from random starts |
 | `make checks` | the project's own checks (see doc/checks.rst) |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `make signoff` | everything above on the final layout, and the whole sign-off run |
+| `make signoff` | the final layout, the hand-off views, the whole sign-off run, the project's checks and the hand-off checks |
 
 The project needs these installed tools: the sign-off command `signoff`
 (only its SIGNOFF PASS counts as signed off), OpenROAD and KLayout (pictures,
