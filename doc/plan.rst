@@ -682,3 +682,12 @@ total                                                                 2.9
 The estimate uses the kit's typical Liberty values and leaves about 1.6 mW. Each
 register left ungated costs about 1.5 uW at idle, so the ungated count must stay
 under about 2,500.
+
+The routed layout showed a different split (run 06). Full load is 22.3 mW, and
+the clock tree up to the gates, not the ungated registers, is the largest idle
+part at 1.1 mW, with the hold buffers and the data pins that the testbench keeps
+switching at idle next. The 425 registers that synthesis left ungated, because
+they loaded every clock, cost 0.5 mW at their clock pins and about 0.3 mW more in
+the leaf buffers that fed them, about 1.9 uW each, and are now behind clock
+gates of their own (21 remain). Idle is
+2.5 mW, 11.2% of full load.
