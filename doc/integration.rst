@@ -329,7 +329,12 @@ Every difference beyond the tolerance reads the abstract pessimistic, on setup
 at ``csr_araddr`` and ``l2_rvalid``, and no port reads more than 4.3 ps better
 through the abstract. Mode ``scan`` gives the same differences. A top that
 times the block through the abstract therefore sees up to 14 ps less setup
-slack at those ports than the block has. The cause is not yet found.
+slack at those ports than the block has. At ``csr_araddr[10]`` the abstract's
+setup arc is 290.8 ps at the wrapper's slews, while the flat path's own delays
+give 274.9 ps (data 380.6 ps, setup 37.6 ps, clock inside the block 143.3 ps).
+The arc is the same when the abstract is written from the functional
+constraints and stays about 15 ps over the flat figure without derates, so the
+excess comes from how the abstract forms the arc. It is not yet fixed.
 
 Open items
 ----------

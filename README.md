@@ -73,7 +73,10 @@ Open, in `signoff/pending`: the hand-off check of the timing abstracts. Through
 the abstracts, the setup slack of `csr_araddr` and `l2_rvalid` reads up to
 14.0 ps (SS) and 11.4 ps (FF) less than the block's flat timing, against a
 tolerance of 10 ps. No port reads more than 4.3 ps better through an abstract.
-The cause is not yet found, so `make signoff` ends with that check failed. The
+At `csr_araddr[10]` the abstract's setup arc is about 16 ps over the figure
+that the flat path's own delays give, with or without derates, so the excess
+comes from how the abstract forms the arc. It is not yet fixed, so
+`make signoff` ends with that check failed. The
 worst paths and what would be tried next are in run 10.
 
 The RTL is frozen at the outline above. Later RTL changes need a reason from a
