@@ -29,6 +29,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 08 shift hold (`08`_)                29ebb98+  final views      +68.1    0        +43.0 / +13.0     18         0       42,994   42,113
 09 cells by unit (`09`_)             35d9570   synthesis only                     not timed         not routed                  36,704
 10 closure (`10`_)                   56b528f   final views      +56.9    0        +33.7 / +11.4     17         0       42,994   42,706
+11 release (`11`_)                   bd31f18   final views      +56.9    0        +33.7 / +11.4     17         0       42,994   42,706
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -41,3 +42,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _08: 08-shift-hold.rst
 .. _09: 09-cells-by-unit.rst
 .. _10: 10-closure.rst
+.. _11: 11-release.rst

@@ -19,11 +19,13 @@ Release 1.0
 -----------
 
 Release 1.0 contains the RTL, testbench, constraints, flow, sign-off
-configuration, the timing abstracts and LEF in `views/`, and the documents, all
-at the release commit. The release run is recorded in
-[runs/11-release.rst](runs/11-release.rst), with the commit it ran on and its
-verdict. What stays open is under Status. The GDS, SPEF, netlist and routed
-database are rebuilt by `make handoff` and are not committed.
+configuration, the timing abstracts and LEF in `views/`, and the documents. Its
+release run (`signoff run signoff/moth_pbc.toml --release`, run 11) ran on a
+clean checkout of commit bd31f18 after `make signoff` there, and ended with
+SIGNOFF PASS for `moth_pbc`. The commits after bd31f18 change only documents,
+run records and the wording of the open item. One hand-off check stays open (see
+Status). The GDS, SPEF, netlist and routed database are rebuilt by `make
+handoff` and are not committed.
 
 Targets and results
 -------------------
@@ -32,7 +34,8 @@ Figures come from the whole sign-off run on the routed layout of commit
 56b528f (`signoff run signoff/moth_pbc.toml --record`, SIGNOFF PASS, console
 output in `runs/signoff/56b528f-record.txt`), from `make signoff` on the same
 layout for the project's own checks, and from the testbench's workload run in
-that sign-off. Memory power and every path through a memory rest on the kit's
+that sign-off. The clean build of bd31f18 for release 1.0 (run 11) gave the
+same figures to the last digit. Memory power and every path through a memory rest on the kit's
 typical-only memory views, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
@@ -61,23 +64,26 @@ to about 36,700 from synthesis, with the reason by unit (run 09).
 Status
 ------
 
-The whole sign-off run on the layout of 56b528f ended with SIGNOFF PASS for
-`moth_pbc`, the one flat level, and the project's own checks passed: scan shift
-through all 16 chains, four-state reset on RTL and netlist, clock insertion and
-skew, SLVT share, idle power, withdrawn macro and utilization (53.4%). Closed
-since the first pass: the VSS drop (run 07), idle power (run 06), the hold
-buffers on shift paths (run 08, 2,318 to 6), the port buffer of `l2_rvalid`,
-and the function checks at the current RTL (bench, gatesim, coverage, mutants).
+The block is signed off by the sign-off command: `make signoff` from a clean
+checkout of bd31f18 rebuilt the layout with exactly the figures above, and its
+whole run and the release run both ended with SIGNOFF PASS for `moth_pbc`, the
+one flat level. The project's checks of the specification's other targets
+passed in the same run: scan shift through all 16 chains, four-state reset on
+RTL and netlist, clock insertion and skew, SLVT share, idle power, withdrawn
+macro and utilization (53.4%). Closed since the first pass: the VSS drop
+(run 07), idle power (run 06), the hold buffers on shift paths (run 08, 2,318
+to 6), the port buffer of `l2_rvalid`, and the function checks at the current
+RTL (bench, gatesim, coverage, mutants).
 
-Open, in `signoff/pending`: the hand-off check of the timing abstracts. Through
-the abstracts, the setup slack of `csr_araddr` and `l2_rvalid` reads up to
-14.0 ps (SS) and 11.4 ps (FF) less than the block's flat timing, against a
-tolerance of 10 ps. No port reads more than 4.3 ps better through an abstract.
-At `csr_araddr[10]` the abstract's setup arc is about 16 ps over the figure
-that the flat path's own delays give, with or without derates, so the excess
-comes from how the abstract forms the arc. It is not yet fixed, so
-`make signoff` ends with that check failed. The
-worst paths and what would be tried next are in run 10.
+Open, in `signoff/pending`: the hand-off check of the timing abstracts, so
+`make signoff` still exits with a failure. Through the abstracts, the setup
+slack of `csr_araddr` and `l2_rvalid` reads up to 14.0 ps (SS) and 11.4 ps (FF)
+less than the block's flat timing, against a tolerance of 10 ps. No port reads
+more than 4.3 ps better through an abstract, so a top timed on them is
+pessimistic there, not optimistic. At `csr_araddr[10]` the abstract's setup arc
+is about 16 ps over the figure that the flat path's own delays give, with or
+without derates, so the excess comes from how the abstract forms the arc. It is
+not yet fixed. The worst paths and what would be tried next are in run 10.
 
 The RTL is frozen at the outline above. Later RTL changes need a reason from a
 report, a review or a failing test.
