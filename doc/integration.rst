@@ -339,9 +339,12 @@ excess comes from how the abstract forms the arc. It is not yet fixed.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off run on the layout of 56b528f
-failed only its record item, which a run with ``--record`` renews, and the
-project's own checks passed (idle power 11.18%, scan shift through all 16
-chains, clock insertion and skew, SLVT share 0%, withdrawn macro, four-state
-reset). The README gives the verdict of the latest run. The abstract timing
-check above is open in ``signoff/pending``.
+Release 1.0 is signed off by the sign-off command: ``make signoff`` and the
+release run on a clean checkout of bd31f18 ended with SIGNOFF PASS (run 11), and
+the project's checks of the specification's other targets passed (idle power
+11.18%, scan shift through all 16 chains, clock insertion and skew, SLVT share
+0%, withdrawn macro, four-state reset). The abstract timing check above is open
+in ``signoff/pending``. Until it is fixed, a top that times the block through
+the abstracts sees up to 14 ps less setup slack at ``csr_araddr`` and
+``l2_rvalid`` than the block has, and a flat run with the block's netlist and
+SPEF gives the block's own figures.
