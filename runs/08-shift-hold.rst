@@ -165,8 +165,8 @@ new build from a copy of the check in the session, since the whole check stops
 at its wiring item on a routed DEF. It passed: 16 chains from ``scan_in`` to
 ``scan_out``, each on its own clock, every scan flop on a chain, no reset
 synchronizer flop on a chain, core chains of 674 to 675 flops. The equivalence
-check proved the new ``final.v`` equal to the RTL (``make equivalence
-EQCHECK_NETLIST=build/layout/final.v``, ``scan_en`` held at 0, exit 0). The
+check proved the new ``final.v`` equal to the RTL (``make equivalence`` with
+the final netlist in place of the placed one, ``scan_en`` held at 0, exit 0). The
 shift check fails as it should on a copy of the new netlist with chain 3 cut
 (``make checks_scan_cut``, 15 of 16 chains). The after build was made twice,
 incrementally and from an empty layout folder, and gave the same final DEF,
