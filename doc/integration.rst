@@ -329,12 +329,12 @@ Every difference beyond the tolerance reads the abstract pessimistic, on setup
 at ``csr_araddr`` and ``l2_rvalid``, and no port reads more than 4.3 ps better
 through the abstract. Mode ``scan`` gives the same differences. A top that
 times the block through the abstract therefore sees up to 14 ps less setup
-slack at those ports than the block has. At ``csr_araddr[10]`` the abstract's
-setup arc is 290.8 ps at the wrapper's slews, while the flat path's own delays
-give 274.9 ps (data 380.6 ps, setup 37.6 ps, clock inside the block 143.3 ps).
-The arc is the same when the abstract is written from the functional
-constraints and stays about 15 ps over the flat figure without derates, so the
-excess comes from how the abstract forms the arc. It is not yet fixed.
+slack at those ports than the block has. The abstracts are written by the router's
+timer, which gives cells such as ``u_csr._365_`` (AO332x1, A2 to Y rising) 90.5
+ps where sign-off's timer gives 78.6 ps at the same input slew and load from
+the same SPEF, and the arcs of these ports carry such differences. An abstract
+written by OpenROAD instead came out with scalar arcs and fewer of them, so it
+was not taken. It is not yet fixed.
 
 Open items
 ----------

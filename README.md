@@ -80,10 +80,9 @@ Open, in `signoff/pending`: the hand-off check of the timing abstracts, so
 slack of `csr_araddr` and `l2_rvalid` reads up to 14.0 ps (SS) and 11.4 ps (FF)
 less than the block's flat timing, against a tolerance of 10 ps. No port reads
 more than 4.3 ps better through an abstract, so a top timed on them is
-pessimistic there, not optimistic. At `csr_araddr[10]` the abstract's setup arc
-is about 16 ps over the figure that the flat path's own delays give, with or
-without derates, so the excess comes from how the abstract forms the arc. It is
-not yet fixed. The worst paths and what would be tried next are in run 10.
+pessimistic there, not optimistic. The abstracts are written by the router's timer,
+which gives some cells about 15% more delay than sign-off's timer at the same
+slew and load (`u_csr._365_`: 90.5 ps against 78.6 ps). It is not yet fixed. The worst paths and what would be tried next are in run 10.
 
 The RTL is frozen at the outline above. Later RTL changes need a reason from a
 report, a review or a failing test.
