@@ -30,6 +30,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 09 cells by unit (`09`_)             35d9570   synthesis only                     not timed         not routed                  36,704
 10 closure (`10`_)                   56b528f   final views      +56.9    0        +33.7 / +11.4     17         0       42,994   42,706
 11 release (`11`_)                   bd31f18   final views      +56.9    0        +33.7 / +11.4     17         0       42,994   42,706
+12 abstract timing (`12`_)           56b528f   hand-off views                     not timed
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -43,3 +44,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _09: 09-cells-by-unit.rst
 .. _10: 10-closure.rst
 .. _11: 11-release.rst
+.. _12: 12-abstract-timing.rst
