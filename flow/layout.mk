@@ -118,7 +118,7 @@ SDC_MODES = func scan
 MODEL_SDC = constraints/flow.sdc
 
 $(MODEL_CORNERS:%=$(LAYOUT_DIR)/final_%.lib): $(LAYOUT_DIR)/final_%.lib: $(call stamps,flow/timing_model.tcl flow/settings.tcl $(MODEL_SDC) \
-  $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef)
+  $(LAYOUT_OPTIONS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef)
 	$(call layout_stage,flow/timing_model.tcl,final_$*_lib,MODEL_CORNER=$* MODEL_SDC=$(MODEL_SDC))
 
 $(SDC_MODES:%=$(LAYOUT_DIR)/final_%.sdc): $(LAYOUT_DIR)/final_%.sdc: $(call stamps,flow/mode_sdc.tcl flow/settings.tcl constraints/%.sdc \

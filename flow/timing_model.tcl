@@ -36,4 +36,10 @@ set ::clock_tree_built 1
 read_sdc $model_sdc_file
 set_propagated_clock [all_clocks]
 
+# Timer settings that the router takes beyond OpenROAD's, from tools/, so that the model's arcs
+# are timed as sign-off times the block.
+foreach command [router_options timing_model_setup] {
+  {*}$command
+}
+
 write_timing_model -library_name moth_pbc_$corner $model_lib
