@@ -258,6 +258,7 @@ def main():
     faults = []
     compared = 0
     worst = {}
+    spreads = {}
     largest = 0.0
     for _, port in bits(ports):
         if port in CLOCKS or port in unbudgeted or port in unread:
@@ -280,8 +281,8 @@ def main():
                 faults.append(f"{port} {side}: {mine:.1f} ps flat, {theirs:.1f} ps abstract")
             key = (group_of(port), side)
             if key not in worst or mine < worst[key][0]:
-                worst[key] = [mine, theirs, port]
-            worst[key].append(difference)
+                worst[key] = (mine, theirs, port)
+            spreads.setdefault(key, []).append(difference)
 
     print(f"{args.mode} at {args.corner}: {compared} port slacks compared, tolerance {args.tolerance:g} ps")
     print("clock insertion in the abstract (clock, slew at its pin, fewest, most) and the outside registers' early and late arrival in ps:")
@@ -291,8 +292,8 @@ def main():
     if unbudgeted:
         print(f"ports without a budget in mode {args.mode}: {', '.join(unbudgeted)}")
     print(f"{'ports':8} {'check':6} {'flat':>9} {'abstract':>9} {'largest':>8}  worst port")
-    for (group, side), (mine, theirs, port, *differences) in sorted(worst.items()):
-        spread = max(differences, key=abs)
+    for (group, side), (mine, theirs, port) in sorted(worst.items()):
+        spread = max(spreads[(group, side)], key=abs)
         print(f"{group:8} {side:6} {mine:9.1f} {theirs:9.1f} {spread:+8.1f}  {port}")
     for fault in faults[:20]:
         print(f"  {fault}")
