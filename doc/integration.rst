@@ -276,7 +276,7 @@ The abstracts give each clock's insertion delay from its pin to the registers
 as a fewest and a most figure (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The shader core balances the clock of its registers
 that face the block to these figures. At the slew that a ``BUFx2_ASAP7_75t_R``
-gives the clock pin, the views of commit 56b528f give:
+gives the clock pin, the views of release 1.1 (the layout of 56b528f) give:
 
 ========== ======= ============ ========== ==========
 Clock      Corner  Pin slew     Fewest     Most
@@ -305,46 +305,61 @@ shows each check failing on a damaged copy.
   budgets, gives every port's setup and hold slack within 10 ps of the block's
   own flat timing with its SPEF, in both modes at both corners.
 
-On the layout of 56b528f the first two pass and the timing check fails. The
-worst port slack of each interface in mode ``func`` (ps), flat and through the
-abstract, with the largest difference of any port of the interface (negative
-where the abstract reads less slack):
+On the clean build of release 1.1 (commit ac8df3b, the layout of 56b528f), all
+three pass, in both modes at both corners (run 13). The worst port slack of
+each interface in mode ``func`` (ps), flat and through the abstract, with the
+largest difference of any port of the interface (negative where the abstract
+reads less slack), from ``make handoff-check`` at commit ba12875 on that build:
 
 ========= ====== =========== =========== ========== =========== =========== ==========
 Ports     Check  SS flat     SS abstract SS largest FF flat     FF abstract FF largest
 ========= ====== =========== =========== ========== =========== =========== ==========
 prim\_    setup  166.1       161.1       -5.0       341.6       334.6       -7.1
-prim\_    hold   78.3        77.8        -0.5       29.5        25.8        -3.7
-csr\_     setup  619.7       607.0       -14.0      831.0       822.5       -8.5
-csr\_     hold   44.1        50.7        -6.7       12.0        16.2        +4.3
-l2\_      setup  70.3        59.5        -10.8      221.4       210.0       -11.4
-l2\_      hold   65.7        65.1        -0.7       26.7        22.9        -3.9
+prim\_    hold   78.3        78.1        -0.3       29.5        25.8        -3.7
+csr\_     setup  619.7       623.4       -4.3       831.0       833.8       -3.1
+csr\_     hold   44.1        50.7        -6.7       12.0        16.2        -4.4
+l2\_      setup  70.3        65.5        +5.3       221.4       214.3       -7.4
+l2\_      hold   65.7        65.5        +0.4       26.7        23.0        -3.7
 lane      setup  226.4       221.3       -5.2       395.0       387.7       -7.4
 lane      hold   58.3        58.1        +0.4       25.8        22.3        +3.6
 scan\_    setup  167.7       162.9       -5.5       311.0       303.8       -7.8
-scan\_    hold   70.1        70.0        -6.5       31.4        28.1        -4.3
+scan\_    hold   70.1        70.0        +7.0       31.4        28.1        +4.5
 ========= ====== =========== =========== ========== =========== =========== ==========
 
-Every difference beyond the tolerance reads the abstract pessimistic, on setup
-at ``csr_araddr`` and ``l2_rvalid``, and no port reads more than 4.3 ps better
-through the abstract. Mode ``scan`` gives the same differences. A top that
-times the block through the abstract therefore sees up to 14 ps less setup
-slack at those ports than the block has. The abstracts are written by the router's
-timer, which gives cells such as ``u_csr._365_`` (AO332x1, A2 to Y rising) 90.5
-ps where sign-off's timer gives 78.6 ps at the same input slew and load from
-the same SPEF, and the arcs of these ports carry such differences. An abstract
-written by OpenROAD instead came out with scalar arcs and fewer of them, so it
-was not taken. It is not yet fixed.
+The largest differences are 7.0 ps (SS) and 7.8 ps (FF) in mode ``func`` and
+7.0 and 7.9 ps in mode ``scan``, against a tolerance of 10 ps. They go both
+ways: the abstracts read up to 7.9 ps less slack (``scan_in`` and ``scan_en``
+setup at FF) and up to 7.1 ps more (``l2_araddr`` setup at FF, ``scan_in[15]``
+hold at SS). Most of it comes from the check's wrapper, which clocks the
+outside registers at the abstract's insertion figures; for ``core_clk`` their
+latest arrival lies 5.0 ps (SS) and 7.2 ps (FF) after that of the register that
+the block's budgets count from. A top that times the block through the
+abstracts should therefore keep a margin of 10 ps at the block's ports, or time
+the block flat from its netlist and SPEF where a port has less.
+
+Release 1.0 failed this check by up to 14.0 ps of setup. The router's timer,
+which writes the abstracts, added a delay for the inputs of a gate that carry
+one signal switching together, which sign-off's timer does not; each abstract
+is now written with a gate's inputs timed one by one (run 13).
 
 Open items
 ----------
 
-Release 1.0 is signed off by the sign-off command: ``make signoff`` and the
-release run on a clean checkout of bd31f18 ended with SIGNOFF PASS (run 11), and
-the project's checks of the specification's other targets passed (idle power
-11.18%, scan shift through all 16 chains, clock insertion and skew, SLVT share
-0%, withdrawn macro, four-state reset). The abstract timing check above is open
-in ``signoff/pending``. Until it is fixed, a top that times the block through
-the abstracts sees up to 14 ps less setup slack at ``csr_araddr`` and
-``l2_rvalid`` than the block has, and a flat run with the block's netlist and
-SPEF gives the block's own figures.
+Release 1.1 is signed off by the sign-off command: ``make signoff`` on a clean
+checkout of ac8df3b exited with status 0 after the whole sign-off run, the
+project's checks and the hand-off checks all passed, and the release run on the
+same build ended with SIGNOFF PASS with nothing open (run 13). The project's
+checks of the specification's other targets gave idle power 11.18%, scan shift
+through all 16 chains, clock insertion and skew within their limits, SLVT share
+0%, no withdrawn macro and a clean four-state reset. Nothing is open.
+
+Limits of what was checked, which the integrator should know:
+
+- The sign-off DRC deck ran on 92 of the die's 459 windows, as the sign-off
+  command samples them.
+- The kit's extraction rules hold one RC model, so the slow and fast SPEF are
+  the same extraction.
+- The memories have typical-only timing and power views, so paths through them
+  and their power are estimates.
+- The abstracts match the block's port slacks within 10 ps, not exactly (see
+  above).

@@ -388,7 +388,9 @@ The latest figures come from the whole sign-off run on commit 56b528f
 (``signoff run signoff/moth_pbc.toml --record``, SIGNOFF PASS), whose bench,
 gatesim, coverage and mutant checks ran the testbench on the RTL of the
 clock-gated units, and from the project's idle-power check in ``make signoff``
-on the same layout.
+on the same layout. ``make signoff`` on clean checkouts of bd31f18 (release 1.0,
+run 11) and ac8df3b (release 1.1, run 13), with the same RTL and testbench,
+gave the same figures.
 
 ============================== ================================================= =========================
 Figure                         Value                                             Source
@@ -455,7 +457,7 @@ Run folder      Configuration                                Outcome
 
 A fourth run, with the failing run listed as an open item in the testbench's own
 list, was refused by the sign-off command because the project keeps its open
-items in ``signoff/pending``. That list still carries a row for the mutant
+items in ``signoff/pending``. That list then carried a row for the mutant
 check, under which ``signoff-6`` found nothing failing.
 
 ========================== =========================== =============================================

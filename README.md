@@ -15,33 +15,42 @@ The routed layout: data banks in two rows at the bottom, tag and pending-queue
 memories at the left, return buffer at the right, lane outputs along the top
 edge.
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 contains the RTL, testbench, constraints, flow, sign-off
+Release 1.1 contains the RTL, testbench, constraints, flow, sign-off
 configuration, the timing abstracts and LEF in `views/`, and the documents. Its
-release run (`signoff run signoff/moth_pbc.toml --release`, run 11) ran on a
-clean checkout of commit bd31f18 after `make signoff` there, and ended with
-SIGNOFF PASS for `moth_pbc`. The commits after bd31f18 change only documents,
-run records and the wording of the open item. One hand-off check stays open (see
-Status). The GDS, SPEF, netlist and routed database are rebuilt by `make
-handoff` and are not committed.
+release run (`signoff run signoff/moth_pbc.toml --release`, run 13) ran on a
+clean build of commit ac8df3b after `make signoff` there, and ended with
+SIGNOFF PASS for `moth_pbc` with nothing open. `make signoff` on that build
+exited with status 0: the whole sign-off run, the project's checks and the
+hand-off checks all passed. The commits after ac8df3b change only the hand-off
+timing check's report table (ba12875, its verdict unchanged and rerun on the
+same build), documents and run records.
+
+Against release 1.0 (run 11, commit bd31f18), release 1.1 closes the one item
+that 1.0 left open: the timing abstracts now give every port's slack within
+7.9 ps of the block's flat timing (tolerance 10 ps), where 1.0's were up to
+14.0 ps pessimistic. The layout, netlist and every other figure are unchanged.
+The GDS, SPEF, netlist and routed database are rebuilt by `make handoff` and
+are not committed.
 
 Targets and results
 -------------------
 
-Figures come from the whole sign-off run on the routed layout of commit
-56b528f (`signoff run signoff/moth_pbc.toml --record`, SIGNOFF PASS, console
-output in `runs/signoff/56b528f-record.txt`), from `make signoff` on the same
-layout for the project's own checks, and from the testbench's workload run in
-that sign-off. The clean build of bd31f18 for release 1.0 (run 11) gave the
-same figures to the last digit. Memory power and every path through a memory rest on the kit's
+Figures come from `make signoff` on a clean checkout of commit ac8df3b (run
+13, SIGNOFF PASS, console output in `runs/signoff/ac8df3b-clean.txt`), for the
+sign-off command's figures, the project's own checks and the testbench's
+workload run in that sign-off. They equal to the last digit those recorded on
+the layout of 56b528f (`runs/signoff/56b528f-record.txt`) and of the clean
+build of bd31f18 for release 1.0 (run 11). Memory power and every path through a memory rest on the kit's
 typical-only memory views, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | setup, SS with 5% OCV, both modes | 0 ps | +67.1 ps | sign-off slack |
 | hold, SS and FF, both modes | 0 ps | +11.3 ps (FF) | sign-off slack |
+| abstracts' port timing against flat | 10 ps, the project's tolerance | 7.0 (SS) / 7.9 (FF) ps | `checks/handoff_timing.py`, run 13 |
 | hit latency, primitive accept to first lane beat | 9 clocks | 8 clocks | `+test=workload`, figure `bench_hit_latency_cycles` |
 | hit rate | 1,000 per 1,000 clocks | 1,000 | `+test=workload`, figure `bench_hit_prims_per_kcycle` |
 | decompressor width | 12 to 16 | 16 | `+test=workload`, figure `bench_decomp_width` |
@@ -64,25 +73,29 @@ to about 36,700 from synthesis, with the reason by unit (run 09).
 Status
 ------
 
-The block is signed off by the sign-off command: `make signoff` from a clean
-checkout of bd31f18 rebuilt the layout with exactly the figures above, and its
-whole run and the release run both ended with SIGNOFF PASS for `moth_pbc`, the
-one flat level. The project's checks of the specification's other targets
-passed in the same run: scan shift through all 16 chains, four-state reset on
-RTL and netlist, clock insertion and skew, SLVT share, idle power, withdrawn
-macro and utilization (53.4%). Closed since the first pass: the VSS drop
-(run 07), idle power (run 06), the hold buffers on shift paths (run 08, 2,318
-to 6), the port buffer of `l2_rvalid`, and the function checks at the current
-RTL (bench, gatesim, coverage, mutants).
+The block is signed off by the sign-off command, and nothing is open. `make
+signoff` from a clean checkout of ac8df3b rebuilt the layout with exactly the
+figures above, its whole run and the release run both ended with SIGNOFF PASS
+for `moth_pbc`, the one flat level, and `make signoff` exited with status 0.
+The project's checks of the specification's other targets passed in the same
+run: scan shift through all 16 chains, four-state reset on RTL and netlist,
+clock insertion and skew, SLVT share, idle power, withdrawn macro and
+utilization (53.4%). The hand-off checks passed: the LEF's pins equal the
+DEF's, no view names the withdrawn macro, and the timing abstracts give every
+port's slack within 7.0 ps (SS) and 7.9 ps (FF) of the block's flat timing,
+against a tolerance of 10 ps (run 13). Closed since the first pass: the VSS
+drop (run 07), idle power (run 06), the hold buffers on shift paths (run 08,
+2,318 to 6), the port buffer of `l2_rvalid`, the function checks at the current
+RTL (bench, gatesim, coverage, mutants), and the abstracts' port timing (run
+13: the router's timer, which writes them, counted a gate's inputs carrying one
+signal as switching together, which sign-off's timer does not).
 
-Open, in `signoff/pending`: the hand-off check of the timing abstracts, so
-`make signoff` still exits with a failure. Through the abstracts, the setup
-slack of `csr_araddr` and `l2_rvalid` reads up to 14.0 ps (SS) and 11.4 ps (FF)
-less than the block's flat timing, against a tolerance of 10 ps. No port reads
-more than 4.3 ps better through an abstract, so a top timed on them is
-pessimistic there, not optimistic. The abstracts are written by the router's timer,
-which gives some cells about 15% more delay than sign-off's timer at the same
-slew and load (`u_csr._365_`: 90.5 ps against 78.6 ps). It is not yet fixed. The worst paths and what would be tried next are in run 10.
+Known limits of the checks: the sign-off DRC deck samples 92 of the die's 459
+windows; the kit has one RC model, so both SPEF files are the same extraction;
+paths through the memories and their power rest on typical-only views; one
+mutant of 30 survives (`rtl/tile_list.sv:78`, an extra memory read that no
+output shows and an RTL assertion catches, see the
+verification document).
 
 The RTL is frozen at the outline above. Later RTL changes need a reason from a
 report, a review or a failing test.
