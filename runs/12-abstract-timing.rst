@@ -58,3 +58,9 @@ The cause inside the router's timer was not found, and the check's tolerance
 was left at 10 ps. The next step would be to write the abstract in a session
 whose delays are checked against sign-off's timer cell by cell before it is
 written, or to derive the arcs from sign-off's timer directly.
+
+Closed in run 13: the router's timer added a delay for a gate's inputs that
+carry one signal switching together, which sign-off's timer does not, and the
+abstracts are now written with that off. The figure of 4.3 ps above for the
+most that a port reads better through the abstract came from a report column
+that left out some ports; run 13 gives the corrected figures.
