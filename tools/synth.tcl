@@ -11,7 +11,8 @@ read_lef -tech $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef -library $lef
 }
-set_dont_use $::env(DONT_USE_CELLS)
+# SLVT is left to the layout's timing repair
+set_dont_use [concat $::env(DONT_USE_CELLS) {*_ASAP7_75t_SL}]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
 set_thread_count $::env(THREADS)
