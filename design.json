@@ -13,6 +13,7 @@
     "rtl/fill_ctrl.sv",
     "rtl/find_first.sv",
     "rtl/fp16_to_fp32.sv",
+    "rtl/l2_read_slice.sv",
     "rtl/lookup.sv",
     "rtl/miss_track.sv",
     "rtl/pend_queue.sv",

@@ -248,3 +248,64 @@ idle-power effect held.
      - The scan ports have budgets in every mode (500 ps for the chain ports,
        200 ps for ``scan_en``).
      - sign-off's constrained check in mode ``scan``
+
+Review of the L2 read slice
+---------------------------
+
+The register slice at the L2 read data ports, added for the 1.1 GHz grade,
+moves every returned beat one clock later into the miss tracking. One reviewer,
+with the requirements, the plan, the interface specification and the changed
+RTL, worked cases through it before the layout runs were judged. The reviewer
+ran the locked testbench and three directed tests of their own on a copy of the
+project. Those tests are not part of the locked testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Shown by
+   * - S1
+     - The miss tracking's beat buffer is full, and the port takes an error
+       beat into the slice's spare register two clocks before a CLEAR_ERROR
+       write is accepted. The beat reaches the miss tracking in the clock in
+       which the clear arrives there, the set wins, and ``STATUS.L2_ERROR``
+       reads 1 for a response that came before the write.
+     - serious
+     - The slice flags an error response one clock after the port takes it,
+       and the miss tracking sets the flag from that pulse, however long the
+       beat then waits.
+     - the reviewer's directed test (a CLEAR_ERROR sweep with the return
+       buffer kept busy) fails before the fix and passes after it. The locked
+       ``registers`` run never holds an error beat in the slice, which is
+       listed in ``tb/pending``.
+   * - S2
+     - The slice's comment said that a port input meets one gate. In the
+       routed netlist ``l2_rvalid`` passes three gates to ``spare_valid`` and
+       an OR into the slice's clock-gate enable, whose clock arrives about
+       130 ps before the registers' mean.
+     - minor
+     - The comment states the gates. Timing is met (about +31 ps at SS and
+       909 ps on the router's timer).
+     - sign-off setup in mode ``func`` at SS in both grades
+   * - S3
+     - The interface and the plan said that ``l2_rready`` is low while a beat
+       cannot be written. With the slice, up to four beats (two in the slice,
+       two in the miss tracking) are taken before it falls.
+     - minor
+     - The interface and the plan now say so.
+     - none needed
+
+Cases that held: the port never takes a beat while the spare register is full,
+and beats keep their order. ``l2_rready`` is low in core reset and rises in
+the first clock after it. One beat per clock is kept while the miss tracking
+is ready, and each stall of the miss tracking costs one clock at the port. A
+beat in the slice belongs to an ID that stays busy until its second beat is
+written, so the invalidate drain and ``STATUS.IDLE`` see it. Fill aging and
+the fill fence see their input one clock later and are otherwise unchanged. A
+core reset alone with beats in the slice left every counter exact (the
+reviewer's test of 12 resets). ``STATUS.IDLE`` after a single line now comes
+one clock later and still meets the bound that *Moth-PBC verification* gives.

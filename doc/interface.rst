@@ -141,8 +141,12 @@ The port is an AXI4 read master. Each request fetches one 64-byte line as two
 beats, the lower 32 bytes first. At most one transaction is outstanding for each
 ID, so at most 16 are outstanding. Returns of different IDs may come in any
 order, and beats of different IDs may interleave. Data of a response other than
-OKAY is used as returned. ``l2_rready`` may be low while the return buffer is
-busy, and is low in reset. A request, once valid, holds until accepted.
+OKAY is used as returned. Returned beats pass a register slice at the port and
+reach the miss tracking one clock after the port takes them. ``l2_rready`` comes
+from a register. It is low in reset, rises in the first clock after it, and
+falls once four beats wait to be written, two in the slice and two in the miss
+tracking, as happens while the return buffer is busy. A request, once valid,
+holds until accepted.
 
 While ``l2_arvalid`` is 0 the other request outputs have no meaning, and while
 ``csr_rvalid`` or ``csr_bvalid`` is 0 the matching data and response outputs have
@@ -328,8 +332,8 @@ a fill and a release read on one bank group      the release read goes first; a 
                                                  eight clocks goes first in the next clock
 a beat write, a fill read and a record read on   record read first, then a fill read that has waited
 one return buffer macro                          eight clocks, then the beat write, then any other
-                                                 fill read; ``l2_rready`` is low while a beat can't be
-                                                 written
+                                                 fill read; ``l2_rready`` falls once four beats wait
+                                                 to be written
 invalidate against misses in flight              the misses complete with their fetched data, then the
                                                  sweep runs
 invalidate against an entry just accepted        the entry completes before the sweep starts
@@ -337,8 +341,9 @@ a credit return and a beat on one lane           both count; the credit count is
 ``CMD.CLEAR_COUNTERS`` against a counter         the counter reads 0 afterwards; the event is not
 increment in the same clock                      counted
 a read of a counter while it increments          the value before or after; order free
-``CMD.CLEAR_ERROR`` against a response other     ``STATUS.L2_ERROR`` reads 1 afterwards; the new
-than OKAY in the same clock                      error is kept
+``CMD.CLEAR_ERROR`` against a response other     the flag is set in the clock after the port takes
+than OKAY                                        the response; where the set and the clear meet in
+                                                 one clock, ``STATUS.L2_ERROR`` reads 1 afterwards
 a register write and a read offered together     the write first
 ================================================ =====================================================
 

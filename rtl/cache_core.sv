@@ -20,7 +20,7 @@ module cache_core
   output logic                   l2_rready,
   input  logic [3:0]             l2_rid,
   input  logic [RECORD_W-1:0]    l2_rdata,
-  input  logic [1:0]             l2_rresp,
+  input  logic                   l2_error_response,
   input  logic                   l2_rlast,
 
   input  logic                   ctrl_run,
@@ -191,7 +191,7 @@ module cache_core
     .l2_rready        (l2_rready),
     .l2_rid           (l2_rid),
     .l2_rdata         (l2_rdata),
-    .l2_rresp         (l2_rresp),
+    .l2_error_response (l2_error_response),
     .cmd_clear_error  (cmd_clear_error),
     .l2_error         (status_l2_error),
     .check_set        (check_set),

@@ -16,7 +16,7 @@ module miss_track
   output logic                      l2_rready,
   input  logic [3:0]                l2_rid,
   input  logic [RECORD_W-1:0]       l2_rdata,
-  input  logic [1:0]                l2_rresp,
+  input  logic                      l2_error_response,
 
   input  logic                      cmd_clear_error,
   output logic                      l2_error,
@@ -121,7 +121,7 @@ module miss_track
   // request, an outstanding read, a beat or a command. l2_rready rises in the
   // first clock after reset, so a low l2_rready also opens the gate.
   assign control_enable = rst | request | (queue_count != 2'd0) | l2_arvalid | (|id_busy) | l2_rvalid
-                        | (beat_count != 2'd0) | complete_seen | cmd_clear_error | ~l2_rready;
+                        | l2_error_response | (beat_count != 2'd0) | complete_seen | cmd_clear_error | ~l2_rready;
 
   clock_gate u_control_gate (
     .clk         (clk),
@@ -249,7 +249,7 @@ module miss_track
   always_ff @(posedge control_clk) begin
     if (rst) begin
       l2_error <= 1'b0;
-    end else if (beat_accept && l2_rresp != 2'b00) begin
+    end else if (l2_error_response) begin
       l2_error <= 1'b1;
     end else if (cmd_clear_error) begin
       l2_error <= 1'b0;

@@ -187,6 +187,12 @@ module moth_pbc
   logic [CSR_DATA_W-1:0]        input_stall_count;
   logic [CSR_DATA_W-1:0]        lane_stall_count;
 
+  logic                         beat_valid;
+  logic                         beat_ready;
+  logic [3:0]                   beat_id;
+  logic [RECORD_W-1:0]          beat_data;
+  logic                         error_response;
+
   // resets
   reset_sync u_core_reset_sync (
     .clk   (core_clk),
@@ -198,6 +204,23 @@ module moth_pbc
     .clk   (cfg_clk),
     .rst_n (cfg_rst_n),
     .rst   (cfg_rst)
+  );
+
+  // L2 read data, registered at the port
+  l2_read_slice u_l2_read_slice (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .scan_en        (scan_en),
+    .port_valid     (l2_rvalid),
+    .port_ready     (l2_rready),
+    .port_id        (l2_rid),
+    .port_data      (l2_rdata),
+    .port_resp      (l2_rresp),
+    .beat_valid     (beat_valid),
+    .beat_ready     (beat_ready),
+    .beat_id        (beat_id),
+    .beat_data      (beat_data),
+    .error_response (error_response)
   );
 
   // lookup, miss handling and release
@@ -215,11 +238,11 @@ module moth_pbc
     .l2_arlen        (l2_arlen),
     .l2_arsize       (l2_arsize),
     .l2_arburst      (l2_arburst),
-    .l2_rvalid       (l2_rvalid),
-    .l2_rready       (l2_rready),
-    .l2_rid          (l2_rid),
-    .l2_rdata        (l2_rdata),
-    .l2_rresp        (l2_rresp),
+    .l2_rvalid       (beat_valid),
+    .l2_rready       (beat_ready),
+    .l2_rid          (beat_id),
+    .l2_rdata        (beat_data),
+    .l2_error_response (error_response),
     .l2_rlast        (l2_rlast),
     .ctrl_run        (ctrl_run),
     .cmd_invalidate  (cmd_invalidate),

@@ -33,6 +33,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 12 abstract timing (`12`_)           56b528f   hand-off views                     not timed
 13 release 1.1 (`13`_)               ac8df3b   final views      +56.9    0        +33.7 / +11.4     17         0       42,994   42,706
 14 release 1.1 at 909 ps (`14`_)     ac8df3b   timed at 909 ps  -33.8    -1,133   +33.7 / +11.4     17         0       42,994   42,706
+15 L2 read slice (`15`_)             46fa5ad+  final views      +8.6     0        +19.7 / +9.6      15         0       42,994
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -49,3 +50,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _12: 12-abstract-timing.rst
 .. _13: 13-abstract-timing-closed.rst
 .. _14: 14-release-at-909.rst
+.. _15: 15-l2-read-slice.rst

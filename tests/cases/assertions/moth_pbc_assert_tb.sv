@@ -300,6 +300,24 @@ module moth_pbc_assert_tb;
         release dut.u_cache_core.u_prim_in.spare_valid;
       end
 
+      // L2 read slice
+      "beat_held": begin
+        force dut.u_l2_read_slice.beat_valid = 1'b1;
+        force dut.u_l2_read_slice.beat_ready = 1'b0;
+        edge_forced();
+        force dut.u_l2_read_slice.beat_valid = 1'b0;
+        edge_forced();
+        release dut.u_l2_read_slice.beat_valid;
+        release dut.u_l2_read_slice.beat_ready;
+      end
+      "no_spare_overrun": begin
+        force dut.u_l2_read_slice.spare_valid = 1'b1;
+        force dut.u_l2_read_slice.port_ready = 1'b1;
+        edge_forced();
+        release dut.u_l2_read_slice.spare_valid;
+        release dut.u_l2_read_slice.port_ready;
+      end
+
       // record queue of the decompressor
       "no_overflow": begin
         force dut.u_decomp.u_record_fifo.push = 1'b1;
