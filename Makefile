@@ -80,15 +80,24 @@ power-sources-check: $(POWER_DEF)
 model:
 	$(MAKE) -C model
 
-# the whole sign-off run on the final layout
+# The whole sign-off run of each clock grade on the one final layout. The two runs go side by
+# side, each with half the threads, into build/signoff/moth_pbc and build/signoff/moth_pbc-1100.
+# SIGNOFF_FLAGS passes --record or --release to both.
 FINAL_TARGET ?= layout-final
 FINAL_DEF ?= $(LAYOUT_DIR)/final.def
+SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff:
 	$(MAKE) $(FINAL_TARGET)
 	$(MAKE) handoff
 	$(MAKE) power-sources-check POWER_DEF=$(FINAL_DEF)
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-1000.txt 2>&1 & first=$$!; \
+	sleep 60; \
+	signoff run signoff/$(TOP).toml -D grade=-1100 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-1100.txt 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(BUILD)/signoff-1000.txt $(BUILD)/signoff-1100.txt; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status

@@ -22,6 +22,7 @@ MACRO_MODELS ?= $(sort $(wildcard macros/*.sv))
 BENCH_TOP ?= moth_pbc_tb
 BENCH_FILES ?= $(sort $(wildcard tb/*.sv))
 CHECK_WORKLOAD_ARGS ?= +test=workload +period_ns=1
+CHECK_WORKLOAD_ARGS_1100 ?= +test=workload +period_ns=0.909
 
 # kit views: every Vt flavor, and the memories from the kit copy
 CHECK_PLATFORM ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
@@ -35,7 +36,8 @@ check_libs = $(foreach flavor,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE S
 CHECK_SLOW_LIBS = $(call check_libs,SS)
 CHECK_TYPICAL_LIBS = $(call check_libs,TT)
 
-CHECK_NAMES := withdrawn_macro slvt_share clock_tree idle_power reset_xstate reset_xstate_netlist scan_shift utilization
+CHECK_NAMES := withdrawn_macro slvt_share clock_tree idle_power idle_power_1100 reset_xstate reset_xstate_netlist scan_shift \
+  utilization
 
 .PHONY: checks checks_cases checks_scan_cut $(CHECK_NAMES:%=check_%)
 
@@ -65,14 +67,15 @@ check_clock_tree:
 	CHECK_SPEF=$(CHECK_FINAL_SPEF) CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_REPORT=$(CHECK_BUILD)/clock_tree_latency.txt \
 	$(CHECK_RUN) clock_tree $(CHECK_BUILD)/clock_tree.log $(CHECK_LAYOUT) checks/clock_tree.tcl
 
-check_idle_power: $(CHECK_BUILD)/cells.v
+# idle power of each clock grade, with the workload run at its period
+check_idle_power check_idle_power_1100: check_idle_power%: $(CHECK_BUILD)/cells.v
 	@CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_TYPICAL_LIBS)" CHECK_DEF=$(CHECK_FINAL_DEF) \
-	CHECK_SPEF=$(CHECK_FINAL_SPEF) CHECK_SDC=$(CHECK_FUNC_SDC) \
-	$(CHECK_RUN) idle_power $(CHECK_BUILD)/idle_power.log \
+	CHECK_SPEF=$(CHECK_FINAL_SPEF) CHECK_SDC=$(CHECK_FUNC_SDC) CORE_CLK_PERIOD=$(if $*,909,1000) \
+	$(CHECK_RUN) idle_power$* $(CHECK_BUILD)/idle_power$*.log \
 	  $(PYTHON) checks/idle_power.py $< $(MACRO_MODELS) $(CHECK_FINAL_NETLIST) $(BENCH_FILES) \
-	  --bench-top "$(BENCH_TOP)" --plusargs "$(CHECK_WORKLOAD_ARGS)" --simulator "$(SIM_RUN)" \
+	  --bench-top "$(BENCH_TOP)" --plusargs "$(if $*,$(CHECK_WORKLOAD_ARGS_1100),$(CHECK_WORKLOAD_ARGS))" --simulator "$(SIM_RUN)" \
 	  --top-flag=$(SIM_TOP_FLAG) --trace-flag=$(SIM_TRACE_FLAG) --gate-flags="$(SIM_GATE_FLAGS)" \
-	  --layout-tool "$(CHECK_LAYOUT)" --work $(CHECK_BUILD)/idle_power
+	  --layout-tool "$(CHECK_LAYOUT)" --name idle_power$* --work $(CHECK_BUILD)/idle_power$*
 
 # The design's assertions are left out, because they fire on the unknown reset before it is first
 # asserted. The RTL instantiates the kit's clock gate.
@@ -187,7 +190,9 @@ HANDOFF_TIMER ?= sta -no_splash -exit
 # and interpolation in the abstract's tables adds up to about 2 ps. The slow view read as the
 # fast one is off by up to 279 ps.
 HANDOFF_TOLERANCE := 10
-HANDOFF_CHECK_NAMES := handoff_pins handoff_views $(foreach mode,func scan,$(foreach corner,ss ff,handoff_timing_$(mode)_$(corner)))
+# abstracts of both clock grades, each against flat timing at its own period
+HANDOFF_CHECK_NAMES := handoff_pins handoff_views $(foreach grade,_ _1100_,$(foreach mode,func scan,$(foreach corner,ss ff,\
+  handoff_timing$(grade)$(mode)_$(corner))))
 HANDOFF_CONFIG := --config signoff/moth_pbc.toml --config signoff/moth_pbc.limits.toml
 handoff_corner_libs = $(call check_libs,$(shell echo $(1) | tr a-z A-Z))
 handoff_driver_lib = $(firstword $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(shell echo $(1) | tr a-z A-Z)_nldm_2*.lib*))
@@ -213,14 +218,17 @@ check_handoff_pins:
 check_handoff_views:
 	@$(CHECK_RUN) handoff_views $(HANDOFF_CHECK)/views.log \
 	  $(PYTHON) checks/handoff_views.py $(addprefix $(HANDOFF_DIR)/moth_pbc,.odb .def .gds .v .lef _ss.spef _ff.spef \
-	  _ss.lib _ff.lib _func.sdc _scan.sdc)
+	  _ss.lib _ff.lib _func.sdc _scan.sdc _1100_ss.lib _1100_ff.lib _1100_func.sdc _1100_scan.sdc)
 
-handoff_mode = $(word 1,$(subst _, ,$(1)))
-handoff_corner = $(word 2,$(subst _, ,$(1)))
+# check names: handoff_timing_MODE_CORNER, and handoff_timing_1100_MODE_CORNER for the 1.1 GHz grade
+handoff_words = $(subst _, ,$(1))
+handoff_mode = $(word $(words $(call handoff_words,$(1))),x $(call handoff_words,$(1)))
+handoff_corner = $(lastword $(call handoff_words,$(1)))
+handoff_grade = $(if $(filter 1100,$(call handoff_words,$(1))),1100_)
 HANDOFF_TIMING_CHECKS := $(filter check_handoff_timing_%,$(HANDOFF_CHECK_NAMES:%=check_%))
 $(HANDOFF_TIMING_CHECKS): check_handoff_timing_%:
-	@$(CHECK_RUN) handoff_timing_$* $(HANDOFF_CHECK)/timing_$*.log \
-	  $(call handoff_timing,$(call handoff_mode,$*),$(call handoff_corner,$*),$(HANDOFF_DIR)/moth_pbc_$(call handoff_corner,$*).lib) \
+	@CORE_CLK_PERIOD=$(if $(call handoff_grade,$*),909,1000) $(CHECK_RUN) handoff_timing_$* $(HANDOFF_CHECK)/timing_$*.log \
+	  $(call handoff_timing,$(call handoff_mode,$*),$(call handoff_corner,$*),$(HANDOFF_DIR)/moth_pbc_$(call handoff_grade,$*)$(call handoff_corner,$*).lib) \
 	  --work $(HANDOFF_CHECK)/timing_$*
 
 # Bad inputs: copies of the built views with one fault each, and two abstracts that a slip in

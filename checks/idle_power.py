@@ -122,6 +122,11 @@ def power(args, window, scope):
     for unit, group, watts in re.findall(r"^BREAKDOWN unit (\S+) (\w+) (\S+)$", text, re.M):
         if group != "macro":
             units.setdefault(unit, {})[group] = float(watts)
+    thresholds = dict((name, (float(total), float(leakage), int(cells))) for name, total, leakage, cells
+                      in re.findall(r"^BREAKDOWN threshold (\w+) (\S+) (\S+) (\d+)$", text, re.M))
+    if not thresholds:
+        raise RuntimeError(f"no breakdown by threshold in the {window.name} window, see {log_path}")
+    units["threshold"] = thresholds
     return float(match.group(1)), float(match.group(2)), annotated, groups, units
 
 
@@ -136,9 +141,20 @@ def report_breakdown(groups, units):
     print(f"idle_power: {'macros (not counted)':<30} {groups['idle']['macro'][0] * 1e3:9.4f} "
           f"{groups['load']['macro'][0] * 1e3:9.4f}")
 
+    # threshold flavours, with their leakage
+    print(f"idle_power: {'threshold':<10} {'cells':>7} {'idle mW':>9} {'leakage mW':>10} {'load mW':>9} {'leakage mW':>10}")
+    for name in ("R", "L", "SL", "other", "macro"):
+        if name not in units["idle"]["threshold"]:
+            continue
+        idle, idle_leakage, cells = units["idle"]["threshold"][name]
+        load, load_leakage, _ = units["load"]["threshold"].get(name, (0.0, 0.0, 0))
+        print(f"idle_power: {name:<10} {cells:7d} {idle * 1e3:9.4f} {idle_leakage * 1e3:10.4f} {load * 1e3:9.4f} "
+              f"{load_leakage * 1e3:10.4f}")
+
     # units with the most idle power, and their largest group
     titles = dict(GROUPS)
-    ranked = sorted(units["idle"].items(), key=lambda item: -sum(item[1].values()))
+    ranked = sorted(((unit, split) for unit, split in units["idle"].items() if unit != "threshold"),
+                    key=lambda item: -sum(item[1].values()))
     print(f"idle_power: {'unit':<42} {'idle mW':>9} {'load mW':>9}  largest idle group")
     for unit, split in ranked[:UNIT_ROWS]:
         load = sum(units["load"].get(unit, {}).values())
@@ -159,13 +175,14 @@ def main():
     parser.add_argument("--gate-flags", default="")
     parser.add_argument("--layout-tool", required=True)
     parser.add_argument("--limit", type=float, default=15.0)
+    parser.add_argument("--name", default="idle_power", help="check name in the result line")
     parser.add_argument("--work", required=True)
     parser.add_argument("--corner", default="typical")
     args = parser.parse_args()
 
     def fail(reason):
         print(f"idle_power: {reason}")
-        print(f"CHECK idle_power FAIL - {args.limit:g}")
+        print(f"CHECK {args.name} FAIL - {args.limit:g}")
         return 1
 
     if not args.bench_top:
@@ -233,7 +250,7 @@ def main():
     share = 100.0 * figures_mw["idle"] / figures_mw["load"]
     print(f"idle_power: {args.corner} corner, idle standard-cell power {share:.2f}% of full load")
     verdict = "PASS" if share <= args.limit else "FAIL"
-    print(f"CHECK idle_power {verdict} {share:.2f} {args.limit:g}")
+    print(f"CHECK {args.name} {verdict} {share:.2f} {args.limit:g}")
     return 0 if verdict == "PASS" else 1
 
 

@@ -104,14 +104,27 @@ foreach group {clock_tree clock_gate gated_clock_tree gated_register ungated_reg
   dict set groups $group {0.0 0}
 }
 set units {}
+set thresholds {}
 set instance_sum 0.0
 set scene [sta::cmd_scene]
 foreach inst [get_cells *] {
-  set total [lindex [sta::instance_power $inst $scene] 3]
+  lassign [sta::instance_power $inst $scene] internal switching leakage total
   if {$total == 0.0} continue
   set db_inst [sta::sta_to_db_inst $inst]
   set name [$db_inst getName]
   set master [[$db_inst getMaster] getName]
+
+  # threshold flavour from the cell name, with the memories apart
+  if {[[$db_inst getMaster] isBlock]} {
+    set flavour macro
+  } elseif {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+    set flavour other
+  }
+  lassign [expr {[dict exists $thresholds $flavour] ? [dict get $thresholds $flavour] : {0.0 0.0 0}}] \
+    flavour_total flavour_leakage flavour_count
+  dict set thresholds $flavour [list [expr {$flavour_total + $total}] [expr {$flavour_leakage + $leakage}] \
+    [incr flavour_count]]
+
   if {[dict exists $cell_kind $name]} {
     set group [dict get $cell_kind $name]
   } elseif {[[$db_inst getMaster] isBlock]} {
@@ -145,4 +158,7 @@ dict for {group figures} $groups {
 puts [format "BREAKDOWN group ports %.6e 0" [expr {[dict get $found Total] - $instance_sum}]]
 dict for {key total} $units {
   puts [format "BREAKDOWN unit %s %s %.6e" {*}$key $total]
+}
+dict for {flavour figures} $thresholds {
+  puts [format "BREAKDOWN threshold %s %.6e %.6e %d" $flavour {*}$figures]
 }

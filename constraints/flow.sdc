@@ -3,8 +3,15 @@ source /opt/signoff/sdc.tcl
 # clocks
 # cfg_clk is core_clk divided by two outside the block and arrives with its
 # rising edges aligned, so both are declared on their ports and timed together.
-create_clock -name core_clk -period 1000 -waveform {0 500} [get_ports core_clk]
-create_clock -name cfg_clk -period 2000 -waveform {0 1000} [get_ports cfg_clk]
+# The layout closes at the 1.1 GHz grade's 909 ps, and the 1.0 GHz grade is
+# timed on the same layout. CORE_CLK_PERIOD gives another period.
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+    set core_period $::env(CORE_CLK_PERIOD)
+} else {
+    set core_period 909
+}
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
+create_clock -name cfg_clk -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -31,8 +31,9 @@ lookup and bank crossbar         ``lookup``, ``bank_xbar`` tag array, 4-way comp
                                                            victim choice, eight data banks, bank arbitration,
                                                            256-bit pair select
 miss and return tracking         ``miss_track``,           16-ID request table, AXI4 read master, 64-line       9,000
-                                 ``pend_queue``            return buffer and its slot table, pending queue,
-                                                           scoreboard, fill control
+                                 ``pend_queue``,           return buffer and its slot table, pending queue,
+                                 ``l2_read_slice``         scoreboard, fill control, register slice at the
+                                                           L2 read data ports
 decompress                       ``decomp``                ``DECOMP_WIDTH`` components per clock, FP16 or       6,000
                                                            base plus delta to FP32, two stages
 broadcast                        ``record_fifo``,          record FIFO, four 512-bit slots, quarter bus, 16     18,000
@@ -47,7 +48,9 @@ wrappers                         ``sram_*``,               one module per macro 
 
 The cell counts are the specification's estimates. The record FIFO was added
 after the second plan review and adds about 1,700 cells (1,100 flops, four
-clock gates and a 275-bit read multiplexer, an estimate) to the broadcast.
+clock gates and a 275-bit read multiplexer, an estimate) to the broadcast. The
+register slice at the L2 read data ports was added for the 1.1 GHz grade and
+synthesizes to about 1,400 cells with 520 flops (runs 15 and 16).
 ``cache_core`` groups the list input, lookup, miss tracking, pending queue and
 bank crossbar under one module boundary.
 
@@ -276,7 +279,8 @@ check before the miss and return tracking RTL is written.
 - Bank and return buffer macros are single port. Release reads go first, and a
   fill that has waited eight clocks takes the next one. On a return buffer macro
   the order is record read, waiting fill read, beat write, other fill read, and
-  ``l2_rready`` is low while a beat cannot be written. Because the record FIFO
+  ``l2_rready`` falls once four beats wait to be written, two in the port's
+  register slice and two in the miss tracking. Because the record FIFO
   captures every read at E4, a fill or beat write in any later clock cannot
   reach a released record.
 - Invalidate holds ``prim_ready`` low and waits until the input buffer, the
@@ -291,13 +295,20 @@ check before the miss and return tracking RTL is written.
 Clocks, resets and modes
 ------------------------
 
-=========== ======== ======================== ========================================
-Clock       Period   Domain                   Notes
-=========== ======== ======================== ========================================
-core_clk    1.0 ns   everything but registers SS, 0.63 V, 100 C
-cfg_clk     2.0 ns   AXI4-Lite slave and      core_clk divided by two outside the
-                     register file            block, rising edges aligned at the pins
-=========== ======== ======================== ========================================
+=========== ============= ======================== ========================================
+Clock       Period        Domain                   Notes
+=========== ============= ======================== ========================================
+core_clk    1.0 ns        everything but registers SS, 0.63 V, 100 C
+            (909 ps)
+cfg_clk     2.0 ns        AXI4-Lite slave and      core_clk divided by two outside the
+            (1,818 ps)    register file            block, rising edges aligned at the pins
+=========== ============= ======================== ========================================
+
+One layout serves two clock grades. The 1.0 GHz grade is the specification's.
+The 1.1 GHz grade, in parentheses, runs core_clk at 909 ps with every other
+target unchanged, the port budgets included, so the block's own share of each
+port path is 91 ps shorter (182 ps on cfg_clk). The layout is closed at 909 ps,
+and both grades are signed off on it.
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks, with 5% OCV.
 The memories' timing arcs are derated by 10% instead, because their views are
@@ -338,12 +349,16 @@ Modes and constraints
 =============== ======================= =============================== ===========================
 File            Clocks                  ``scan_en``                     Used by
 =============== ======================= =============================== ===========================
-func.sdc        1.0 ns and 2.0 ns       held at 0                       sign-off, mode ``func``
+func.sdc        1.0 ns and 2.0 ns, or   held at 0                       sign-off, mode ``func``
+                909 and 1,818 ps
 scan.sdc        both at 10 ns (100 MHz) free                            sign-off, mode ``scan``
-flow.sdc        1.0 ns and 2.0 ns       free                            synthesis and layout repair
+flow.sdc        909 and 1,818 ps        free                            synthesis and layout repair
 =============== ======================= =============================== ===========================
 
 The three files share the port budgets and differ in clocks and ``scan_en``.
+``func.sdc`` and ``flow.sdc`` take the core_clk period from the environment
+variable ``CORE_CLK_PERIOD`` in ps, which the sign-off configuration sets for each
+grade, and cfg_clk follows at twice the period.
 Clock gates are ICG cells whose test enable is ``scan_en``, and the timer passes
 no rising edge through an ICG whose enable or test enable is held at 1. If
 ``scan.sdc`` held ``scan_en`` at 1, every register behind a gate (slots, lane

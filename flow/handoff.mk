@@ -5,10 +5,11 @@ EXTRACTION_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/moth_pbc,.odb .def .gds .v)
 HANDOFF_SPEF = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/moth_pbc_%.spef)
-HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/moth_pbc_%.lib)
-HANDOFF_SDC = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/moth_pbc_%.sdc)
+# timing abstracts and mode constraints of each clock grade: 1.0 GHz, and 1.1 GHz under _1100
+HANDOFF_LIBS = $(foreach grade,_ _1100_,$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/moth_pbc$(grade)%.lib))
+HANDOFF_SDC = $(foreach grade,_ _1100_,$(HANDOFF_MODES:%=$(HANDOFF_DIR)/moth_pbc$(grade)%.sdc))
 HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/moth_pbc.lef $(HANDOFF_SDC)
-RELEASE_VIEWS = $(addprefix views/,moth_pbc_ss.lib moth_pbc_ff.lib moth_pbc.lef)
+RELEASE_VIEWS = $(addprefix views/,moth_pbc_ss.lib moth_pbc_ff.lib moth_pbc_1100_ss.lib moth_pbc_1100_ff.lib moth_pbc.lef)
 
 .PHONY: handoff handoff-release
 
@@ -37,16 +38,16 @@ define stamped_view
 endef
 
 $(HANDOFF_LIBS): $(HANDOFF_DIR)/moth_pbc_%.lib: $(LAYOUT_DIR)/final_%.lib
-	$(call stamped_view,/* generated from the routed database by make handoff (flow/timing_model.tcl at corner $*) */)
+	$(call stamped_view,/* generated from the routed database by make handoff (flow/timing_model.tcl$(if $(findstring 1100,$*), for the 1.1 GHz grade) at corner $(lastword $(subst _, ,$*))) */)
 
 $(HANDOFF_DIR)/moth_pbc.lef: $(LAYOUT_DIR)/final.lef
 	$(call stamped_view,# generated from the routed database by make handoff (flow/final.tcl))
 
 $(HANDOFF_SDC): $(HANDOFF_DIR)/moth_pbc_%.sdc: $(LAYOUT_DIR)/final_%.sdc
-	$(call stamped_view,# generated from the routed database by make handoff (flow/mode_sdc.tcl in mode $*))
+	$(call stamped_view,# generated from the routed database by make handoff (flow/mode_sdc.tcl$(if $(findstring 1100,$*), for the 1.1 GHz grade) in mode $(lastword $(subst _, ,$*))))
 
 # the committed release views, taken from a built hand-off
-handoff-release: $(HANDOFF_LIBS) $(HANDOFF_DIR)/moth_pbc.lef
+handoff-release: $(filter %_ss.lib %_ff.lib,$(HANDOFF_LIBS)) $(HANDOFF_DIR)/moth_pbc.lef
 	@mkdir -p views
 	cp $^ views/
 	@git status --short views

@@ -22,7 +22,7 @@ LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SD
 LAYOUT_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
   7_cts 8_grt 9_route 10_eco 11_fill
 FINAL_VIEWS = $(addprefix $(LAYOUT_DIR)/final,.odb .def .v .lef .spef .gds .png _ss.lib _tt.lib _ff.lib \
-  _func.sdc _scan.sdc)
+  _func.sdc _scan.sdc _1100_ss.lib _1100_ff.lib _1100_func.sdc _1100_scan.sdc)
 
 # Stages follow the content of their inputs, not their dates. Each input has an md5 stamp
 # that is rewritten only when the content differs, and the stages depend on the stamps.
@@ -112,18 +112,27 @@ $(addprefix $(LAYOUT_DIR)/final,.odb .def .v .lef .spef) &: $(call stamps,flow/f
 MODEL_CORNERS = ss tt ff
 SDC_MODES = func scan
 
+# Each clock grade has its own timing abstracts and mode constraints: final_*.lib and
+# final_*.sdc at 1.0 GHz, final_1100_*.lib and final_1100_*.sdc at 1.1 GHz.
+GRADE_PERIOD = $(if $(findstring _1100_,$(1)),909,1000)
+
 # Timing abstracts, one corner a session. They are written from the layout's constraints,
 # whose scan_en is free, so that the shift and enable arcs of mode scan stay in the model. A
 # functional file would hold scan_en at 0 and drop them.
 MODEL_SDC = constraints/flow.sdc
+MODEL_LIBS = $(MODEL_CORNERS:%=$(LAYOUT_DIR)/final_%.lib) $(LAYOUT_DIR)/final_1100_ss.lib $(LAYOUT_DIR)/final_1100_ff.lib
+MODE_SDCS = $(SDC_MODES:%=$(LAYOUT_DIR)/final_%.sdc) $(SDC_MODES:%=$(LAYOUT_DIR)/final_1100_%.sdc)
 
-$(MODEL_CORNERS:%=$(LAYOUT_DIR)/final_%.lib): $(LAYOUT_DIR)/final_%.lib: $(call stamps,flow/timing_model.tcl flow/settings.tcl $(MODEL_SDC) \
+$(MODEL_LIBS): $(call stamps,flow/timing_model.tcl flow/settings.tcl $(MODEL_SDC) \
   $(LAYOUT_OPTIONS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef)
-	$(call layout_stage,flow/timing_model.tcl,final_$*_lib,MODEL_CORNER=$* MODEL_SDC=$(MODEL_SDC))
+	$(call layout_stage,flow/timing_model.tcl,$(basename $(notdir $@))_lib,MODEL_CORNER=$(lastword $(subst _, ,$(basename $@))) \
+	  MODEL_LIB=$@ MODEL_LIBRARY=$(patsubst final%,moth_pbc%,$(basename $(notdir $@))) MODEL_SDC=$(MODEL_SDC) \
+	  CORE_CLK_PERIOD=$(call GRADE_PERIOD,$@))
 
-$(SDC_MODES:%=$(LAYOUT_DIR)/final_%.sdc): $(LAYOUT_DIR)/final_%.sdc: $(call stamps,flow/mode_sdc.tcl flow/settings.tcl constraints/%.sdc \
+$(MODE_SDCS): $(call stamps,flow/mode_sdc.tcl flow/settings.tcl constraints/func.sdc constraints/scan.sdc \
   $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef)
-	$(call layout_stage,flow/mode_sdc.tcl,final_$*_sdc,SDC_MODE=$*)
+	$(call layout_stage,flow/mode_sdc.tcl,$(basename $(notdir $@))_sdc,SDC_MODE=$(lastword $(subst _, ,$(basename $@))) \
+	  SDC_FILE=$@ CORE_CLK_PERIOD=$(call GRADE_PERIOD,$@))
 
 GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 GDS_CELLS = $(foreach lef,$(CELL_LEFS),$(PLATFORM_DIR)/gds/$(subst _1x,,$(basename $(notdir $(lef)))).gds)

@@ -21,4 +21,4 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-write_sdc $layout_dir/final_$mode.sdc
+write_sdc [env_or SDC_FILE $layout_dir/final_$mode.sdc]

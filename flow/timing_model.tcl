@@ -42,4 +42,4 @@ foreach command [router_options timing_model_setup] {
   {*}$command
 }
 
-write_timing_model -library_name moth_pbc_$corner $model_lib
+write_timing_model -library_name [env_or MODEL_LIBRARY moth_pbc_$corner] $model_lib

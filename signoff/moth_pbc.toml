@@ -1,25 +1,21 @@
-include = ["signoff/moth_pbc.limits.toml", "signoff/power.toml"]
+include = ["signoff/moth_pbc.limits.toml", "signoff/power.toml", "signoff/grade$grade.toml"]
 design = "design.json"
+
+# One layout is timed in two clock grades. The 1.0 GHz grade is the default; the
+# 1.1 GHz grade is run with -D grade=-1100 and is named moth_pbc-1100.
+name = "moth_pbc$grade"
 
 # cfg_clk is core_clk divided by two outside the block, with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [vars]
 final = "build/layout/final"
+grade = ""
 
 [files]
 synth = "build/synth/moth_pbc.v"
 def = "$final.def"
 gds = "$final.gds"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan"
-sdc = ["constraints/scan.sdc"]
 
 # port budgets that the specification leaves to the project
 # Scan ports keep the budgets that the flow closes at 1 GHz. In scan mode the
@@ -151,16 +147,3 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["scan"]
 reason = "the synchronizers are on no chain and scan bypasses no reset, so shift and capture see the functional reset structure"
-
-# release views, equal to the ones that make handoff builds
-[[rebuilt]]
-committed = "views/moth_pbc_ss.lib"
-built = "build/handoff/moth_pbc_ss.lib"
-
-[[rebuilt]]
-committed = "views/moth_pbc_ff.lib"
-built = "build/handoff/moth_pbc_ff.lib"
-
-[[rebuilt]]
-committed = "views/moth_pbc.lef"
-built = "build/handoff/moth_pbc.lef"
