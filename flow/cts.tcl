@@ -8,6 +8,26 @@ report_worst_slack -max -digits 1
 check_constraints
 set block [ord::get_db_block]
 
+# registers that launch into each memory, from the shortest paths to its inputs
+set memory_launchers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set launchers {}
+  foreach path [find_timing_paths -path_delay min -to $inputs -group_path_count 100000 -endpoint_path_count 4] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} continue
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "lib_pin_name == CLK"]
+    if {[llength $clock_pin] == 1} {
+      lappend launchers [get_full_name $clock_pin]
+    }
+  }
+  if {[llength $launchers] == 0} {
+    error "no register launches into [$inst getName]"
+  }
+  dict set memory_launchers [$inst getName] [lsort -unique $launchers]
+}
+
 # Memory clock pins are taken off their nets while the tree is built, because the builder
 # would give the memories a tree of their own, far from the flops that talk to them.
 set memory_clocks {}
@@ -178,7 +198,19 @@ proc new_clock_net {name} {
 set group_index 0
 foreach group $groups {
   lassign $group root_name clock gx gy members
-  set target [dict get $register_mean $clock]
+  # Each branch is aimed at the mean arrival of the registers that launch into its memories,
+  # less a lead by memory type, so that hold at the inputs is met by the clock arrival.
+  set launchers {}
+  foreach iterm $members {
+    lappend launchers {*}[dict get $memory_launchers [[$iterm getInst] getName]]
+  }
+  set launch_arrivals [lmap name [lsort -unique $launchers] {rise_arrival [get_pins $name] ss}]
+  set lead [tcl::mathfunc::max {*}[lmap iterm $members {
+    dict get $memory_clock_lead [[[$iterm getInst] getMaster] getName]
+  }]]
+  set target [expr {[tcl::mathop::+ {*}$launch_arrivals] / [llength $launch_arrivals] - $lead}]
+  puts [format "clock tree: memory group %d, %d launching registers at %.1f ps mean, lead %.1f ps" \
+    $group_index [llength $launch_arrivals] [expr {$target + $lead}] $lead]
   set candidates {}
   foreach net [ungated_nets [$block findNet $root_name]] {
     if {[string match memory_clock* [$net getName]]} continue

@@ -125,6 +125,13 @@ set memory_clock_buffer BUFx16f_ASAP7_75t_L
 set memory_repeater BUFx6f_ASAP7_75t_L
 set memory_repeater_span 50.0
 set memory_group_span 20.0
+# Lead of each memory's clock on the registers that launch into it, in ps at the slow corner.
+# The return buffer and tag macros take data straight from registers and want 50 ps of hold,
+# which release 1.1 met with 536 buffers on their input nets. The lead is held to 40 ps,
+# because the memories count as clock sinks and the registers already spread over about
+# 35 ps of the 80 ps skew limit. Bank and pending-queue inputs pass through logic and take
+# no lead.
+set memory_clock_lead {fakeram7_64x256 40.0 fakeram7_128x64 40.0 fakeram_256x64 0.0 fakeregfile_128x64 0.0}
 # first guess of a memory branch: buffer delay in ps, and ps per um of wire to it
 set memory_buffer_delay 25.0
 set memory_wire_delay 0.35
