@@ -11,8 +11,9 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 MACRO_MODELS := $(wildcard macros/*.sv)
 
 # kit
-# SLVT joins the Vt flavours only where timing needs it
-VT ?= RVT LVT
+# Synthesis maps to RVT and LVT. SLVT is loaded too, and only timing repair in the layout
+# takes it, on the paths that miss.
+VT ?= RVT LVT SLVT
 CELL_GROUPS := AO INVBUF OA SIMPLE SEQ
 CORNER_LIBS = $(foreach vt,$(VT),$(foreach group,$(CELL_GROUPS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2[0-2]*.lib*)))
 SLOW_LIBS := $(call CORNER_LIBS,SS)

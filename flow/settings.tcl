@@ -14,20 +14,22 @@ set kit_dir [env_or KIT_DIR build/kit]
 set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set report_dir $layout_dir/reports
 
-# libraries: the kit set-up's lists when make passes them, else RVT and LVT from the platform
+# libraries: the kit set-up's lists when make passes them, else every Vt flavour from the platform
 set tech_lef [env_or TECH_LEF $platform_dir/lef/asap7_tech_1x_201209.lef]
-set cell_lefs [env_or CELL_LEFS [list \
-  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]]
-set slow_libs [env_or SLOW_LIBS [glob -nocomplain \
-  $platform_dir/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib* \
-  $platform_dir/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*]]
-set fast_libs [env_or FAST_LIBS [glob -nocomplain \
-  $platform_dir/lib/NLDM/asap7sc7p5t_*_RVT_FF_nldm_2\[0-2\]*.lib* \
-  $platform_dir/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2\[0-2\]*.lib*]]
-set typical_libs [env_or TYPICAL_LIBS [glob -nocomplain \
-  $platform_dir/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2\[0-2\]*.lib* \
-  $platform_dir/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2\[0-2\]*.lib*]]
+set cell_lefs [env_or CELL_LEFS [lmap flavour {R L SL} {
+  string cat $platform_dir/lef/asap7sc7p5t_28_ $flavour _1x_220121a.lef
+}]]
+proc corner_libs {corner} {
+  set libs {}
+  foreach flavour {RVT LVT SLVT} {
+    lappend libs {*}[lsort [glob -nocomplain \
+      $::platform_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${corner}_nldm_2\[0-2\]*.lib*]]
+  }
+  return $libs
+}
+set slow_libs [env_or SLOW_LIBS [corner_libs SS]]
+set fast_libs [env_or FAST_LIBS [corner_libs FF]]
+set typical_libs [env_or TYPICAL_LIBS [corner_libs TT]]
 set macro_masters {fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeregfile_128x64}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
 set thread_count [env_or LAYOUT_THREADS 4]
@@ -151,7 +153,8 @@ set model_sdc [env_or MODEL_SDC constraints/flow.sdc]
 
 # fill
 # one filler set for each threshold flavour, whose implants the fillers continue
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # scan
 set scan_chain_count 16

@@ -35,6 +35,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 14 release 1.1 at 909 ps (`14`_)     ac8df3b   timed at 909 ps  -33.8    -1,133   +33.7 / +11.4     17         0       42,994   42,706
 15 L2 read slice (`15`_)             46fa5ad+  final views      +8.6     0        +19.7 / +9.6      15         0       42,994
 16 memory clock lead (`16`_)         46fa5ad+  final views      +10.7    0        +25.7 / +11.5     16         0       42,994   44,294
+17 SLVT in repair (`17`_)            46fa5ad+  final views      +30.9    0        +24.9 / +10.5     21         0       42,994   43,630
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -53,3 +54,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _14: 14-release-at-909.rst
 .. _15: 15-l2-read-slice.rst
 .. _16: 16-memory-clock-lead.rst
+.. _17: 17-slvt.rst
