@@ -487,9 +487,10 @@ puts -nonewline [report_clock_arrivals]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# repair at both corners
+# Setup is repaired at both corners here, and hold from global routes on. On placement
+# estimates the hold repair put in buffers whose paths met hold on the routed layout
+# without them (run 16).
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

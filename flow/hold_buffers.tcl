@@ -238,6 +238,10 @@ set memory_buffers {}
 foreach master $macro_masters {
   dict set memory_buffers $master [list 0 0]
 }
+set port_buffers {}
+foreach prefix {prim_ csr_ l2_ lane scan_ other} {
+  dict set port_buffers $prefix [list 0 0]
+}
 set reasons {}
 set untimed_delays 0
 
@@ -263,6 +267,17 @@ foreach chain $chains {
   }
   dict set classes $class [list [incr chain_count] [incr buffer_count [llength $members]] \
     [expr {$delay_sum + $delay}] $examples]
+  if {$class eq "port input"} {
+    set port [get_full_name [get_property $path startpoint]]
+    set interface other
+    foreach prefix {prim_ csr_ l2_ lane scan_} {
+      if {[string match $prefix* $port]} {
+        set interface $prefix
+      }
+    }
+    lassign [dict get $port_buffers $interface] port_chains port_count
+    dict set port_buffers $interface [list [incr port_chains] [incr port_count [llength $members]]]
+  }
   if {$class eq "memory input"} {
     set master [cell_of [get_property $path endpoint]]
     if {![dict exists $memory_buffers $master]} {
@@ -295,6 +310,12 @@ foreach class $class_names {
 puts $handle [format "%-20s %7d %8d %10.1f" total $total_chains $total_buffers $total_delay]
 if {$untimed_delays > 0} {
   puts $handle "$untimed_delays chains have no arrival and count 0 ps"
+}
+puts $handle ""
+
+puts $handle [format "%-20s %7s %8s" "port input" chains buffers]
+dict for {prefix counts} $port_buffers {
+  puts $handle [format "%-20s %7d %8d" $prefix {*}$counts]
 }
 puts $handle ""
 

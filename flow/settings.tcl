@@ -140,9 +140,9 @@ set memory_wire_delay 0.35
 set memory_tap_trials 8
 
 # timing repair after the tree
-# Hold is repaired to 10 ps at both corners. Global routes take up to 17 ps of fast-corner
-# hold from the placement estimates and are repaired again, and they read hold within
-# 1 ps of extraction, as sign-off does. The 10 ps are kept for the nets that an ECO
+# Setup is repaired from the tree on, and hold from global routes on, to 10 ps at both
+# corners. Global routes read hold within 1 ps of extraction, as sign-off does, where
+# placement estimates were up to 17 ps off. The 10 ps are kept for the nets that an ECO
 # routes again, and the ECO itself repairs to 3 ps on extracted wires.
 set setup_margin 0
 set hold_margin 10

@@ -36,6 +36,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 15 L2 read slice (`15`_)             46fa5ad+  final views      +8.6     0        +19.7 / +9.6      15         0       42,994
 16 memory clock lead (`16`_)         46fa5ad+  final views      +10.7    0        +25.7 / +11.5     16         0       42,994   44,294
 17 SLVT in repair (`17`_)            46fa5ad+  final views      +30.9    0        +24.9 / +10.5     21         0       42,994   43,630
+18 hold repair (`18`_)               46fa5ad+  final views      +31.6    0        +25.0 / +10.6     17         0       42,994   43,523
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -55,3 +56,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _15: 15-l2-read-slice.rst
 .. _16: 16-memory-clock-lead.rst
 .. _17: 17-slvt.rst
+.. _18: 18-hold-repair.rst
