@@ -131,6 +131,7 @@ $(CASES)/made: tests/cases/checks/make_cases.py tests/cases/checks/place_case.tc
 	  $(CHECK_LAYOUT) tests/cases/checks/place_case.tcl > $(CASES)/place_$$design.log 2>&1 || exit 1; \
 	done
 	grep -v '^ROW' $(CASES)/clock_good.def > $(CASES)/no_rows.def
+	awk '/^ROW/ && ++rows > 10 { next } { print }' $(CASES)/clock_good.def > $(CASES)/few_rows.def
 	$(PYTHON) tests/cases/checks/cut_chain.py $(CASES)/scan_good.v $(CASES)/scan_cut.v --chain 0
 	touch $@
 
@@ -177,6 +178,9 @@ checks_cases: $(CASES)/made $(CHECK_BUILD)/cells.v
 	@$(call case_utilization,clock_good)
 	@echo "expect FAIL: a DEF without rows"
 	@! $(call case_utilization,no_rows)
+	@echo "expect FAIL: the good case with its core cut to ten rows"
+	@! $(call case_utilization,few_rows)
+	@grep -q '^CHECK utilization FAIL [0-9]' $(CASES)/utilization_few_rows.log
 	@echo "checks_cases: every check passed its good case and failed its bad one"
 
 # hand-off views: pins, names and the timing abstracts against the block's flat timing

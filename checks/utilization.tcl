@@ -1,8 +1,11 @@
+# The outline was fixed at the plan's 50%. The placed design may grow by 10 points for the
+# clock trees, timing repair and hold buffers before the outline no longer fits it.
 set plan 50
+set limit 60
 
 proc fail {reason} {
   puts "utilization: $reason"
-  puts "CHECK utilization FAIL - $::plan"
+  puts "CHECK utilization FAIL - $::limit"
   exit 1
 }
 
@@ -74,6 +77,10 @@ set free [expr {$core_area - [dict get $area macros]}]
 puts [format "utilization: cells and taps over the area left by macros %.1f%%" \
   [expr {100.0 * ([dict get $area cells] + [dict get $area taps]) / $free}]]
 
-# informative: the plan's 50% fixed the outline, and the placed figure may lie above it
-puts [format "CHECK utilization PASS %.1f %g" $percent $plan]
+puts [format "utilization: %.1f%% of the core, against the plan's %g%% and the limit of %g%%" $percent $plan $limit]
+if {$percent > $limit} {
+  puts [format "CHECK utilization FAIL %.1f %g" $percent $limit]
+  exit 1
+}
+puts [format "CHECK utilization PASS %.1f %g" $percent $limit]
 exit 0

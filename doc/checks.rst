@@ -24,10 +24,11 @@ Check                     Figure                                           Limit
 ``reset_xstate``          unknown control outputs after reset (RTL)        0                  Resets
 ``reset_xstate_netlist``  the same on the synthesized netlist              0                  Resets
 ``scan_shift``            chains that shift exactly their length           16                 Scan and cells
-``utilization``           placed utilization (%)                           50, informative    Outline
+``utilization``           placed utilization (%)                           60                 Outline
 ========================= ================================================ ================== ===================================
 
-Every limit except the utilization's is the specification's. The plan restates
+Every limit except the utilization's is the specification's, and that one is the
+project's own bound on the frozen outline. The plan restates
 it in the section named.
 
 Running the checks
@@ -158,9 +159,10 @@ Utilization
 
 The placed utilization is the area of standard cells, taps and macros over the
 core area of the DEF, where the core is the extent of the rows. Fill and decap
-cells are free space. The figure is reported against the plan's starting point
-of 50%, which fixed the outline at RTL freeze, and the check passes whenever it
-can be measured. The share of the area left beside the macros is printed too.
+cells are free space. The plan's starting point of 50% fixed the outline at RTL
+freeze, and the check fails above 60%, which leaves 10 points for the clock
+trees, timing repair and hold buffers. The share of the area left beside the
+macros is printed too.
 
 Hand-off views
 --------------
@@ -207,5 +209,6 @@ Check                    Bad input
 ``reset_xstate``         lane valids from a register without a reset
 ``scan_shift``           chain 0 cut in the middle (``cut_chain.py``, which also cuts a
                          copy of the real netlist)
-``utilization``          a DEF without rows
+``utilization``          a DEF without rows, and the good case with its core cut to
+                         ten rows
 ======================== ===============================================================
