@@ -202,7 +202,7 @@ handoff_corner_libs = $(call check_libs,$(shell echo $(1) | tr a-z A-Z))
 handoff_driver_lib = $(firstword $(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(shell echo $(1) | tr a-z A-Z)_nldm_2*.lib*))
 handoff_timing = $(PYTHON) checks/handoff_timing.py --corner $(2) --mode $(1) --abstract $(3) \
   --netlist $(HANDOFF_DIR)/moth_pbc.v --spef $(HANDOFF_DIR)/moth_pbc_$(2).spef --sdc constraints/$(1).sdc \
-  --libs "$(call handoff_corner_libs,$(2))" --driver-lib "$(call handoff_driver_lib,$(2))" $(HANDOFF_CONFIG) \
+  --libs "$(call handoff_corner_libs,$(2))" --driver-lib "$(call handoff_driver_lib,$(2))" $(4) $(HANDOFF_CONFIG) \
   --tolerance $(HANDOFF_TOLERANCE) --timer "$(HANDOFF_TIMER)"
 
 .PHONY: handoff-check handoff-check-bad $(HANDOFF_CHECK_NAMES:%=check_%)
@@ -230,10 +230,11 @@ handoff_mode = $(word $(words $(call handoff_words,$(1))),x $(call handoff_words
 handoff_corner = $(lastword $(call handoff_words,$(1)))
 handoff_grade = $(if $(filter 1100,$(call handoff_words,$(1))),1100_)
 HANDOFF_TIMING_CHECKS := $(filter check_handoff_timing_%,$(HANDOFF_CHECK_NAMES:%=check_%))
+# The 1.1 GHz grade's file comes first, so that its clocks bind ahead of the locked ones.
 $(HANDOFF_TIMING_CHECKS): check_handoff_timing_%:
 	@CORE_CLK_PERIOD=$(if $(call handoff_grade,$*),909,1000) $(CHECK_RUN) handoff_timing_$* $(HANDOFF_CHECK)/timing_$*.log \
-	  $(call handoff_timing,$(call handoff_mode,$*),$(call handoff_corner,$*),$(HANDOFF_DIR)/moth_pbc_$(call handoff_grade,$*)$(call handoff_corner,$*).lib) \
-	  --work $(HANDOFF_CHECK)/timing_$*
+	  $(call handoff_timing,$(call handoff_mode,$*),$(call handoff_corner,$*),$(HANDOFF_DIR)/moth_pbc_$(call handoff_grade,$*)$(call handoff_corner,$*).lib,$(if \
+	  $(call handoff_grade,$*),--config signoff/grade-1100.toml)) --name handoff_timing_$* --work $(HANDOFF_CHECK)/timing_$*
 
 # Bad inputs: copies of the built views with one fault each, and two abstracts that a slip in
 # the flow would give. The timing cases reuse the flat reports of the good runs.

@@ -177,8 +177,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", default="moth_pbc")
     parser.add_argument("--flat-from")
+    parser.add_argument("--name", help="check name in the result line")
     args = parser.parse_args()
-    name = f"handoff_timing_{args.mode}_{args.corner}"
+    name = args.name or f"handoff_timing_{args.mode}_{args.corner}"
     os.makedirs(args.work, exist_ok=True)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_timing.tcl")
     for path in [args.abstract, args.netlist, args.spef, args.sdc, args.driver_lib] + args.config:

@@ -21,6 +21,7 @@ Check                     Figure                                           Limit
 ``clock_tree``            insertion delay and skew of each clock (ps)      350 and 80         Clock tree
                                                                            (``cfg_clk`` 420)
 ``idle_power``            idle standard-cell power, share of full load (%) 15                 Idle power
+``idle_power_1100``       the same with the workload run at 909 ps         15                 Idle power
 ``reset_xstate``          unknown control outputs after reset (RTL)        0                  Resets
 ``reset_xstate_netlist``  the same on the synthesized netlist              0                  Resets
 ``scan_shift``            chains that shift exactly their length           16                 Scan and cells
@@ -113,8 +114,13 @@ trace.
 
 The log also breaks both windows down by group (the clock tree up to the clock
 gates, the gates, the tree behind them, gated and ungated registers, hold
-buffers, other cells and ports) and by unit. The breakdown is a report only, and
-the pass or fail rests on the total.
+buffers, other cells and ports), by unit, and by threshold flavour with each
+flavour's leakage. The breakdown is a report only, and the pass or fail rests on
+the total.
+
+``idle_power`` runs the workload at 1 ns for the 1.0 GHz grade and
+``idle_power_1100`` at 909 ps for the 1.1 GHz grade, each with its grade's
+constraints. The layout is the same.
 
 Reset and unknown values
 ------------------------
@@ -180,7 +186,10 @@ Check                          Figure                                           
 ``handoff_views``              views that name ``fakeram_256x128``               a netlist that names it
 ``handoff_timing_MODE_CORNER`` largest difference of any port's setup or hold    the slow abstract read as the fast one,
                                slack, abstract in a wrapper against the block's  and an abstract written with ``scan_en``
-                               flat timing with its SPEF (ps), limit 10          held at 0 timed in mode scan
+                               flat timing with its SPEF (ps), limit 10, for     held at 0 timed in mode scan
+                               the 1.0 GHz grade's abstracts, and as
+                               ``handoff_timing_1100_MODE_CORNER`` for the 1.1
+                               GHz grade's at 909 ps
 ============================== ================================================= ==========================================
 
 The timing check reads each abstract as one cell, puts the port budgets of the

@@ -36,6 +36,13 @@ set ::clock_tree_built 1
 read_sdc $model_sdc_file
 set_propagated_clock [all_clocks]
 
+# The model's clock insertion (its fewest and most clock tree path) is what the shader core
+# balances its registers that face the block to. The memories never face a port, and their
+# clocks lead their own registers by up to 40 ps by design, so their clock pins are left out
+# of that figure. No port path reaches a memory, so no arc of the model changes.
+set memory_cells [get_cells -filter "ref_name =~ fake*"]
+set_disable_timing [get_pins -of_objects $memory_cells -filter "lib_pin_name =~ *clk"]
+
 # Timer settings that the router takes beyond OpenROAD's, from tools/, so that the model's arcs
 # are timed as sign-off times the block.
 foreach command [router_options timing_model_setup] {
