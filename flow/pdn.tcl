@@ -49,13 +49,16 @@ add_pdn_stripe -grid macros -layer $macro_layer -width $macro_width -pitch $macr
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
-# pending-queue macros: denser M5 straps
+# pending-queue macros: denser M5 straps, and M6 straps of their own
 lassign $queue_macro_strap macro_layer macro_width macro_pitch macro_offset
 define_pdn_grid -name queue_macros -macro -cells $queue_master -voltage_domains CORE \
   -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_stripe -grid queue_macros -layer $macro_layer -width $macro_width -pitch $macro_pitch -offset $macro_offset
 add_pdn_connect -grid queue_macros -layers {M4 M5}
 add_pdn_connect -grid queue_macros -layers {M5 M6}
+lassign $queue_macro_riser riser_layer riser_width riser_pitch riser_offset
+add_pdn_stripe -grid queue_macros -layer $riser_layer -width $riser_width -pitch $riser_pitch -offset $riser_offset
+add_pdn_connect -grid queue_macros -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 pdngen -failed_via_report $report_dir/pdn_failed_vias.rpt
 

@@ -83,9 +83,11 @@ set strap_plan {
 }
 set macro_strap {M5 0.12 5.4 1.35}
 # The pending-queue macros draw about 23 W/mm2, three times the banks, through an edge
-# 8.36 um wide that the common pitch crosses with one or two straps a net. Their straps
-# are 2.16 um apart and kept off the pin edge.
-set queue_macro_strap {M5 0.12 2.16 0.27}
+# 8.36 um wide that the common pitch crosses with one or two straps a net. Their M5
+# straps are 1.08 um apart and kept off the pin edge, and M6 straps 2.7 um apart
+# join them to the core's M7 (run 19).
+set queue_macro_strap {M5 0.12 1.08 0.27}
+set queue_macro_riser {M6 0.288 2.7 1.89}
 set macro_grid_halo 0.54
 set v6_cut_pitch 0.08
 set v8_cut_pitch 0.114
