@@ -149,7 +149,7 @@ the sign-off command simulates drive it from the scan chains.
 RTL checks
 ----------
 
-The RTL holds 34 concurrent assertions, which the simulators evaluate in every
+The RTL holds 36 concurrent assertions, which the simulators evaluate in every
 run. Each is disabled while the module's synchronized reset is 1 or unknown, and
 until that reset has been 1 on two rising edges in a row of the module's own
 clock. The second edge lets registers behind clock gates take the reset too.
@@ -157,28 +157,29 @@ The flag that records this (``checks_on``) and the checks stand together under
 ``ifndef SYNTHESIS``, so synthesis reads none of them. Synthesis of the changed
 RTL gave a netlist identical to that of the RTL at 29ebb98.
 
-================ ======================================================== ===========
-Module           Checks                                                   Seen before
-                                                                          reset
-================ ======================================================== ===========
-``bcast``        ``pending_in_use``, ``no_overwrite``, ``single_write``    1 of 3
-``bcast_lane``   ``credit_range``, ``one_slot``, ``slot_held``,            5 of 5
-                 ``quarter_flags``, ``slot_steady``
-``cache_core``   ``no_bank_clash``                                         0 of 1
-``lookup``       ``no_lookup_in_sweep``, ``no_line_twice``                 1 of 2
-``miss_track``   ``no_queue_overflow``, ``one_per_id``,                    3 of 3
-                 ``no_beat_overflow``
-``slot_table``   ``one_slot_per_line``, ``no_reader_overflow``,            5 of 6
-                 ``no_reader_underflow``, ``no_merge_on_free``,
-                 ``no_alloc_in_use``, ``no_free_with_readers``
-``pend_queue``   ``token_taken``, ``token_flag``, ``token_bound``,         5 of 7
-                 ``ring_bound``, ``stale_oldest``, ``one_read``,
-                 ``one_write``
-``tile_list``    ``tail_behind_second``, ``second_behind_head``,           3 of 4
-                 ``one_next``, ``leave_ready``
-``prim_in``      ``no_input_overflow``                                     0 of 1
-``record_fifo``  ``no_overflow``, ``no_underflow``                         1 of 2
-================ ======================================================== ===========
+================= ======================================================== ===========
+Module            Checks                                                   Seen before
+                                                                           reset
+================= ======================================================== ===========
+``bcast``         ``pending_in_use``, ``no_overwrite``, ``single_write``    1 of 3
+``bcast_lane``    ``credit_range``, ``one_slot``, ``slot_held``,            5 of 5
+                  ``quarter_flags``, ``slot_steady``
+``cache_core``    ``no_bank_clash``                                         0 of 1
+``lookup``        ``no_lookup_in_sweep``, ``no_line_twice``                 1 of 2
+``miss_track``    ``no_queue_overflow``, ``one_per_id``,                    3 of 3
+                  ``no_beat_overflow``
+``slot_table``    ``one_slot_per_line``, ``no_reader_overflow``,            5 of 6
+                  ``no_reader_underflow``, ``no_merge_on_free``,
+                  ``no_alloc_in_use``, ``no_free_with_readers``
+``pend_queue``    ``token_taken``, ``token_flag``, ``token_bound``,         5 of 7
+                  ``ring_bound``, ``stale_oldest``, ``one_read``,
+                  ``one_write``
+``tile_list``     ``tail_behind_second``, ``second_behind_head``,           3 of 4
+                  ``one_next``, ``leave_ready``
+``prim_in``       ``no_input_overflow``                                     0 of 1
+``record_fifo``   ``no_overflow``, ``no_underflow``                         1 of 2
+``l2_read_slice`` ``beat_held``, ``no_spare_overrun``                       added later
+================= ======================================================== ===========
 
 The last column counts the checks that failed before reset on the RTL of
 29ebb98, whose checks waited only for a known reset. The block's reset pin is
@@ -205,8 +206,8 @@ cases of the tile lists also force the lists' clock gate open.
 ``tests/cases/assertions/cases.txt`` names each case and the check that must
 fail. ``tb-assert-cases`` runs each case from a random start of its own seed
 and passes it only if no check fails before the force and the named check fails
-after it. The case ``none`` forces nothing and must see no check fail. All 35
-cases passed. Other checks may fail on the same forced state, and the log of
+after it. The case ``none`` forces nothing and must see no check fail. All 37
+cases passed, the two of the L2 read slice included. Other checks may fail on the same forced state, and the log of
 each case counts them. On the RTL of 29ebb98 the same target failed 16 of the
 35 cases, each on checks that failed before reset, and ``tb-random-start``
 failed 44 of its 66 runs.
@@ -542,6 +543,12 @@ passed, while the RTL check ``one_read`` failed in each of them. The sign-off
 command runs mutants without assertions, so this mutant stays a survivor within
 the bar.
 
+With the register slice at the L2 read port (run 15 on), a further mutant
+survives: ``~port_ready`` stuck at 1 in the slice's clock-gate enable keeps the
+slice's clock running while nothing is on the port. Function is unchanged, and
+only idle power could show it, which no run of the locked testbench measures. It
+is listed in ``tb/pending``.
+
 Survivors of earlier draws, at commit c5aaffe and after, and what was done about
 each (numbers of those draws):
 
@@ -593,6 +600,11 @@ Limits
 * A response other than OKAY within three clocks of a CLEAR_ERROR write, and
   the same clock case of the interface specification, are accepted either way,
   because the bench cannot tell the clock in which the command reaches the core.
+* The testbench is locked while the block is closed at 1.1 GHz, so a case that
+  the register slice at the L2 read port brought with it is not in it: no run
+  holds an error beat in the slice around a CLEAR_ERROR write. The design
+  review's directed test showed the fault there (finding S1) and passes on the
+  fixed RTL, and the gap is listed in ``tb/pending``.
 
 Running
 -------
