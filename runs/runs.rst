@@ -37,6 +37,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 16 memory clock lead (`16`_)         46fa5ad+  final views      +10.7    0        +25.7 / +11.5     16         0       42,994   44,294
 17 SLVT in repair (`17`_)            46fa5ad+  final views      +30.9    0        +24.9 / +10.5     21         0       42,994   43,630
 18 hold repair (`18`_)               46fa5ad+  final views      +31.6    0        +25.0 / +10.6     17         0       42,994   43,523
+19 pending-queue grid (`19`_)        cdfda66   final views      +26.7    0        +26.3 / +10.2     34         0       42,994   44,059
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -57,3 +58,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _16: 16-memory-clock-lead.rst
 .. _17: 17-slvt.rst
 .. _18: 18-hold-repair.rst
+.. _19: 19-vss-grid.rst
