@@ -607,8 +607,11 @@ a macro's M4 supply pins is about 3.0 mV. In the lane band the cells draw about
 The pending-queue macros are the exception. In sign-off's power each draws
 6.5 mW (5.5 mW from its Liberty view and the specification's 1 mW) over 8.36 by
 33.6 um, about 23 W/mm2, and at the 5.4 um pitch only one or two M5 straps of
-each net cross a macro that narrow. They get their own M5 straps 2.16 um apart,
-four of each net over each macro.
+each net cross a macro that narrow. They get their own M5 straps 1.08 um apart,
+eight of each net over each macro, and M6 straps 2.7 um apart between the
+core's, which join the M5 straps to the core's M7. At 1.1 GHz the memories'
+Liberty power rises with the clock, and this grid keeps the VSS drop there at
+2.1% (run 19 in runs/, an estimate).
 
 ================================================== =========== ========== ========== ==========
 Place                                              Above M8    Below M8   Total      Of 0.70 V
@@ -658,9 +661,13 @@ branches to hold skew within 80 ps.
 
 The memories' clock pins hang on the register tree. They are taken off the clock
 net while the tree is built and joined to it afterward, at a point balanced with
-the flops that drive their inputs and capture their outputs. A separate memory
-tree would put their clock far from those flops and turn the macros' hold
-requirement into many hold buffers.
+the flops that drive their inputs. A separate memory tree would put their clock
+far from those flops and turn the macros' hold requirement into many hold
+buffers. The return buffer and tag macros take data straight from registers and
+want 50 ps of hold, so their branches are aimed 40 ps ahead of those registers,
+which meets that hold by clock arrival (run 16 in runs/). The lead is bounded by
+the skew limit, because the memories count as clock sinks. The banks and the
+pending queue, whose inputs pass through logic, are aimed at their registers.
 
 The cfg_clk domain is small and sits at the left, above the lookup stack. Its own
 tree would be short, but its paths to and from core_clk registers are timed as
