@@ -13,13 +13,18 @@ provide around the block.
 Clocks
 ------
 
-========== ========== ==========================================================
-Pin        Frequency  Requirement
-========== ========== ==========================================================
-core_clk   1.0 GHz    clocks every port except ``csr_``
-cfg_clk    500 MHz    core_clk divided by two, with its rising edges aligned with
-                      core_clk's at the block's pins
-========== ========== ==========================================================
+The block comes in two clock grades on one layout. The 1.0 GHz grade is the
+specification's, and the 1.1 GHz grade runs core_clk at 909 ps for the shader
+cores of the faster part. Every other target is the same in both.
+
+========== ================ ================ ==========================================
+Pin        1.0 GHz grade    1.1 GHz grade    Requirement
+========== ================ ================ ==========================================
+core_clk   1.0 GHz          1.1 GHz (909 ps) clocks every port except ``csr_``
+cfg_clk    500 MHz          550 MHz          core_clk divided by two, with its rising
+                            (1,818 ps)       edges aligned with core_clk's at the
+                                             block's pins
+========== ================ ================ ==========================================
 
 ``cfg_clk`` must be divided from ``core_clk``, because the block times the paths
 between them as synchronous paths. Its timing assumes no offset between their
@@ -117,6 +122,14 @@ them. ``l2_rlast`` must follow the AXI4 rules but is not read. A response other
 than OKAY sets ``STATUS.L2_ERROR``, and its data is used as returned.
 ``l2_rready`` can be low for several clocks while the return buffer is busy.
 
+From release 2.0 the read data channel is registered at the port. A beat reaches
+the miss tracking one clock after the port takes it, so a line's return costs
+one clock more than in release 1.1, and every port input of the channel ends on
+a register. ``l2_rready`` comes from a register: it is low in reset, rises in
+the first clock after it, and falls once four beats wait inside the block. A
+response other than OKAY sets ``STATUS.L2_ERROR`` in the clock after the port
+takes it. The pins and the protocol are otherwise unchanged.
+
 Register port
 -------------
 
@@ -134,18 +147,23 @@ the period less the 30 ps setup uncertainty. Hold is checked with a minimum
 external delay of 0 on every port. Inputs are assumed to be driven by a
 ``BUFx2_ASAP7_75t_R`` and each output to carry 5 fF.
 
-============================= ========== ====================== ==================
-Ports                         Clock      Shader core's share    Block's share
-============================= ========== ====================== ==================
-``prim_``                     core_clk   450 ps each way        520 ps
-``l2_``                       core_clk   550 ps each way        420 ps
-``lane<n>_``                  core_clk   400 ps out, 400 ps in  570 ps
-``csr_``                      cfg_clk    900 ps each way        1,070 ps
-``scan_in``, ``scan_out``     core_clk   500 ps each way        470 ps at 1 GHz
+The shader core's shares are the same in both grades, so the block's own share
+is 91 ps shorter in the 1.1 GHz grade (182 ps on cfg_clk).
+
+============================= ========== ====================== ============ ============
+Ports                         Clock      Shader core's share    Block's      Block's
+                                                                share,       share,
+                                                                1.0 GHz      1.1 GHz
+============================= ========== ====================== ============ ============
+``prim_``                     core_clk   450 ps each way        520 ps       429 ps
+``l2_``                       core_clk   550 ps each way        420 ps       329 ps
+``lane<n>_``                  core_clk   400 ps out, 400 ps in  570 ps       479 ps
+``csr_``                      cfg_clk    900 ps each way        1,070 ps     888 ps
+``scan_in``, ``scan_out``     core_clk   500 ps each way        470 ps       379 ps
                               (chain 15
                               cfg_clk)
 ``scan_en``                   core_clk   200 ps in
-============================= ========== ====================== ==================
+============================= ========== ====================== ============ ============
 
 The reset pins carry no timing requirement on the shader core's side, since
 their release is synchronized in the block.
@@ -166,12 +184,13 @@ total                                         about 70 mW, 100 mA on each rail
 ============================================= ===================================
 
 The macro figures are the specification's assumptions, since the macros have no
-power model. On the routed layout of 56b528f the workload run gives 22.3 mW of
-standard-cell power at full load and 2.5 mW at idle (11.18%, limit 15%), at the
-typical corner. Sign-off's power check on the same layout reads 120.6 mW for the
-whole block, with the memories' Liberty power added to the specification's
-figures, which is about 172 mA on each rail at 0.70 V. Both are estimates,
-because the memory views are typical only.
+power model. On the routed layout of release 2.0 (run 20) the workload run gives
+22.76 mW of standard-cell power at full load and 2.69 mW at idle (11.83%, limit
+15%) at 1.0 GHz, and 25.01 mW and 2.96 mW (11.82%) at 1.1 GHz, at the typical corner.
+Sign-off's power check on the same layout reads 121.0 mW for the whole block at
+1.0 GHz and 128.7 mW at 1.1 GHz, with the memories' Liberty power added to the
+specification's figures, which is about 173 and 184 mA on each rail at 0.70 V.
+All are estimates, because the memory views are typical only.
 
 The block's grid is fed from bumps of 16 um in four rows 50 um apart and ten
 columns 25 um apart, centred on the block. The rails alternate along each row,
@@ -180,8 +199,9 @@ so each rail has 20 bumps, 50 um apart along a row. Each bump lies over two M9
 straps of its own net, which are the block's supply pins. The block's static
 drop, from feed points on those straps under each bump down to the cells and
 macro supply pins, must stay within the specification's 3% of the supply on each
-rail. Sign-off's ir check measured 1.64% on VDD and 2.48% on VSS on the routed
-layout of run 07 (29ebb98 with that run's grid). The drop above the feed points
+rail. Sign-off's ir check measured 1.55% on VDD and 1.95% on VSS at 1.0 GHz,
+and 1.67% and 2.13% at 1.1 GHz, on the routed layout of release 2.0 (run 20),
+whose pending-queue macros have a denser grid than release 1.1's (run 19). The drop above the feed points
 (bumps, package and the shader core's own grid) adds to it, and is the shader
 core's share. A different bump plan needs the block's analysis rerun with its
 feed points.
@@ -241,14 +261,18 @@ GDS                          ``moth_pbc.gds``            merged layout, memories
                                                          their names
 SPEF                         ``moth_pbc_ss.spef``,       extracted parasitics for the slow and the fast   no
                              ``moth_pbc_ff.spef``        corner
-Liberty                      ``moth_pbc_ss.lib``,        timing abstract at SS and at FF                  ``views/``
+Liberty                      ``moth_pbc_ss.lib``,        timing abstract at SS and at FF, 1.0 GHz grade   ``views/``
                              ``moth_pbc_ff.lib``
+Liberty, 1.1 GHz             ``moth_pbc_1100_ss.lib``,   the same, written with core_clk at 909 ps        ``views/``
+                             ``moth_pbc_1100_ff.lib``
 LEF                          ``moth_pbc.lef``            outline, signal pins as placed, VDD and VSS on   ``views/``
                                                          M9, obstructions on M1 to M9
 netlist                      ``moth_pbc.v``              final netlist, scan chains stitched, without     no
                                                          fill and tap cells
 SDC                          ``moth_pbc_func.sdc``,      the mode's constraints as they resolve on the    no
-                             ``moth_pbc_scan.sdc``       routed netlist
+                             ``moth_pbc_scan.sdc``       routed netlist, 1.0 GHz grade
+SDC, 1.1 GHz                 ``moth_pbc_1100_func.sdc``, the same with core_clk at 909 ps                 no
+                             ``moth_pbc_1100_scan.sdc``
 ============================ =========================== ================================================ ==========
 
 The kit's extraction rules hold one RC model, so there is no separate maximum
@@ -261,7 +285,16 @@ from the layout's constraints without their driving cells, so that no arc
 includes a driver at a port. ``scan_en`` is left free there, so one abstract
 serves both modes. The setup and hold arcs already contain the block's 5% OCV
 derates, and the clock-to-output arcs do not, so the shader core's own derate of
-cell delays applies to them.
+cell delays applies to them. The abstracts' clock insertion (their fewest and
+most clock tree path) counts the registers only. The memories' clocks lead
+their own registers by up to 40 ps by design and never face a port, so those
+two tables come from a second model written with the memories' clock pins
+disabled. Every other group of the abstract, its minimum period included, is
+that of the whole block.
+
+The two grades' abstracts differ only in their library name and in one minimum
+pulse width figure by 0.2 fs, because no arc of a port depends on the period.
+Their mode constraints differ in the clock periods. The LEF serves both grades.
 
 The SDC files are the block's sign-off constraints read on the routed netlist
 at the slow corner, with every port budget resolved against the register
@@ -276,20 +309,22 @@ The abstracts give each clock's insertion delay from its pin to the registers
 as a fewest and a most figure (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The shader core balances the clock of its registers
 that face the block to these figures. At the slew that a ``BUFx2_ASAP7_75t_R``
-gives the clock pin, the views of release 1.1 (the layout of 56b528f) give:
+gives the clock pin, the views of release 2.0 give, in both grades:
 
 ========== ======= ============ ========== ==========
 Clock      Corner  Pin slew     Fewest     Most
 ========== ======= ============ ========== ==========
-core_clk   SS      33 ps        233 ps     282 ps
-cfg_clk    SS      36 ps        152 ps     166 ps
-core_clk   FF      15 ps        144 ps     178 ps
-cfg_clk    FF      17 ps        100 ps     108 ps
+core_clk   SS      43 ps        233 ps     273 ps
+cfg_clk    SS      33 ps        151 ps     163 ps
+core_clk   FF      20 ps        144 ps     172 ps
+cfg_clk    FF      16 ps        100 ps     108 ps
 ========== ======= ============ ========== ==========
 
-These figures leave out the 5% derate. With it, the project's clock tree check
-on the same layout reads a latest arrival of 295.2 ps with 35.0 ps of skew for
-``core_clk`` and 181.2 ps with 6.5 ps for ``cfg_clk``, at SS.
+These figures leave out the 5% derate and the memories. With the derate and the
+memories' clock pins, the project's clock tree check on the same layout reads a
+latest arrival of 306.3 ps with 68.4 ps of skew for ``core_clk`` and 176.8 ps
+with 4.8 ps for ``cfg_clk``, at SS. Most of the core_clk skew is the 40 ps lead
+of the return buffer and tag macros, which sit at the low end.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -303,55 +338,58 @@ shows each check failing on a damaged copy.
 - No view names ``fakeram_256x128``.
 - Each abstract, read into OpenSTA as one cell in a wrapper with the port
   budgets, gives every port's setup and hold slack within 10 ps of the block's
-  own flat timing with its SPEF, in both modes at both corners.
+  own flat timing with its SPEF, in both modes at both corners, in each grade
+  at its own period.
 
-On the clean build of release 1.1 (commit ac8df3b, the layout of 56b528f), all
-three pass, in both modes at both corners (run 13). The worst port slack of
-each interface in mode ``func`` (ps), flat and through the abstract, with the
-largest difference of any port of the interface (negative where the abstract
-reads less slack), from ``make handoff-check`` at commit ba12875 on that build:
+On the clean build of release 2.0 (commit b01ecb7, run 20) all of them pass. The
+worst port slack of each interface in mode ``func`` at SS (ps), flat and through
+the abstract, with the largest difference of any port of the interface
+(negative where the abstract reads less slack), from ``make handoff-check``
+there:
 
-========= ====== =========== =========== ========== =========== =========== ==========
-Ports     Check  SS flat     SS abstract SS largest FF flat     FF abstract FF largest
-========= ====== =========== =========== ========== =========== =========== ==========
-prim\_    setup  166.1       161.1       -5.0       341.6       334.6       -7.1
-prim\_    hold   78.3        78.1        -0.3       29.5        25.8        -3.7
-csr\_     setup  619.7       623.4       -4.3       831.0       833.8       -3.1
-csr\_     hold   44.1        50.7        -6.7       12.0        16.2        -4.4
-l2\_      setup  70.3        65.5        +5.3       221.4       214.3       -7.4
-l2\_      hold   65.7        65.5        +0.4       26.7        23.0        -3.7
-lane      setup  226.4       221.3       -5.2       395.0       387.7       -7.4
-lane      hold   58.3        58.1        +0.4       25.8        22.3        +3.6
-scan\_    setup  167.7       162.9       -5.5       311.0       303.8       -7.8
-scan\_    hold   70.1        70.0        +7.0       31.4        28.1        +4.5
-========= ====== =========== =========== ========== =========== =========== ==========
+========= ====== ========== ========== ========== ========== ========== ==========
+Ports     Check  1.0 GHz    1.0 GHz    1.0 GHz    1.1 GHz    1.1 GHz    1.1 GHz
+                 flat       abstract   largest    flat       abstract   largest
+========= ====== ========== ========== ========== ========== ========== ==========
+prim\_    setup  120.2      118.1      -2.2       29.2       27.1       -2.2
+prim\_    hold   87.1       87.4       -0.6       87.1       87.4       -0.6
+csr\_     setup  585.0      590.3      -5.9       403.0      408.3      -5.9
+csr\_     hold   47.3       54.4       -7.2       47.3       54.4       -7.2
+l2\_      setup  117.6      115.4      -2.2       26.6       24.4       -2.2
+l2\_      hold   70.5       70.8       -1.1       70.5       70.8       -1.1
+lane      setup  230.5      228.3      -2.6       139.5      137.3      -2.6
+lane      hold   65.7       66.0       +0.8       65.7       66.0       +0.8
+scan\_    setup  164.1      165.5      -5.8       73.1       74.5       -5.8
+scan\_    hold   62.6       63.0       +7.4       62.6       63.0       +7.4
+========= ====== ========== ========== ========== ========== ========== ==========
 
-The largest differences are 7.0 ps (SS) and 7.8 ps (FF) in mode ``func`` and
-7.0 and 7.9 ps in mode ``scan``, against a tolerance of 10 ps. They go both
-ways: the abstracts read up to 7.9 ps less slack (``scan_in`` and ``scan_en``
-setup at FF) and up to 7.1 ps more (``l2_araddr`` setup at FF, ``scan_in[15]``
-hold at SS). Most of it comes from the check's wrapper, which clocks the
-outside registers at the abstract's insertion figures; for ``core_clk`` their
-latest arrival lies 5.0 ps (SS) and 7.2 ps (FF) after that of the register that
-the block's budgets count from. A top that times the block through the
-abstracts should therefore keep a margin of 10 ps at the block's ports, or time
-the block flat from its netlist and SPEF where a port has less.
-
-Release 1.0 failed this check by up to 14.0 ps of setup. The router's timer,
-which writes the abstracts, added a delay for the inputs of a gate that carry
-one signal switching together, which sign-off's timer does not; each abstract
-is now written with a gate's inputs timed one by one (run 13).
+The largest differences are 7.4 ps (SS) and 4.3 ps (FF), in both modes and both
+grades, against a tolerance of 10 ps (release 1.1: 7.0 and 7.9 ps). The
+insertion tables leave the memories' early clocks out, so the check's outside
+registers sit within 2.2 ps of the register that the block's budgets count
+from (248.6 against 248.0 ps early and 292.6 against 290.4 ps late for
+core_clk at SS). A top that times the block through the abstracts should
+still keep a margin of 10 ps at the block's ports, or time the block flat from
+its netlist and SPEF where a port has less.
 
 Open items
 ----------
 
-Release 1.1 is signed off by the sign-off command: ``make signoff`` on a clean
-checkout of ac8df3b exited with status 0 after the whole sign-off run, the
-project's checks and the hand-off checks all passed, and the release run on the
-same build ended with SIGNOFF PASS with nothing open (run 13). The project's
-checks of the specification's other targets gave idle power 11.18%, scan shift
-through all 16 chains, clock insertion and skew within their limits, SLVT share
-0%, no withdrawn macro and a clean four-state reset. Nothing is open.
+Release 2.0 is signed off by the sign-off command in both grades on one layout:
+``make signoff`` on a clean checkout of b01ecb7 gave SIGNOFF PASS for
+``moth_pbc`` (1.0 GHz) and ``moth_pbc-1100`` (1.1 GHz), and the project's
+checks and the hand-off checks passed (run 20). The release runs of both grades on the same
+build ended with SIGNOFF PASS with nothing open. The
+project's checks of the specification's other targets gave idle power 11.83%
+(1.0 GHz) and 11.82% (1.1 GHz), scan shift through all 16 chains, clock
+insertion and skew within their limits, SLVT share 4.85%, utilization 54.0%,
+no withdrawn macro and a clean four-state reset.
+
+What an integrator of release 1.1 sees change: the L2 read data channel's extra
+clock and its ``l2_rready`` rule (see L2 read port above), new pin positions in
+the LEF, new abstracts, and the 1.1 GHz grade's own abstracts and mode
+constraints. The port budgets, pins by edge and layer, and every protocol
+otherwise stay as they were.
 
 Limits of what was checked, which the integrator should know:
 
@@ -363,3 +401,6 @@ Limits of what was checked, which the integrator should know:
   and their power are estimates.
 - The abstracts match the block's port slacks within 10 ps, not exactly (see
   above).
+- The testbench was locked for this release, and the case of an error beat
+  held in the L2 read slice around a CLEAR_ERROR write is not in it. The design
+  review's own test of that case passed on the released RTL.

@@ -385,13 +385,12 @@ a miss that waits for a release token.
 Results
 -------
 
-The latest figures come from the whole sign-off run on commit 56b528f
-(``signoff run signoff/moth_pbc.toml --record``, SIGNOFF PASS), whose bench,
-gatesim, coverage and mutant checks ran the testbench on the RTL of the
-clock-gated units, and from the project's idle-power check in ``make signoff``
-on the same layout. ``make signoff`` on clean checkouts of bd31f18 (release 1.0,
-run 11) and ac8df3b (release 1.1, run 13), with the same RTL and testbench,
-gave the same figures.
+The latest figures come from ``make signoff`` on a clean checkout of b01ecb7
+(release 2.0, run 20), whose sign-off runs of both grades ran the bench,
+gatesim, coverage and mutant checks on the RTL with the L2 read slice, and from
+the project's idle-power checks in the same run. The testbench is the one of
+release 1.1, unchanged. The two grades' runs gave the same figures below, since
+the bench runs at its own clock.
 
 ============================== ================================================= =========================
 Figure                         Value                                             Source
@@ -399,23 +398,26 @@ Figure                         Value                                            
 bench                          15 of 15 items, all 11 runs pass                  sign-off bench
 gatesim                        22 of 22 items, on the synthesized and the final  sign-off gatesim
                                netlists
-line coverage                  100% (691 of 691)                                 sign-off coverage
-branch coverage                100% (284 of 284)                                 sign-off coverage
-mutants, all modules           29 of 30 (bar 85%), survivor 9 in                 sign-off mutants
-                               ``tile_list.sv``, see Mutants
+line coverage                  100% (715 of 715)                                 sign-off coverage
+branch coverage                100% (298 of 298)                                 sign-off coverage
+mutants, all modules           28 of 30 (bar 85%), survivors in                  sign-off mutants
+                               ``tile_list.sv`` and ``l2_read_slice.sv``, see
+                               Mutants
 mutants, control logic         20 of 20 (bar 70%), 2 others proved equivalent    sign-off mutants
 ``hit_latency_cycles``         8 (limit 9)                                       ``+test=workload``
 ``hit_prims_per_kcycle``       1000 with ``decomp_width`` 16                     ``+test=workload``
-load window                    1,424 to 4,024 ns                                 ``+test=workload``
-idle window                    4,308 to 6,808 ns                                 ``+test=workload``
-idle standard-cell power       2.49 mW against 22.26 mW at full load, 11.18%     ``checks/idle_power.py``,
-                               (limit 15%), typical corner                       routed netlist and SPEF
+load window                    1,420 to 4,020 ns                                 ``+test=workload``
+idle window                    4,304 to 6,804 ns                                 ``+test=workload``
+idle standard-cell power       2.69 mW against 22.76 mW at full load, 11.83%     ``checks/idle_power.py``,
+                               (limit 15%), typical corner, at 1 ns; 2.96 mW     routed netlist and SPEF
+                               against 25.01 mW, 11.82%, at 909 ps
 ============================== ================================================= =========================
 
 The idle-power check runs the workload on the routed netlist in the four-state
 simulator with the memory models and cuts the two windows from its trace, so its
-window bounds (1,415 to 4,015 ns and 4,299 to 6,799 ns) differ from the
-sign-off run's by a few clocks.
+window bounds (1,429 to 4,029 ns and 4,313 to 6,813 ns at 1 ns) differ from the
+sign-off run's by a few clocks. Release 1.1 (ac8df3b, run 13) gave 100% of 691
+lines and 284 branches, 29 of 30 mutants and 11.18% idle power.
 
 The function checks below ran at commit 29ebb98, with ``signoff run
 signoff/moth_pbc.toml --only lock,design,bench,coverage,mutants -j 3``.

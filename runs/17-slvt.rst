@@ -60,3 +60,8 @@ does not report.
 The sign-off command's whole run on this layout, in both grades before their
 release views existed, read setup at SS +29.9 ps at 909 ps and +120.9 ps at
 1,000 ps and hold at FF +10.2 ps, against this timer's +30.9 ps and +10.5 ps.
+
+On the final layout of release 2.0 (run 20) repair used 2,125 SLVT cells
+(4.85%), and the idle leakage at the typical corner is 0.055 mW, of which SLVT
+0.043 mW, with idle power at 11.83% of full load at 1.0 GHz and 11.82% at
+1.1 GHz.

@@ -9,7 +9,9 @@ route on. Overflow counts gcell edges over the adjusted capacity of global
 routing, and DRC the markers the router leaves. Cells are standard cells without
 taps and fillers. The core is 261.90 by 164.16 um (42,994 um2) in every run.
 Runs 00 to 05 lay out the synthesized netlist of the RTL of dc74845, and later
-runs that of their own commit. Run 00's cell count is that netlist's. A commit with
+runs that of their own commit. From run 14 on, setup is at 909 ps, the 1.1 GHz
+grade's period, on the router's timer with a gate's inputs timed one by one, and
+run 20's figures are the sign-off command's. Run 00's cell count is that netlist's. A commit with
 a plus sign is that commit with the changes of the run's record, before they were
 committed. A field that the run's record does not give is left empty.
 
@@ -38,6 +40,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 17 SLVT in repair (`17`_)            46fa5ad+  final views      +30.9    0        +24.9 / +10.5     21         0       42,994   43,630
 18 hold repair (`18`_)               46fa5ad+  final views      +31.6    0        +25.0 / +10.6     17         0       42,994   43,523
 19 pending-queue grid (`19`_)        cdfda66   final views      +26.7    0        +26.3 / +10.2     34         0       42,994   44,059
+20 release 2.0 (`20`_)               b01ecb7   sign-off         +23.5    0        +25.3 / +8.3      34         0       42,994   44,059
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -59,3 +62,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _17: 17-slvt.rst
 .. _18: 18-hold-repair.rst
 .. _19: 19-vss-grid.rst
+.. _20: 20-release-2.0.rst
