@@ -288,8 +288,8 @@ project. Those tests are not part of the locked testbench.
        an OR into the slice's clock-gate enable, whose clock arrives about
        130 ps before the registers' mean.
      - minor
-     - The comment states the gates. Timing is met (about +31 ps at SS and
-       909 ps on the router's timer).
+     - The comment states the gates. Timing is met (+30.8 ps at SS and 909 ps
+       on the router's timer, on the layout of run 17).
      - sign-off setup in mode ``func`` at SS in both grades
    * - S3
      - The interface and the plan said that ``l2_rready`` is low while a beat

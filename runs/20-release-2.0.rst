@@ -44,7 +44,10 @@ a folder of its own:
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS moth_pbc-1100: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Both reports carry the release flag.
+Both reports carry the release flag. The lock line compared the project's copy
+of the lock this time, because the checkout stood beside it. Release 1.1's
+clean-run excerpt (``runs/signoff/ac8df3b-clean.txt``) reads N/A there, because
+that checkout lay elsewhere.
 
 The project's checks and the hand-off checks that followed in the same run:
 

@@ -84,7 +84,7 @@ are estimates.
 | hit rate | 1,000 per 1,000 clocks | 1,000 | 1,000 | `+test=workload`, figure `bench_hit_prims_per_kcycle` |
 | decompressor width | 12 to 16 | 16 | 16 | `+test=workload`, figure `bench_decomp_width` |
 | SLVT share of cells | 35% | 4.85% | 4.85% | `checks/slvt_share.py` |
-| static IR drop, VDD / VSS | 3% | 1.55% / 1.95% | 1.67% / 2.13% | sign-off ir, at 121.0 and 128.7 mW |
+| static IR drop, VDD / VSS | 3% | 1.55% / 1.95% | 1.67% / 2.13% | sign-off ir, at 121.0 and 128.7 mW; estimates, with the memories at the specification's power at full rate plus their Liberty power |
 | idle standard-cell power | 15% of full load | 11.83% (2.69 mW against 22.76 mW, typical) | 11.82% (2.96 mW against 25.01 mW, typical) | `checks/idle_power.py` on the routed netlist with SPEF, workload at the grade's period |
 | core_clk insertion / skew | 350 / 80 ps | 306.3 / 68.4 ps | 306.3 / 68.4 ps | `checks/clock_tree.tcl` |
 | cfg_clk insertion / skew | 420 / 80 ps | 176.8 / 4.8 ps | 176.8 / 4.8 ps | `checks/clock_tree.tcl` |
