@@ -37,9 +37,9 @@ CHECK_SLOW_LIBS = $(call check_libs,SS)
 CHECK_TYPICAL_LIBS = $(call check_libs,TT)
 
 CHECK_NAMES := withdrawn_macro slvt_share clock_tree idle_power idle_power_1100 reset_xstate reset_xstate_netlist scan_shift \
-  utilization
+  utilization spares
 
-.PHONY: checks checks_cases checks_scan_cut $(CHECK_NAMES:%=check_%)
+.PHONY: checks checks_cases checks_scan_cut checks_spares_bad $(CHECK_NAMES:%=check_%)
 
 checks:
 	@failed=""; \
@@ -108,6 +108,31 @@ checks_scan_cut: $(CHECK_BUILD)/cells.v
 check_utilization:
 	@CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CHECK_FINAL_DEF) \
 	$(CHECK_RUN) utilization $(CHECK_BUILD)/utilization.log $(CHECK_LAYOUT) checks/utilization.tcl
+
+# spares of the final layout against the committed list that metal-only changes start from
+CHECK_SPARE_VIEW ?= views/moth_pbc_spares.csv
+check_spares:
+	@$(CHECK_RUN) spares $(CHECK_BUILD)/spares.log \
+	  $(PYTHON) checks/spares.py --def $(CHECK_FINAL_DEF) --view $(CHECK_SPARE_VIEW) --settings flow/settings.tcl \
+	  --lef $(CHECK_LEFS)
+
+# Copies of the final DEF with one fault each must fail the spare check, each with its own message.
+SPARE_BAD := $(CHECK_BUILD)/spares_bad
+SPARE_BAD_CASES := moved_spare:"not at its location" untied_input:"inputs tied" chained_flop:"on no scan chain"
+checks_spares_bad:
+	$(PYTHON) tests/cases/checks/spare_bad_inputs.py $(CHECK_FINAL_DEF) $(SPARE_BAD)
+	@for case in $(SPARE_BAD_CASES); do \
+	  input=$${case%%:*}; message=$${case#*:}; \
+	  echo "expect FAIL: $$input.def"; \
+	  if $(CHECK_RUN) spares $(SPARE_BAD)/$$input.log $(PYTHON) checks/spares.py --def $(SPARE_BAD)/$$input.def \
+	      --view $(CHECK_SPARE_VIEW) --settings flow/settings.tcl --lef $(CHECK_LEFS) > /dev/null; then \
+	    echo "$$input: the check passed a bad input"; exit 1; \
+	  fi; \
+	  grep -q "^CHECK spares FAIL [0-9]" $(SPARE_BAD)/$$input.log || { echo "$$input: the check did not measure the bad input"; exit 1; }; \
+	  grep -q "^spares: .*$$message" $(SPARE_BAD)/$$input.log || { echo "$$input: the check failed, but not with '$$message'"; exit 1; }; \
+	  echo "$$input: rejected ($$(grep -m 1 "^spares: .*$$message" $(SPARE_BAD)/$$input.log))"; \
+	done
+	@rm -f $(SPARE_BAD)/*.def
 
 # small designs, good and bad, with the stock kit since the kit copy lacks the withdrawn macro
 CASES := $(CHECK_BUILD)/cases

@@ -62,10 +62,22 @@ if {[llength $unannotated] > 0} {
 }
 
 # sinks: register and macro clock pins
+# Spare flops have their clock pins held low by a tie cell until a metal-only change uses them.
 set sinks {}
+set spare_pins 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  dict set sinks [get_full_name $pin] $pin
+  set name [get_full_name $pin]
+  if {[regexp {^(spare_[^/]+)/(\w+)$} $name -> inst_name pin_name]} {
+    set net [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" &&
+        [string match TIE* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      incr spare_pins
+      continue
+    }
+  }
+  dict set sinks $name $pin
 }
+puts "clock_tree: $spare_pins clock pins of spare flops tied low, not sinks"
 set macros 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -411,8 +411,13 @@ proc clock_root {net} {
 }
 
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[spare_tied "[$inst getName]/CLK"] && [spare_tied "[$inst getName]/SI"]} {
+      incr spare_flops
+      continue
+    }
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -478,7 +483,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 expect {$chains_ok} "$scan_chain_count chains from scan_in to scan_out, each on its own clock"
 set left_out [llength [lsearch -all [dict values $scan_flops] 0]]
-expect {$left_out == 0} "every scan flop on a chain ($left_out left out)"
+expect {$left_out == 0} "every scan flop on a chain ($left_out left out, $spare_flops spare flops tied off)"
 set in_chains {}
 foreach name [dict keys $scan_flops] {
   foreach pattern $scan_exclude_patterns {

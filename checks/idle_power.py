@@ -14,6 +14,7 @@ GROUPS = (
     ("gated_register", "gated registers"),
     ("ungated_register", "ungated registers"),
     ("hold_buffer", "hold buffers"),
+    ("spare", "spare cells, leakage"),
     ("combinational", "other cells"),
     ("ports", "ports"),
 )

@@ -100,7 +100,7 @@ while {$queue ne {}} {
 }
 
 set groups {}
-foreach group {clock_tree clock_gate gated_clock_tree gated_register ungated_register hold_buffer combinational macro} {
+foreach group {clock_tree clock_gate gated_clock_tree gated_register ungated_register hold_buffer spare combinational macro} {
   dict set groups $group {0.0 0}
 }
 set units {}
@@ -125,7 +125,9 @@ foreach inst [get_cells *] {
   dict set thresholds $flavour [list [expr {$flavour_total + $total}] [expr {$flavour_leakage + $leakage}] \
     [incr flavour_count]]
 
-  if {[dict exists $cell_kind $name]} {
+  if {[string match spare_* $name]} {
+    set group spare
+  } elseif {[dict exists $cell_kind $name]} {
     set group [dict get $cell_kind $name]
   } elseif {[[$db_inst getMaster] isBlock]} {
     set group macro

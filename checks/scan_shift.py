@@ -15,6 +15,7 @@ SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 LATCH = re.compile(r"^(DLL|DHL)")
+TIE = re.compile(r"^TIE(HI|LO)")
 MARGIN = 64
 
 
@@ -202,11 +203,18 @@ def main():
         print(f"scan_shift: chain {index} traced, {len(flops)} flops, ends at {end}, "
               f"{'inverting' if parity else 'not inverting'}")
     scan_flops = [instance for instance in module.instances if SCAN_FLOP.match(instance.ref)]
-    loose = [flop.name for flop in scan_flops if flop.name not in on_chain]
+    # Spare flops wait for a metal-only change with their clock held by a tie cell, and
+    # join no chain until such a change uses them.
+    spares = [flop for flop in scan_flops if flop.name.startswith("spare_") and flop.name not in on_chain
+              and flop.pins.get("CLK")
+              and any(TIE.match(driver.ref) for driver, _ in graph.drivers.get(graph.find(flop.pins["CLK"][0]), []))]
+    spare_names = {flop.name for flop in spares}
+    loose = [flop.name for flop in scan_flops if flop.name not in on_chain and flop.name not in spare_names]
     if loose:
         problems.append(f"{len(loose)} scan flops on no chain, first {', '.join(loose[:5])}")
     plain = [instance.name for instance in module.instances if re.match(r"^DFF", instance.ref)]
-    print(f"scan_shift: {len(scan_flops)} scan flops, {len(on_chain)} on chains, {len(plain)} flops without scan")
+    print(f"scan_shift: {len(scan_flops)} scan flops, {len(on_chain)} on chains, {len(spares)} spare flops "
+          f"with the clock tied off, {len(plain)} flops without scan")
     if traced:
         lengths = [length for length, _ in traced.values()]
         print(f"scan_shift: chain lengths {min(lengths)} to {max(lengths)}")

@@ -26,10 +26,13 @@ Check                     Figure                                           Limit
 ``reset_xstate_netlist``  the same on the synthesized netlist              0                  Resets
 ``scan_shift``            chains that shift exactly their length           16                 Scan and cells
 ``utilization``           placed utilization (%)                           60                 Outline
+``spares``                spares missing, moved, untied, driving or        0                  Spare cells
+                          chained, and clusters off the planned mix
 ========================= ================================================ ================== ===================================
 
-Every limit except the utilization's is the specification's, and that one is the
-project's own bound on the frozen outline. The plan restates
+Every limit except the utilization's and the spares' is the specification's. The
+utilization's is the project's own bound on the frozen outline, and the spares
+must match the plan and the committed list that a metal-only change starts from. The plan restates
 it in the section named.
 
 Running the checks
@@ -90,7 +93,8 @@ its arrival at the clock port. Skew is the largest insertion of a clock less its
 smallest. The derates of the constraints are removed, so that the figures are
 the tree's own delays at the corner.
 
-The check fails when a sink is reached by neither clock, when a clock net has no
+The clock pins of spare flops, tied low by their cluster's tie cell, are not
+sinks. The check fails when a sink is reached by neither clock, when a clock net has no
 parasitics, or when the constraints do not define both clocks. The latency of
 every sink is written to ``build/checks/clock_tree_latency.txt``.
 
@@ -152,7 +156,8 @@ Scan shift
 The chains are traced in the stitched netlist from each ``scan_in`` bit through
 buffers, inverters and lockup latches to the scan input of each scan flop, until
 ``scan_out`` is reached. A chain that ends elsewhere, splits or loops fails the
-check, and so do scan flops that no chain reaches. The trace gives each chain's
+check, and so do scan flops that no chain reaches, except spare flops whose clock
+a tie cell holds. The trace gives each chain's
 length and whether it inverts (ASAP7's ``SDFH`` cells have only ``QN``).
 
 A harness then holds ``scan_en`` at 1, runs both clocks at 100 MHz and shifts a
@@ -169,6 +174,23 @@ cells are free space. The plan's starting point of 50% fixed the outline at RTL
 freeze, and the check fails above 60%, which leaves 10 points for the clock
 trees, timing repair and hold buffers. The share of the area left beside the
 macros is printed too.
+
+Spares
+------
+
+The check reads the routed DEF, the committed spare list
+(``views/moth_pbc_spares.csv``), the planned mix and cluster count from the
+flow's settings and the cell LEFs for pin directions. Every listed spare must be
+in the layout with its master at its listed place, and every spare in the
+layout must be listed. Every input of a spare must be on its cluster's tie net,
+which the cluster's ``TIELOx1`` drives and which reaches no cell outside the
+cluster, every output must be open, and no scan pin of a spare flop may be on a
+chain. Each cluster must hold the planned mix, and there must be between 24 and
+28 clusters. The farthest logic cell from the nearest spare of each master is
+printed. The DEF does not carry the do-not-touch marks, so the check cannot see
+them. ``make checks_spares_bad`` damages copies of the routed DEF (a spare flop
+moved by one site, a spare input untied, a spare flop's scan input put on a
+chain), and each must fail with its own message.
 
 Hand-off views
 --------------

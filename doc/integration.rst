@@ -273,6 +273,8 @@ SDC                          ``moth_pbc_func.sdc``,      the mode's constraints 
                              ``moth_pbc_scan.sdc``       routed netlist, 1.0 GHz grade
 SDC, 1.1 GHz                 ``moth_pbc_1100_func.sdc``, the same with core_clk at 909 ps                 no
                              ``moth_pbc_1100_scan.sdc``
+spare list                   ``moth_pbc_spares.csv``     every spare and tie cell with its master,        ``views/``
+                                                         place (um), orientation, cluster and kind
 ============================ =========================== ================================================ ==========
 
 The kit's extraction rules hold one RC model, so there is no separate maximum
@@ -325,6 +327,25 @@ memories' clock pins, the project's clock tree check on the same layout reads a
 latest arrival of 306.3 ps with 68.4 ps of skew for ``core_clk`` and 176.8 ps
 with 4.8 ps for ``cfg_clk``, at SS. Most of the core_clk skew is the 40 ps lead
 of the return buffer and tag macros, which sit at the low end.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 26 clusters of spare cells for changes in the metal layers
+alone (see *Moth-PBC design plan*, Spare cells). ``moth_pbc_spares.csv`` lists
+each spare and each cluster's tie cell by instance name, master, lower-left
+corner in um as the final DEF places it, orientation, cluster and kind. Its
+first line says that it is generated. A change connects spare inputs and
+outputs to its nets and takes the spare's inputs off the cluster's tie net
+``spare_c<cluster>_tie``, which the tie cell ``spare_c<cluster>_hold`` drives.
+A spare flop's clock pin goes to a clock net of the domain it joins. The spare
+flops are on no scan chain, so the chains and their lengths are those of the
+logic alone, and a flop that a change takes stays off the chains, with ``SE``
+and ``SI`` tied low, unless the change also stitches it. The spare flops are
+not held from repair, since the clock tree builder stops on a flop that is,
+and the spare gates, clock gates and tie cells are. The project's spare check fails when the routed layout and the
+committed list differ, so the list is rebuilt with every layout (``make
+handoff-release``).
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~

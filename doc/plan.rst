@@ -713,3 +713,119 @@ they loaded every clock, cost 0.5 mW at their clock pins and about 0.3 mW more i
 the leaf buffers that fed them, about 1.9 uW each, and are now behind clock
 gates of their own (21 remain). Idle is
 2.5 mW, 11.2% of full load.
+
+Spare cells
+-----------
+
+The base layout carries clusters of spare cells, so that a later functional
+change can be made in the metal layers alone. They are sized for a change of up
+to about 100 gates and 16 registers anywhere in the standard-cell logic, in
+either clock domain. The layout stage ``5_spares`` adds them after the scan
+chains are stitched and before detailed placement, so that no chain takes a
+spare flop and detailed placement legalizes them with the rest.
+
+Mix
+~~~
+
+The mix of each cluster follows the functions that the synthesized netlist
+uses. Its 26,561 logic cells, flops, clock gates and ties aside, divide as
+below.
+
+=============================== ========= ====== ======================================
+Function                        Cells     Share  Spares in each cluster
+=============================== ========= ====== ======================================
+AND-OR (``AO``, ``AOI``)        9,290     35.0%  ``AOI21x1``, ``AOI22x1``, ``AO22x1``
+inverters                       7,830     29.5%  3 ``INVx1``
+OR-AND (``OA``, ``OAI``)        3,812     14.4%  ``OAI21x1``, ``OAI22x1``
+AND, NAND                       2,815     10.6%  2 ``NAND2x1``
+OR, NOR                         1,703     6.4%   ``NOR2x1``
+XOR, XNOR                       558       2.1%   ``XOR2x1``
+full adders, majority           456       1.7%   none
+buffers                         97        0.4%   ``BUFx2``
+flops (``SDFHx1`` after scan)   10,701           2 ``SDFHx1``
+clock gates                     714              ``ICGx1``
+tie cells                       2                ``TIEHIx1``, ``TIELOx1``
+=============================== ========= ====== ======================================
+
+The logic spares are inverting gates, because these build every function of the
+netlist in the fewest cells: an AND is a NAND with an inverter, and an AO22 is
+an AOI22 with one. ASAP7 has no multiplexer cell, so a 2-to-1 multiplexer is
+the ``AO22x1`` with an inverter on its select. An XNOR is the ``XOR2x1`` with an
+inverter, and a full adder is two XORs with an AOI and an inverter for the
+carry. The buffer and the XOR stand above their share, since a change cannot do
+without a buffer on a long wire from its cluster or an XOR in a compare. The
+flop is the scan swap's ``SDFHx1``, so a new register can join a chain, and the
+clock gate is the one that synthesis instantiates. All are RVT and none is an
+``xp`` size, which the flow does not use. Each cluster therefore holds 13 logic
+gates, 2 flops, a clock gate, a spare ``TIEHIx1`` and ``TIELOx1``, and the
+``TIELOx1`` that holds every spare input of the cluster.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+Twenty-four clusters are placed in proportion to the logic: k-means on the cell
+count in bins of 2.16 um over the globally placed cells, macros and taps left
+out, from eight fixed seeds, of which the tightest result is kept. They carry
+312 logic gates and 48 flops, about three times the largest planned change in
+its own ratio of registers to gates, so that a change confined to a third of the
+die (about eight clusters) still finds 100 gates and 16 flops there.
+
+k-means leaves sparse logic far from every cluster, such as the bank pair
+selects in the channel between the bank rows and the port buffers along the
+bottom edge (107 um away). Clusters are added at the farthest cell until every
+logic cell lies within 60 um (Manhattan) of a cluster centre. Two were needed. A
+bound of 40 um would have taken ten more clusters for about 200 cells. Each
+cluster is laid out in rows 3.24 um wide around its centre, and detailed
+placement legalizes it.
+
+=============================== ==========================================
+Figure                          Layout of c01cd9a with the spare stage
+=============================== ==========================================
+clusters                        26 (24 by cell count, 2 for reach)
+spare and tie cells             494 (468 spares, and 26 tie cells that hold them)
+cell area                       62.9 um2, 0.15% of the core
+=============================== ==========================================
+
+The farthest logic cell from the nearest spare of each master on the routed
+layout, as the spare check measures it, and from the nearest cluster centre for
+the logic of each clock domain, as the spare stage reports it before
+legalization (Manhattan, um):
+
+============================== ======= ============================== =======
+Spare                          Reach   Spare                          Reach
+============================== ======= ============================== =======
+``INVx1``                      60.8    ``OAI22x1``                    61.0
+``BUFx2``                      60.9    ``XOR2x1``                     61.6
+``NAND2x1``                    61.7    ``SDFHx1``                     60.4
+``NOR2x1``                     62.2    ``ICGx1``                      61.5
+``AOI21x1``                    63.3    ``TIEHIx1``                    59.6
+``AOI22x1``                    62.0    ``TIELOx1``                    59.6
+``AO22x1``                     61.2    core_clk logic (40,907 cells)  60.2
+``OAI21x1``                    60.8    cfg_clk logic (304 cells)      23.2
+============================== ======= ============================== =======
+
+The clock domain of a cell is that of the registers and input ports whose
+signals reach it. The cfg_clk logic sits in the register block at the left, so
+its reach is short.
+
+Names and ties
+~~~~~~~~~~~~~~
+
+A spare is named ``spare_c<cluster>_<kind>_<index>``, for example
+``spare_c07_nand2_0``, with the kinds ``inv``, ``buf``, ``nand2``, ``nor2``,
+``aoi21``, ``aoi22``, ``ao22``, ``oai21``, ``oai22``, ``xor2``, ``flop``,
+``icg``, ``tiehi`` and ``tielo``. Clusters are numbered from the bottom left, by
+quarters of the core height and then from left to right. The tie cell that
+holds a cluster's inputs is ``spare_c<cluster>_hold`` and drives the net
+``spare_c<cluster>_tie``. The two names differ because a netlist reader takes a
+cell and a net of one name for a clash.
+
+Every input of a spare, the clock pins of the flops and clock gates included, is
+tied low to its cluster's tie cell, and every output is left open. The gates,
+clock gates and tie cells are marked do-not-touch, so that no repair sizes,
+moves or removes them. The flops are left free, because the clock tree builder
+stops on a flop that is held from repair, and no repair touches a flop with no
+clock. A spare flop is on no scan chain, because the chains are stitched before
+the spares are added and the clock tree stage stitches again only the flops on
+a clock tree. The spare check compares the routed layout with the committed
+list of spares (see *Moth-PBC integration notes*, Spare cells).

@@ -283,7 +283,7 @@ foreach group $groups {
 # earlier clock gains hold.
 set scan_arrival {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
     dict set scan_arrival [$inst getName] [rise_arrival [get_pins [$inst getName]/CLK] ff]
   }
 }

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 read_libraries
-read_db $layout_dir/5_scan_stitch.odb
+read_db $layout_dir/5_spares.odb
 read_constraints
 check_constraints
 

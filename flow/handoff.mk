@@ -8,8 +8,10 @@ HANDOFF_SPEF = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/moth_pbc_%.spef)
 # timing abstracts and mode constraints of each clock grade: 1.0 GHz, and 1.1 GHz under _1100
 HANDOFF_LIBS = $(foreach grade,_ _1100_,$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/moth_pbc$(grade)%.lib))
 HANDOFF_SDC = $(foreach grade,_ _1100_,$(HANDOFF_MODES:%=$(HANDOFF_DIR)/moth_pbc$(grade)%.sdc))
-HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/moth_pbc.lef $(HANDOFF_SDC)
-RELEASE_VIEWS = $(addprefix views/,moth_pbc_ss.lib moth_pbc_ff.lib moth_pbc_1100_ss.lib moth_pbc_1100_ff.lib moth_pbc.lef)
+HANDOFF_SPARES = $(HANDOFF_DIR)/moth_pbc_spares.csv
+HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/moth_pbc.lef $(HANDOFF_SDC) $(HANDOFF_SPARES)
+RELEASE_VIEWS = $(addprefix views/,moth_pbc_ss.lib moth_pbc_ff.lib moth_pbc_1100_ss.lib moth_pbc_1100_ff.lib moth_pbc.lef \
+  moth_pbc_spares.csv)
 
 .PHONY: handoff handoff-release
 
@@ -46,8 +48,13 @@ $(HANDOFF_DIR)/moth_pbc.lef: $(LAYOUT_DIR)/final.lef
 $(HANDOFF_SDC): $(HANDOFF_DIR)/moth_pbc_%.sdc: $(LAYOUT_DIR)/final_%.sdc
 	$(call stamped_view,# generated from the routed database by make handoff (flow/mode_sdc.tcl$(if $(findstring 1100,$*), for the 1.1 GHz grade) in mode $(lastword $(subst _, ,$*))))
 
+# spare cells by instance, cell, place and cluster, which metal-only changes start from
+$(HANDOFF_SPARES): flow/spare_view.py $(LAYOUT_DIR)/final.def
+	@mkdir -p $(@D)
+	$(or $(PYTHON),python3) flow/spare_view.py $(LAYOUT_DIR)/final.def -o $@
+
 # the committed release views, taken from a built hand-off
-handoff-release: $(filter %_ss.lib %_ff.lib,$(HANDOFF_LIBS)) $(HANDOFF_DIR)/moth_pbc.lef
+handoff-release: $(filter %_ss.lib %_ff.lib,$(HANDOFF_LIBS)) $(HANDOFF_DIR)/moth_pbc.lef $(HANDOFF_SPARES)
 	@mkdir -p views
 	cp $^ views/
 	@git status --short views

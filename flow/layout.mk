@@ -19,7 +19,7 @@ LAYOUT_OPTIONS ?= $(wildcard tools/layout_options.tcl)
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
   KIT_DIR=$(KIT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_ROUTE_THREADS=$(LAYOUT_ROUTE_THREADS) \
   LAYOUT_OPTIONS=$(LAYOUT_OPTIONS)
-LAYOUT_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_detail_place \
+LAYOUT_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 5_spares 6_detail_place \
   7_cts 8_grt 9_route 10_eco 11_fill
 FINAL_VIEWS = $(addprefix $(LAYOUT_DIR)/final,.odb .def .v .lef .spef .gds .png _ss.lib _tt.lib _ff.lib \
   _func.sdc _scan.sdc _1100_ss.lib _1100_ff.lib _1100_func.sdc _1100_scan.sdc)
@@ -71,8 +71,13 @@ $(LAYOUT_DIR)/5_scan_stitch.odb: $(call stamps,flow/scan_stitch.tcl flow/setting
   $(LAYOUT_DIR)/4_global_place.odb)
 	$(call layout_stage,flow/scan_stitch.tcl,5_scan_stitch)
 
-$(LAYOUT_DIR)/6_detail_place.odb: $(call stamps,flow/detail_place.tcl flow/settings.tcl $(LAYOUT_SDC) \
+# spare cells, after the chains are stitched so that no chain takes a spare flop
+$(LAYOUT_DIR)/5_spares.odb: $(call stamps,flow/spares.tcl flow/settings.tcl $(LAYOUT_SDC) \
   $(LAYOUT_DIR)/5_scan_stitch.odb)
+	$(call layout_stage,flow/spares.tcl,5_spares)
+
+$(LAYOUT_DIR)/6_detail_place.odb: $(call stamps,flow/detail_place.tcl flow/settings.tcl $(LAYOUT_SDC) \
+  $(LAYOUT_DIR)/5_spares.odb)
 	$(call layout_stage,flow/detail_place.tcl,6_detail_place)
 
 $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v &: $(call stamps,flow/write_views.tcl \
@@ -151,6 +156,7 @@ layout-congestion: $(LAYOUT_DIR)/6_detail_place.odb flow/congestion.tcl
 	@grep -E "GRT-|worst slack|tns" $(LAYOUT_DIR)/logs/congestion.log
 
 .PHONY: layout-congestion layout layout-floorplan layout-pdn layout-scan-swap layout-global-place layout-scan-stitch \
+  layout-spares \
   layout-detail-place layout-picture layout-cts layout-route layout-final layout-clean floorplan-check \
   floorplan-check-bad
 
@@ -160,6 +166,7 @@ layout-pdn: $(LAYOUT_DIR)/2_pdn.odb
 layout-scan-swap: $(LAYOUT_DIR)/3_scan_swap.odb
 layout-global-place: $(LAYOUT_DIR)/4_global_place.odb
 layout-scan-stitch: $(LAYOUT_DIR)/5_scan_stitch.odb
+layout-spares: $(LAYOUT_DIR)/5_spares.odb
 layout-detail-place: $(LAYOUT_DIR)/6_detail_place.odb
 layout-picture: $(LAYOUT_DIR)/placed.png
 layout-cts: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/cts.png

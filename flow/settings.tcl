@@ -118,6 +118,36 @@ set lane_register_regexp {^u_bcast\.g_lane\\\[(\d+)\\\]\.u_lane\.lane_(data|vali
 # global routing: layer and share of its tracks held back for the detailed router
 set routing_adjustments {M2-M7 0.25}
 
+# spares
+# Clusters for a metal-only change of up to about 100 gates and 16 registers, placed by
+# cell count after the scan chains are stitched. The plan derives the mix and the count.
+set spare_prefix spare_
+set spare_clusters 24
+set spare_seeds {1 2 3 4 5 6 7 8}
+# farthest logic from a cluster centre, Manhattan, in um, and the clusters that may be added for it
+set spare_reach 60
+set spare_reach_clusters 4
+set spare_bin_size 2.16
+set spare_row_width 3.24
+set spare_tie TIELOx1_ASAP7_75t_R
+# kind, master and count in each cluster
+set spare_cells {
+  inv   INVx1_ASAP7_75t_R   3
+  buf   BUFx2_ASAP7_75t_R   1
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2  NOR2x1_ASAP7_75t_R  1
+  aoi21 AOI21x1_ASAP7_75t_R 1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  ao22  AO22x1_ASAP7_75t_R  1
+  oai21 OAI21x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  xor2  XOR2x1_ASAP7_75t_R  1
+  flop  SDFHx1_ASAP7_75t_R  2
+  icg   ICGx1_ASAP7_75t_R   1
+  tiehi TIEHIx1_ASAP7_75t_R 1
+  tielo TIELOx1_ASAP7_75t_R 1
+}
+
 # clock tree
 # LVT buffers throughout, so that the far lane corners stay within the insertion limit.
 set clock_root_buffer BUFx24_ASAP7_75t_L
@@ -343,6 +373,19 @@ proc router_violations {report} {
   return $count
 }
 
+# A spare cell's pin held by its cluster's tie cell, given as INSTANCE/PIN
+proc spare_tied {name} {
+  if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name] || ![string match $::spare_prefix* $inst_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::spare_tie}
+}
+
 # Once the tree stands, the timer lists the unread input ports (unused fields of prim_data,
 # csr_wdata and l2_rlast) as unconstrained endpoints, because their input delays now count
 # from a register's clock pin. Those that drive nothing are left out of the check.
@@ -353,8 +396,13 @@ proc check_constraints {} {
   set block [ord::get_db_block]
   set kept {}
   set unread 0
+  set spare_clocks 0
   foreach line [split $log "\n"] {
     set name [string trim $line]
+    if {[string match "  *" $line] && [spare_tied $name]} {
+      incr spare_clocks
+      continue
+    }
     if {[string match "  *" $line] && $name ne ""} {
       set port [$block findBTerm $name]
       if {$port ne "NULL" && [$port getIoType] eq "INPUT" &&
@@ -363,13 +411,16 @@ proc check_constraints {} {
         continue
       }
     }
-    if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} continue
+    if {[regexp {^Warning: There are \d+ (unconstrained endpoints|unclocked register/latch pins)} $line]} continue
     if {$name ne ""} {
       lappend kept $line
     }
   }
   if {$unread > 0} {
     puts "check_setup: $unread unread input ports left out"
+  }
+  if {$spare_clocks > 0} {
+    puts "check_setup: $spare_clocks clock pins of spare cells, tied low, left out"
   }
   if {[llength $kept] > 0} {
     puts [join $kept "\n"]
