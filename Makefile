@@ -108,6 +108,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include tb/bench.mk
 -include checks/checks.mk
+-include eco/eco.mk
 
 # testbench runs of design.json's bench, in Verilator as sign-off runs them and in the four-state simulator
 bench: tb-verilator

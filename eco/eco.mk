@@ -1,0 +1,129 @@
+# metal-only ECO on the spare cells of the released layout
+
+ECO_DIR ?= $(BUILD)/eco
+ECO_TREE = $(ECO_DIR)/src
+ECO_PATCH_DIR = $(ECO_DIR)/patch
+ECO_LAYOUT_DIR = $(ECO_TREE)/build/eco
+ECO_NETLIST = $(ECO_TREE)/build/synth/$(TOP).v
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_THREADS ?= 4
+
+# the released base: its commit and the checksum of its final DEF, one 'name value' a line
+ECO_BASE_FILE := eco/base.txt
+ECO_BASE_COMMIT = $(shell sed -n 's/^commit *//p' $(ECO_BASE_FILE) 2>/dev/null)
+ECO_BASE_DEF_MD5 = $(shell sed -n 's/^final_def_md5 *//p' $(ECO_BASE_FILE) 2>/dev/null)
+ECO_BASE_TREE ?= $(BUILD)/eco-base/$(or $(ECO_BASE_COMMIT),unreleased)
+ECO_BASE_LAYOUT ?= $(ECO_BASE_TREE)/build/layout
+ECO_SOURCE ?= $(ECO_BASE_TREE)
+
+# the ECO's own scripts, taken from this tree into the copy of the base
+ECO_FLOW_FILES := eco flow/eco_metal.tcl $(ECO_CONFIG) tools/eco.mk tools/eco_map.tcl
+
+ECO_LIBERTY = $(SLOW_LIBS) $(MACRO_LIBS)
+ECO_PATCH_OPTIONS = --base-netlist $(ECO_BASE_LAYOUT)/final.v --base-def $(ECO_BASE_LAYOUT)/final.def \
+  --new-netlist $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --skip-ports 'scan_out*'
+
+.PHONY: eco eco-base eco-base-check eco-tree eco-synth eco-patch eco-layout eco-views eco-signoff \
+  eco-rehearsal eco-check-bad
+
+eco: eco-base-check
+	$(MAKE) eco-signoff ECO_DIR=$(ECO_DIR)
+
+# The base is rebuilt from its release commit in a worktree of its own, at the layout's
+# pinned thread count, and must give the released final DEF byte for byte.
+eco-base: $(ECO_BASE_TREE)/.built
+
+$(ECO_BASE_TREE)/.built:
+	@test -n "$(ECO_BASE_COMMIT)" || { echo "$(ECO_BASE_FILE) names no release commit"; exit 1; }
+	rm -rf $(ECO_BASE_TREE)
+	git worktree prune
+	git worktree add --detach $(ECO_BASE_TREE) $(ECO_BASE_COMMIT)
+	$(MAKE) -C $(ECO_BASE_TREE) layout-final
+	touch $@
+
+eco-base-check: $(ECO_BASE_TREE)/.built
+	@test -n "$(ECO_BASE_DEF_MD5)" || { echo "$(ECO_BASE_FILE) gives no checksum of the final DEF"; exit 1; }
+	@sum=$$(md5sum < $(ECO_BASE_LAYOUT)/final.def | cut -d ' ' -f 1); \
+	if [ "$$sum" != "$(ECO_BASE_DEF_MD5)" ]; then \
+	  echo "rebuilt base $(ECO_BASE_LAYOUT)/final.def has checksum $$sum, released $(ECO_BASE_DEF_MD5)"; exit 1; \
+	fi; \
+	echo "base $(ECO_BASE_COMMIT): final DEF equals the release ($$sum)"
+
+# the patched copy: the source tree's files, the ECO scripts of this tree, then the patches
+eco-tree: $(ECO_TREE)/.patched
+$(ECO_TREE)/.patched: $(ECO_PATCHES) $(ECO_CONFIG)
+	@for file in $(ECO_BASE_LAYOUT)/final.odb $(ECO_BASE_LAYOUT)/final.def $(ECO_BASE_LAYOUT)/final.v; do \
+	  test -s $$file || { echo "base layout lacks $$file"; exit 1; }; \
+	done
+	@test -n "$(ECO_PATCHES)" || { echo "no patch for the ECO"; exit 1; }
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cd $(ECO_SOURCE) && git ls-files -co --exclude-standard -z | tar --null -T - -cf - | tar -xf - -C $(abspath $(ECO_TREE))
+	git ls-files -co --exclude-standard -z -- $(ECO_FLOW_FILES) | tar --null -T - -cf - | tar -xf - -C $(ECO_TREE)
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_TREE) < $$patch || exit 1; done
+	touch $@
+
+# synthesis of the patched copy, with its own kit
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_TREE)/.patched
+	$(MAKE) -C $(ECO_TREE) synth KIT_DIR=build/kit BUILD=build THREADS=$(ECO_THREADS)
+
+# the functional difference, mapped onto spare masters and given spares and nets
+eco-patch: $(ECO_PATCH_DIR)/edits.tcl
+$(ECO_PATCH_DIR)/patch.v: $(ECO_NETLIST) eco/patch.py
+	mkdir -p $(ECO_PATCH_DIR)
+	python3 eco/patch.py extract $(ECO_PATCH_OPTIONS) --out $(ECO_PATCH_DIR)
+
+$(ECO_PATCH_DIR)/edits.tcl: $(ECO_PATCH_DIR)/mapped.v eco/patch.py
+	python3 eco/patch.py assign $(ECO_PATCH_OPTIONS) --patch-dir $(ECO_PATCH_DIR) --mapped $<
+	python3 eco/patch.py verify $(ECO_PATCH_OPTIONS) --patch-dir $(ECO_PATCH_DIR) --edits $@ \
+	  || { rm -f $@; exit 1; }
+
+# The check of the patched base must fail once a register's data pin is wired to another net.
+eco-check-bad: $(ECO_PATCH_DIR)/edits.tcl
+	python3 tests/cases/eco_bad_edits.py $< $(ECO_PATCH_DIR)/bad_edits.tcl
+	@if python3 eco/patch.py verify $(ECO_PATCH_OPTIONS) --patch-dir $(ECO_PATCH_DIR) \
+	  --edits $(ECO_PATCH_DIR)/bad_edits.tcl > $(ECO_PATCH_DIR)/bad_verify.log 2>&1; then \
+	  echo "eco-check-bad: the damaged connection list passed"; exit 1; \
+	fi
+	@grep -q "^FAIL.*next state differs" $(ECO_PATCH_DIR)/bad_verify.log || \
+	  { echo "eco-check-bad: the check failed, but not on the damaged pin"; tail -n 5 $(ECO_PATCH_DIR)/bad_verify.log; exit 1; }
+	@echo "eco-check-bad: rejected ($$(grep -m 1 '^FAIL' $(ECO_PATCH_DIR)/bad_verify.log))"
+
+# The wiring on the routed base. The views are written by a second make whose LAYOUT_DIR is
+# the ECO's folder, where the layout flow's own rule for the fill database stands instead.
+eco-layout: $(ECO_LAYOUT_DIR)/11_fill.odb
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
+$(ECO_LAYOUT_DIR)/11_fill.odb: LAYOUT_DIR = $(ECO_LAYOUT_DIR)
+$(ECO_LAYOUT_DIR)/11_fill.odb: LAYOUT_SDC = $(ECO_TREE)/constraints/flow.sdc
+$(ECO_LAYOUT_DIR)/11_fill.odb: $(ECO_PATCH_DIR)/edits.tcl flow/eco_metal.tcl flow/settings.tcl
+	mkdir -p $(ECO_LAYOUT_DIR)
+	cp $(ECO_BASE_LAYOUT)/final.def $(ECO_LAYOUT_DIR)/base.def
+	$(call layout_stage,flow/eco_metal.tcl,eco_metal,ECO_BASE_DB=$(ECO_BASE_LAYOUT)/final.odb ECO_EDITS=$<)
+endif
+
+eco-views: $(ECO_LAYOUT_DIR)/11_fill.odb
+	$(MAKE) -o $(ECO_LAYOUT_DIR)/11_fill.odb LAYOUT_DIR=$(ECO_LAYOUT_DIR) STAMP_DIR=$(ECO_DIR)/stamps \
+	  $(addprefix $(ECO_LAYOUT_DIR)/final,.def .v .spef .gds)
+
+# sign-off of each grade, from the patched copy, one run at a time
+ECO_SIGNOFF_GROUPS ?= function,logic,timing
+eco-signoff: eco-views
+	@status=0; \
+	for grade in 1000 1100; do \
+	  define=$$( [ $$grade = 1100 ] && echo "-D grade=-1100" ); \
+	  (cd $(ECO_TREE) && signoff run $(ECO_CONFIG) $$define --only $(ECO_SIGNOFF_GROUPS) -j $(ECO_THREADS) \
+	    --out $(abspath $(ECO_DIR))/signoff-$$grade) > $(ECO_DIR)/signoff-$$grade.txt 2>&1 || status=1; \
+	  tail -n 3 $(ECO_DIR)/signoff-$$grade.txt; \
+	done; \
+	exit $$status
+
+# The rehearsal runs the whole ECO with a change that is never released, on the layout
+# of this tree (or ECO_REHEARSAL_BASE), in a folder of its own.
+ECO_REHEARSAL_BASE ?= $(LAYOUT_DIR)
+eco-rehearsal:
+	$(MAKE) eco-signoff ECO_DIR=$(BUILD)/eco-rehearsal ECO_SOURCE=. ECO_BASE_LAYOUT=$(ECO_REHEARSAL_BASE) \
+	  ECO_PATCHES=tests/cases/eco_rehearsal.patch
+
+include tools/eco.mk

@@ -1,0 +1,104 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $route_threads
+read_corner_libraries
+read_db $::env(ECO_BASE_DB)
+# The first timing update links both corners' libraries and warns of their arcs, which
+# read_constraints would take for warnings of the constraints.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# timing of the base on its own parasitics
+set base_spef [file rootname $::env(ECO_BASE_DB)].spef
+if {[file exists $base_spef]} {
+  read_spef $base_spef
+} else {
+  extract_for_timing $layout_dir/eco_base.spef
+}
+stage_summary eco_base
+
+# Spare inputs leave their tie nets and registers leave their old data nets, whose wires
+# still reach those pins, so every old net of a changed pin is routed again as well.
+source $::env(ECO_EDITS)
+global_route -start_incremental
+foreach name $eco_new_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    error "net $name is already in the base"
+  }
+  odb::dbNet_create $block $name
+}
+# Spare gates and their tie nets are dont_touch. They are released for the edit and held
+# again after it, the used spares included, so that no later repair resizes them.
+set held {}
+set touched {}
+foreach connection $eco_connections {
+  lassign $connection inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name in the base"
+  }
+  set iterm [$inst findITerm $pin_name]
+  set net [$block findNet $net_name]
+  if {$iterm eq "NULL" || $net eq "NULL"} {
+    error "no pin $pin_name on $inst_name or no net $net_name"
+  }
+  set old [$iterm getNet]
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set touched $net_name 1
+}
+foreach object $held {
+  $object setDoNotTouch 1
+}
+set rewired 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "eco: [llength $eco_connections] pins connected, [llength $eco_new_nets] nets added, [dict size $touched] nets\
+  touched, wires of $rewired taken up"
+global_route -end_incremental
+
+file delete $report_dir/eco_metal_drc.rpt
+detailed_route -output_drc $report_dir/eco_metal_drc.rpt -verbose 1
+set markers [router_violations $report_dir/eco_metal_drc.rpt]
+puts "eco: detailed route leaves $markers violations"
+if {$markers > 0} {
+  write_db $layout_dir/eco_metal_violations.odb
+  error "the router leaves $markers violations after the ECO, listed in $report_dir/eco_metal_drc.rpt"
+}
+
+# The change keeps every cell in place, fillers included, so the result stands for the fill stage.
+write_db $layout_dir/11_fill.odb
+
+extract_for_timing $layout_dir/eco_metal.spef
+stage_summary eco_metal
+set endpoints {}
+foreach connection $eco_connections {
+  lassign $connection inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {[[$inst getMaster] isSequential] && $pin_name eq "D"} {
+    lappend endpoints [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
+  }
+}
+foreach side {max min} name {setup hold} {
+  report_checks -path_delay $side -to $endpoints -group_path_count [llength $endpoints] \
+    -endpoint_path_count 1 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 \
+    > $report_dir/eco_metal_$name.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_metal_electrical.rpt
