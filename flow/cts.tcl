@@ -147,11 +147,12 @@ proc group_arrival {members} {
 }
 
 # feeding net, repeaters and group buffer, with the repeaters of any earlier try removed
-proc build_branch {group_index group_buffer feed_name repeaters from_x from_y to_x to_y} {
+proc build_branch {group_index group_buffer feed_name repeaters from_x from_y to_x to_y {input_name A} \
+  {prefix memory_clock}} {
   set block [ord::get_db_block]
-  set input [$group_buffer findITerm A]
+  set input [$group_buffer findITerm $input_name]
   set feed [$input getNet]
-  while {$feed ne "NULL" && [string match memory_clock_${group_index}_* [$feed getName]]} {
+  while {$feed ne "NULL" && [string match ${prefix}_${group_index}_* [$feed getName]]} {
     set repeater [[$feed getFirstOutput] getInst]
     set upstream [[$repeater findITerm A] getNet]
     foreach iterm [$feed getITerms] {
@@ -168,9 +169,9 @@ proc build_branch {group_index group_buffer feed_name repeaters from_x from_y to
   set chain {}
   for {set index 0} {$index < $repeaters} {incr index} {
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::memory_repeater] \
-      memory_clock_repeater_${group_index}_$index]
+      ${prefix}_repeater_${group_index}_$index]
     $repeater setPlacementStatus PLACED
-    set net [new_clock_net memory_clock_${group_index}_$index]
+    set net [new_clock_net ${prefix}_${group_index}_$index]
     [$repeater findITerm A] connect $feed
     [$repeater findITerm Y] connect $net
     set feed $net
@@ -261,6 +262,176 @@ foreach group $groups {
   lassign $best error name dx dy repeaters
   build_branch $group_index $group_buffer $name $repeaters $dx $dy $gx $gy
   incr group_index
+}
+
+# Registers that take an input port through buffers and at most one gate capture at their
+# own late arrival, while the port's minimum delay of 0 counts from the early arrival of
+# the mean register. Their clock gates are fed ahead of the mean, so that hold at these
+# inputs is met by the clock arrival rather than by buffers in front of every bit.
+set port_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend port_inputs $port
+  }
+}
+set port_registers {}
+foreach path [find_timing_paths -path_delay min -from $port_inputs -scenes ff -group_path_count 100000 \
+  -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "D"} continue
+  set gates 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    if {![regexp {^(BUF|INV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr gates
+    }
+  }
+  if {$gates <= 1} {
+    dict set port_registers [get_full_name [get_cells -of_objects $end]] 1
+  }
+}
+
+set ungated {}
+foreach clock $clock_ports {
+  foreach net [ungated_nets [[$block findBTerm $clock] getNet]] {
+    dict set ungated [$net getName] $clock
+  }
+}
+
+# the clock gate nearest the root above a clock net, and the clock of the tree it hangs on
+proc top_gate {net} {
+  set gate ""
+  while {![dict exists $::ungated [$net getName]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    if {$input eq "CLK"} {
+      set gate $inst
+    }
+    set net [[$inst findITerm $input] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  if {$gate eq ""} {
+    return {}
+  }
+  list $gate [dict get $::ungated [$net getName]]
+}
+
+# register clock pins below a clock net, through buffers and clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } else {
+      lappend sinks $iterm
+      continue
+    }
+    if {$output ne "NULL"} {
+      lappend sinks {*}[clock_sinks $output]
+    }
+  }
+  return $sinks
+}
+
+set port_gates {}
+dict for {name flag} $port_registers {
+  set found [top_gate [[[$block findInst $name] findITerm CLK] getNet]]
+  if {[llength $found]} {
+    lassign $found gate clock
+    dict lappend port_gates [$gate getName] $name
+  }
+}
+puts "clock tree: [dict size $port_registers] registers take an input port straight, below [dict size $port_gates] clock gates"
+
+proc sink_arrival {sinks} {
+  set total 0.0
+  foreach iterm $sinks {
+    set total [expr {$total + [rise_arrival [iterm_pin $iterm] ss]}]
+  }
+  expr {$total / [llength $sinks]}
+}
+
+# A gate is moved only where such registers make up most of its group, so that the lead
+# stays off register paths inside the block. Its old feed is removed if nothing else hangs on it.
+set port_index 0
+dict for {gate_name names} $port_gates {
+  set gate [$block findInst $gate_name]
+  set clock [dict get $ungated [[[$gate findITerm CLK] getNet] getName]]
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  set share [expr {[llength $names] / double([llength $sinks])}]
+  set now [sink_arrival $sinks]
+  set target [expr {[dict get $register_mean $clock] - $port_clock_lead}]
+  puts [format "clock tree: gate %s, %d of %d registers on input ports, %.1f ps against %.1f ps" \
+    $gate_name [llength $names] [llength $sinks] $now $target]
+  if {$share < $port_register_share || $now <= $target} continue
+
+  set input [$gate findITerm CLK]
+  set old_feed [$input getNet]
+  lassign [center $input] gx gy
+  set gate_target [expr {[rise_arrival [iterm_pin $input] ss] - ($now - $target)}]
+  set candidates {}
+  foreach net [ungated_nets [$block findNet [[[$block findBTerm $clock] getNet] getName]]] {
+    if {[regexp {^(memory|port)_clock} [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set arrival 0.0
+      lassign [center [lindex [$net getBTerms] 0]] dx dy
+    } else {
+      set arrival [rise_arrival [iterm_pin $driver] ss]
+      lassign [center $driver] dx dy
+    }
+    set distance [expr {abs($dx - $gx) + abs($dy - $gy)}]
+    set repeaters [expr {int(ceil($distance / $memory_repeater_span))}]
+    # New repeater chains read up to twice their lead on global routes, so a gate
+    # takes only tree nets within one repeater span.
+    if {$repeaters > 1} continue
+    set guess [expr {$arrival + $repeaters * $memory_buffer_delay + $memory_wire_delay * $distance}]
+    lappend candidates [list $guess [$net getName] $dx $dy $repeaters]
+  }
+
+  set best [list [expr {$now - $target}] [$old_feed getName] $gx $gy 0]
+  set candidates [lsearch -all -inline -not -index 1 $candidates [$old_feed getName]]
+  set correction 0.0
+  set misses {}
+  for {set trial 0} {$trial < $memory_tap_trials && [llength $candidates] > 0} {incr trial} {
+    set ranked [lsort -real -index 0 [lmap candidate $candidates {
+      list [expr {abs([lindex $candidate 0] + $correction - $gate_target)}] {*}$candidate
+    }]]
+    lassign [lindex $ranked 0] error guess name dx dy repeaters
+    set candidates [lsearch -all -inline -not -index 1 $candidates $name]
+    build_branch $port_index $gate $name $repeaters $dx $dy $gx $gy CLK port_clock
+    estimate_parasitics -placement
+    set arrival [sink_arrival $sinks]
+    lappend misses [expr {[rise_arrival [iterm_pin $input] ss] - $guess}]
+    set correction [expr {[tcl::mathop::+ {*}$misses] / [llength $misses]}]
+    puts [format "clock tree: gate %s from %s over %d repeaters, registers at %.1f ps against %.1f ps" \
+      $gate_name $name $repeaters $arrival $target]
+    if {abs($arrival - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($arrival - $target)}] $name $dx $dy $repeaters]
+    }
+  }
+  lassign $best error name dx dy repeaters
+  build_branch $port_index $gate $name $repeaters $dx $dy $gx $gy CLK port_clock
+  if {[llength [$old_feed getITerms]] == 1 && [$old_feed getBTerms] eq ""} {
+    set driver [[$old_feed getFirstOutput] getInst]
+    [$driver findITerm A] disconnect
+    [$driver findITerm Y] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_feed
+  }
+  incr port_index
 }
 detailed_placement
 estimate_parasitics -placement

@@ -170,6 +170,15 @@ set memory_clock_lead {fakeram7_64x256 40.0 fakeram7_128x64 40.0 fakeram_256x64 
 set memory_buffer_delay 25.0
 set memory_wire_delay 0.35
 set memory_tap_trials 8
+# Registers that take an input port through at most one gate capture at their own late
+# arrival, while the port's minimum delay of 0 counts from the early arrival of the mean
+# register. At the fast corner that gap, the uncertainty and the hold margin came to about
+# 45 ps, against 20 to 38 ps of port buffer, wire and select. Their clock gates are fed
+# this far ahead of the mean, in ps at the slow corner on placement estimates, where such
+# registers make up at least the given share of the gate's group. The lead stays well
+# below the 45 ps that the port skew limit allows at 909 ps.
+set port_clock_lead 10.0
+set port_register_share 0.5
 
 # timing repair after the tree
 # Setup is repaired from the tree on, and hold from global routes on, to 10 ps at both
