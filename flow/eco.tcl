@@ -42,7 +42,7 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}[router_options repair_timing_hold]
 
   # Cells that were there before and kept their master hold their places, so that only
   # new and resized cells move in legalization.

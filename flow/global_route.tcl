@@ -24,7 +24,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_timing_hold]
 detailed_placement
 file delete $report_dir/grt_congestion.rpt
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion.rpt

@@ -17,7 +17,7 @@ foreach lef $cell_lefs {
 foreach master $macro_masters {
   read_lef [kit_file $master lef]
 }
-foreach lib [dict get [list ss $slow_libs ff $fast_libs] $corner] {
+foreach lib [dict get [list ss $slow_libs tt $typical_libs ff $fast_libs] $corner] {
   read_liberty $lib
 }
 foreach master $macro_masters {
@@ -345,6 +345,14 @@ foreach class $class_names {
     puts $handle [format "  %s -> %s  %s  %d  %.1f" $start $end $slack $buffers $delay]
   }
 }
+# leakage of the hold buffers at the corner loaded
+set leakage 0.0
+dict for {name inst} $hold_buffers {
+  set leakage [expr {$leakage + [lindex [sta::instance_power [sta::find_instance $name] [sta::cmd_scene]] 2]}]
+}
+puts $handle ""
+puts $handle [format "hold buffer leakage at %s: %.4f uW in %d cells" $corner [expr {$leakage * 1e6}] \
+  [dict size $hold_buffers]]
 close $handle
 puts -nonewline [exec cat $report_file]
 

@@ -150,12 +150,18 @@ $(LAYOUT_DIR)/final.gds: $(call stamps,flow/gds_merge.py $(LAYOUT_DIR)/final.def
 $(LAYOUT_DIR)/final.png: $(call stamps,flow/picture.tcl $(LAYOUT_DIR)/final.def)
 	$(call picture,$(LAYOUT_DIR)/final.def,$@,PICTURE_WIDTH=1000)
 
+# hold buffers of the final layout by the cause of their repair, and their leakage, at one corner
+CLASS_CORNER ?= ff
+layout-hold-buffers: $(LAYOUT_DIR)/final.odb
+	$(call layout_stage,flow/hold_buffers.tcl,hold_buffers_$(CLASS_CORNER),CLASS_CORNER=$(CLASS_CORNER))
+	@cat $(LAYOUT_DIR)/reports/hold_buffers_$(CLASS_CORNER).txt
+
 # a global route of the placed design for its congestion, not kept
 layout-congestion: $(LAYOUT_DIR)/6_detail_place.odb flow/congestion.tcl
 	$(call layout_stage,flow/congestion.tcl,congestion)
 	@grep -E "GRT-|worst slack|tns" $(LAYOUT_DIR)/logs/congestion.log
 
-.PHONY: layout-congestion layout layout-floorplan layout-pdn layout-scan-swap layout-global-place layout-scan-stitch \
+.PHONY: layout-congestion layout-hold-buffers layout layout-floorplan layout-pdn layout-scan-swap layout-global-place layout-scan-stitch \
   layout-spares \
   layout-detail-place layout-picture layout-cts layout-route layout-final layout-clean floorplan-check \
   floorplan-check-bad

@@ -181,12 +181,13 @@ set port_clock_lead 10.0
 set port_register_share 0.5
 
 # timing repair after the tree
-# Setup is repaired from the tree on, and hold from global routes on, to 10 ps at both
-# corners. Global routes read hold within 1 ps of extraction, as sign-off does, where
-# placement estimates were up to 17 ps off. The 10 ps are kept for the nets that an ECO
-# routes again, and the ECO itself repairs to 3 ps on extracted wires.
+# Setup is repaired from the tree on, and hold from global routes on, to 15 ps at both
+# corners and no further. Global routes read most hold paths within 1 ps of extraction,
+# where placement estimates were up to 17 ps off, but read the return buffer's write data
+# up to 7 ps early, so 15 ps leave about 8 ps at sign-off for the nets that an ECO routes
+# again. The ECO itself repairs to 3 ps on extracted wires.
 set setup_margin 0
-set hold_margin 10
+set hold_margin 15
 set eco_hold_margin 3
 
 # hand-off views: the timing abstract is made with scan_en free, so that it serves both modes
