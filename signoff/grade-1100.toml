@@ -38,3 +38,7 @@ built = "build/handoff/moth_pbc.lef"
 # the workload runs at the grade's period, for power and IR drop
 [power]
 workload = "test=workload +period_ns=0.909"
+
+[[rebuilt]]
+committed = "views/moth_pbc_spares.csv"
+built = "build/handoff/moth_pbc_spares.csv"

@@ -22,3 +22,7 @@ built = "build/handoff/moth_pbc_ff.lib"
 [[rebuilt]]
 committed = "views/moth_pbc.lef"
 built = "build/handoff/moth_pbc.lef"
+
+[[rebuilt]]
+committed = "views/moth_pbc_spares.csv"
+built = "build/handoff/moth_pbc_spares.csv"
