@@ -132,15 +132,18 @@ The base is rebuilt, not kept, because a routed database is not committed.
 ``build/eco-base/COMMIT`` and runs ``make layout-final`` there, at the layout's
 pinned eight threads, with its own synthesis and kit copy. ``make
 eco-base-check`` fails unless the rebuilt ``final.def`` has the released
-checksum. A worktree build of c01cd9a (release 2.0, without spares) gave a
-``final.def`` equal byte for byte to the one in ``build/layout``
-(``7fa3610d978d7a36eb79e79dc4b9d87f``), so the rebuild repeats.
+checksum. ``eco/base.txt`` names release 2.1, bfc8e9c, whose ``final.def`` has
+the checksum ``053e73138b3b5a21be1e4caa67700973``. ``make eco-base-check``
+rebuilt it in a worktree and found that checksum, as did the release's clean
+run and ``make layout-final`` in another checkout, all on one machine (run
+24). An earlier worktree build of c01cd9a (release 2.0, without spares), on
+another machine, also gave its ``build/layout`` DEF byte for byte.
 
 The patched copy is made from the files of the base's worktree, not from the
 current tree, so that later changes on the main line never enter the ECO. Only
 the ECO's own scripts (``ECO_FLOW_FILES`` in ``eco/eco.mk``) are taken from the
-current tree. ``eco/base.txt`` is written when the first release with spares is
-tagged. Until then ``make eco`` stops at its first step.
+current tree. ``make eco`` stops at its first step when ``eco/base.txt`` names
+no commit or the rebuilt DEF differs from its checksum.
 
 Sign-off
 --------
@@ -171,8 +174,8 @@ reserved ``STATUS`` bits follows the change. The rehearsal copies the current
 tree and takes the layout of ``LAYOUT_DIR`` as its base, or
 ``ECO_REHEARSAL_BASE``.
 
-The rehearsal was run on the layout of the spare stage before its release, with
-``ECO_REHEARSAL_BASE`` set to that layout. It changed the data pins of
+The rehearsal was last run on release 2.1's layout (bfc8e9c, rebuilt with the
+release checksum) and is recorded as run 23. It changed the data pins of
 ``csr_rdata[4]``, ``[8]`` and ``[9]`` and added one register. The patch of 13
 gates of the new netlist mapped to 28 spare gates and one spare flop in seven
 clusters (c06, c07, c08 and c15 to c18), with 29 new nets. The router left no
@@ -181,13 +184,14 @@ violation. Sign-off with ``--only function,logic,timing`` gave:
 ============ ======== ============ =========== ============= ==============
 Grade        Verdict  Checks       Setup (ps)  Hold (ps)     nets_rerouted
 ============ ======== ============ =========== ============= ==============
-1.0 GHz      PARTIAL  19 passed    +127.4      +9.8          91
-1.1 GHz      PARTIAL  19 passed    +36.4       +9.8          91
+1.0 GHz      PARTIAL  19 passed    +114.0      +8.2          81
+1.1 GHz      PARTIAL  19 passed    +23.0       +8.2          81
 ============ ======== ============ =========== ============= ==============
 
-``frozen`` found no cell added, removed, resized or moved. The worst setup paths
-are the base's (``l2_arready`` to ``u_miss_track.id_busy[9]``). The patched
-``csr_rdata[8]`` lost 165 ps of its cfg_clk slack through five spares in four
-clusters and keeps +50.6 ps at 1.1 GHz. The layout, decks and project groups of
-sign-off were not run on the result.
-
+``frozen`` found no cell added, removed, resized or moved. The worst setup and
+hold paths are the base's. The patched ``csr_rdata[8]`` lost 373 ps of its
+setup slack at 1.0 GHz through five spares in four clusters and keeps +54.4 ps
+at 1.1 GHz. The layout, decks and project groups of sign-off were not run on
+the result. The first attempt, on a layout of the spare stage before it was
+committed, failed on a name that a tie cell and its net shared; run 23 gives
+its verdicts and the fix.

@@ -1,0 +1,3 @@
+# release 2.1: the commit whose layout was released, and the MD5 checksum of its final.def
+commit bfc8e9c165735510ec86359103d7b1b989fdd8c6
+final_def_md5 053e73138b3b5a21be1e4caa67700973
