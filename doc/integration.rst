@@ -343,9 +343,27 @@ flops are on no scan chain, so the chains and their lengths are those of the
 logic alone, and a flop that a change takes stays off the chains, with ``SE``
 and ``SI`` tied low, unless the change also stitches it. The spare flops are
 not held from repair, since the clock tree builder stops on a flop that is,
-and the spare gates, clock gates and tie cells are. The project's spare check fails when the routed layout and the
-committed list differ, so the list is rebuilt with every layout (``make
-handoff-release``).
+and the spare gates, clock gates and tie cells are. The project's spare check
+and the sign-off command's comparison of rebuilt views both fail when the routed
+layout and the committed list differ, so the list is rebuilt with every layout
+(``make handoff-release``).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A functional change after release 2.1 is made on the spares, in the metal and
+via layers alone, so that the base layers of the released layout stay as they
+are. The RTL change is a patch in ``eco/``. ``make eco`` rebuilds the released
+layout from the commit in ``eco/base.txt`` and checks its DEF against the
+released checksum, applies the patch to a copy of the released tree,
+synthesizes the copy, maps the logic of each changed register onto free spares,
+routes only the nets whose pins changed, and signs the result off in both
+grades with a ``[frozen]`` table that holds the base layers, pins and outline
+(``signoff/moth_pbc_eco.toml``). The ports, the LEF and the placement of every
+cell stay as released. The ECO flow writes the DEF, netlist, SPEF and GDS, but
+not the timing abstracts, which a changed layout needs anew. A change that needs a new port, a changed clock enable or more
+spares than lie near its logic cannot be made this way. ``eco/README.rst``
+gives the steps, and run 23 the rehearsal on release 2.1's layout.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~

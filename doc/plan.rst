@@ -779,7 +779,7 @@ cluster is laid out in rows 3.24 um wide around its centre, and detailed
 placement legalizes it.
 
 =============================== ==========================================
-Figure                          Layout of c01cd9a with the spare stage
+Figure                          Release 2.1 layout (bfc8e9c, run 24)
 =============================== ==========================================
 clusters                        26 (24 by cell count, 2 for reach)
 spare and tie cells             494 (468 spares, and 26 tie cells that hold them)
@@ -795,7 +795,7 @@ legalization (Manhattan, um):
 Spare                          Reach   Spare                          Reach
 ============================== ======= ============================== =======
 ``INVx1``                      60.8    ``OAI22x1``                    61.0
-``BUFx2``                      60.9    ``XOR2x1``                     61.6
+``BUFx2``                      60.9    ``XOR2x1``                     61.5
 ``NAND2x1``                    61.7    ``SDFHx1``                     60.4
 ``NOR2x1``                     62.2    ``ICGx1``                      61.5
 ``AOI21x1``                    63.3    ``TIEHIx1``                    59.6
