@@ -11,7 +11,8 @@ taps and fillers. The core is 261.90 by 164.16 um (42,994 um2) in every run.
 Runs 00 to 05 lay out the synthesized netlist of the RTL of dc74845, and later
 runs that of their own commit. From run 14 on, setup is at 909 ps, the 1.1 GHz
 grade's period, on the router's timer with a gate's inputs timed one by one, and
-run 20's figures are the sign-off command's. Run 00's cell count is that netlist's. A commit with
+from run 20 on, setup and hold are the sign-off command's, as are the cell
+counts of runs 22 to 24. Run 00's cell count is that netlist's. A commit with
 a plus sign is that commit with the changes of the run's record, before they were
 committed. A field that the run's record does not give is left empty.
 
@@ -41,6 +42,10 @@ Run                                  Commit    Stage reached    Setup    TNS    
 18 hold repair (`18`_)               46fa5ad+  final views      +31.6    0        +25.0 / +10.6     17         0       42,994   43,523
 19 pending-queue grid (`19`_)        cdfda66   final views      +26.7    0        +26.3 / +10.2     34         0       42,994   44,059
 20 release 2.0 (`20`_)               b01ecb7   sign-off         +23.5    0        +25.3 / +8.3      34         0       42,994   44,059
+21 spare cells (`21`_)               c01cd9a+  sign-off checks  +35.3    0        / +9.8                       0       42,994   44,463
+22 input hold buffers (`22`_)        51fe675   sign-off slack   +20.1    0        +34.0 / +8.2      33         0       42,994   43,960
+23 ECO rehearsal (`23`_)             bfc8e9c+  metal ECO        +23.0    0        +34.0 / +8.2                 0       42,994   43,960
+24 release 2.1 (`24`_)               bfc8e9c   sign-off         +20.1    0        +34.0 / +8.2      33         0       42,994   43,960
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -63,3 +68,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _18: 18-hold-repair.rst
 .. _19: 19-vss-grid.rst
 .. _20: 20-release-2.0.rst
+.. _21: 21-spare-cells.rst
+.. _22: 22-input-hold-buffers.rst
+.. _23: 23-eco-rehearsal.rst
+.. _24: 24-release-2.1.rst

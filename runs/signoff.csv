@@ -6,20 +6,20 @@ moth_pbc,bench_idle_end_ns,6804
 moth_pbc,bench_idle_start_ns,4304
 moth_pbc,bench_load_end_ns,4020
 moth_pbc,bench_load_start_ns,1420
-moth_pbc,cell_area_um2,7413.35
+moth_pbc,cell_area_um2,7459.9
 moth_pbc,core_area_um2,42993.5
 moth_pbc,die_area_um2,43918.5
 moth_pbc,excepted_endpoints,16
 moth_pbc,exceptions,9
 moth_pbc,hit_rate_pct_of_plan,100
-moth_pbc,hold_slack_ns,0.008321
+moth_pbc,hold_slack_ns,0.008191
 moth_pbc,max_delays_ns,1.5
 moth_pbc,period_ns,1
-moth_pbc,power_mw,121.003
-moth_pbc,setup_slack_ns,0.114523
+moth_pbc,power_mw,120.854
+moth_pbc,setup_slack_ns,0.111098
 moth_pbc,synth_cells,37978
 moth_pbc,timed_endpoints,64005
-moth_pbc,wire_length_um,674810
+moth_pbc,wire_length_um,678741
 moth_pbc-1100,bench_decomp_width,16
 moth_pbc-1100,bench_hit_latency_cycles,8
 moth_pbc-1100,bench_hit_prims_per_kcycle,1000
@@ -27,17 +27,17 @@ moth_pbc-1100,bench_idle_end_ns,6804
 moth_pbc-1100,bench_idle_start_ns,4304
 moth_pbc-1100,bench_load_end_ns,4020
 moth_pbc-1100,bench_load_start_ns,1420
-moth_pbc-1100,cell_area_um2,7413.35
+moth_pbc-1100,cell_area_um2,7459.9
 moth_pbc-1100,core_area_um2,42993.5
 moth_pbc-1100,die_area_um2,43918.5
 moth_pbc-1100,excepted_endpoints,16
 moth_pbc-1100,exceptions,9
 moth_pbc-1100,hit_rate_pct_of_plan,100
-moth_pbc-1100,hold_slack_ns,0.008321
+moth_pbc-1100,hold_slack_ns,0.008191
 moth_pbc-1100,max_delays_ns,1.5
 moth_pbc-1100,period_ns,0.909
-moth_pbc-1100,power_mw,128.729
-moth_pbc-1100,setup_slack_ns,0.023523
+moth_pbc-1100,power_mw,128.563
+moth_pbc-1100,setup_slack_ns,0.020097
 moth_pbc-1100,synth_cells,37978
 moth_pbc-1100,timed_endpoints,64005
-moth_pbc-1100,wire_length_um,674810
+moth_pbc-1100,wire_length_um,678741

@@ -16,86 +16,96 @@ The routed layout: data banks in two rows at the bottom, tag and pending-queue
 memories at the left, return buffer at the right, lane outputs along the top
 edge.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's block, function and outline with spare cells in
+the layout, a metal-only ECO flow for later changes, and the input-port hold
+buffers traced and cut. Its release runs (`signoff run signoff/moth_pbc.toml
+--release` and the same with `-D grade=-1100`, run 24) ran on a clean build of
+commit bfc8e9c after `make signoff` there, beside the lock, and both ended with
+SIGNOFF PASS with the release flag set and nothing open (`moth_pbc`, 30 checks passed, and `moth_pbc-1100`, 30 checks passed;
+console output in `runs/signoff/bfc8e9c-release.txt`). In the `make signoff`
+run before them, both grades' whole sign-off runs ended with SIGNOFF PASS and
+every project check and hand-off check passed. The commits after bfc8e9c
+change documents, run records, `eco/base.txt` and `runs/signoff.csv` (the
+figures that run recorded) only.
+
+Against release 2.0 (run 20, commit b01ecb7), release 2.1 changes:
+
+- Spare cells: 26 clusters of 13 gates, two scan flops, a clock gate and two
+  tie cells each, 468 spares and 26 tie cells that hold their inputs, 62.9 um2
+  in all, placed by a layout stage of their own in proportion to the logic, so
+  that no logic cell lies more than 63.3 um (Manhattan) from a spare of each
+  kind (plan, Spare cells; run 21). Spare gates and ties are held from repair; spare flops are
+  on no scan chain. Their list is a new hand-off view,
+  `views/moth_pbc_spares.csv`, checked against the layout.
+- A metal-only ECO flow (`make eco`, see [eco/README.rst](eco/README.rst)):
+  the released layout is rebuilt from the commit and DEF checksum in
+  `eco/base.txt`, and a changed RTL is mapped onto free spares and routed on
+  the metal layers alone. Its rehearsal on this layout, with a scratch change
+  that is not released, signed off the function, logic and timing groups of
+  both grades with no base cell added, moved, resized or removed (run 23).
+- Hold buffers fall from 1,650 to 1,026, those behind input ports from 1,302
+  to 811 (run 22): the clock gates of the primitive input's registers are fed
+  about 10 ps ahead of the mean arrival, and the hold repair pads to a 15 ps
+  margin and no further. The input budgets and their minimum delay of 0 are
+  unchanged. Hold buffer power falls from 0.679 to 0.347 mW idle.
+- The layout is new, so the timing abstracts of both grades differ from release
+  2.0's. The ports and the LEF are unchanged: `views/moth_pbc.lef` is release
+  2.0's file, which the release runs' view comparison rebuilt byte for byte.
+
+Open: nothing in the sign-off sense. The testbench is locked as in release
+2.0, and `tb/pending` lists two things that it does not cover: an error beat
+held in the L2 read slice around a CLEAR_ERROR write, which the design review's
+own test covered, and a surviving mutant of the slice's clock-gate enable that
+changes only power. The ECO flow's result was not run through the layout, deck,
+power and project groups of sign-off, and the flow writes no timing abstracts.
+
 Release 2.0
 -----------
 
-Release 2.0 is the block closed at 1.1 GHz on the outline, memories and kit
-set-up of release 1.1, with the 1.0 GHz grade signed off on the same layout.
-Its release runs (`signoff run signoff/moth_pbc.toml --release` and the same
-with `-D grade=-1100`, run 20) ran on a clean build of commit b01ecb7 after
-`make signoff` there, beside the lock, and both ended with SIGNOFF PASS with the
-release flag set and nothing open (`moth_pbc`, 30 checks passed, and
-`moth_pbc-1100`, 30 checks passed; console output in
-`runs/signoff/b01ecb7-release.txt`). `make signoff` on that build exited with
-status 0: both grades' whole sign-off runs, the project's checks and the
-hand-off checks all passed. The commits after b01ecb7 change documents, run
-records and `runs/signoff.csv` (the figures that run recorded) only.
-
-Against release 1.1 (run 13, commit ac8df3b), release 2.0 changes:
-
-- The L2 read data channel is registered at the port by a register slice, so
-  a returned beat reaches the miss tracking one clock later, `l2_rready` falls
-  once four beats wait, and an error response sets `STATUS.L2_ERROR` in the
-  clock after the port takes it (run 15, with its design review in
-  doc/design_review.rst). The integration notes say what the shader core sees.
-- The clock branches of the return buffer and tag macros lead the registers
-  that feed them by 40 ps, hold is repaired from global routes on, and the
-  hold buffers fall from 2,173 to 1,650 (runs 16 and 18).
-- SLVT cells are open to the layout's timing repair, which uses them for
-  4.85% of the cells (run 17).
-- The pending-queue macros get a denser grid, which keeps the VSS drop at
-  2.13% in the 1.1 GHz grade (run 19).
-- Synthesis and layout close at 909 ps, and the sign-off configuration has a
-  variant for each grade (`moth_pbc` and `moth_pbc-1100`, see
-  signoff/moth_pbc.toml), with timing abstracts and mode constraints of its
-  own. The layout is new, so the LEF's pin positions and the abstracts differ
-  from release 1.1's. The two grades' abstracts differ only in their library
-  names and one minimum pulse width figure by 0.2 fs.
-- The utilization check now has a bound, 60% of the core (53.4% in release 1.1,
-  54.0% now).
-
-No RTL change was made for logic depth. At 909 ps the worst paths are port
-inputs into clock-gate enables, not deep logic (run 20).
-
-Open: nothing in the sign-off sense. The testbench is locked for this release,
-and `tb/pending` lists two things that it does not cover: an error beat held in
-the L2 read slice around a CLEAR_ERROR write, which the design review's own
-test covered, and a surviving mutant of the slice's clock-gate enable that
-changes only power.
+Release 2.0 (run 20, commit b01ecb7) closed the block at 1.1 GHz on the
+outline, memories and kit set-up of release 1.1, with the 1.0 GHz grade signed
+off on the same layout. It added the L2 read slice (run 15), the memory clock
+lead (run 16), SLVT cells in repair (run 17), hold repair from global routes
+(run 18) and the pending-queue grid (run 19). Its release runs' console output
+is in `runs/signoff/b01ecb7-release.txt`.
 
 Targets and results
 -------------------
 
-Figures come from `make signoff` on a clean checkout of commit b01ecb7 (run 20,
-console output in `runs/signoff/b01ecb7-clean.txt`): the sign-off command's
+Figures come from `make signoff` on a clean checkout of commit bfc8e9c (run 24,
+console output in `runs/signoff/bfc8e9c-clean.txt`): the sign-off command's
 runs of both grades, the project's own checks and the testbench's workload run
 in those runs. Both grades are timed on the same layout, so every figure that
 does not depend on the clock is the same in both. Memory power and every path
 through a memory rest on the kit's typical-only memory views, so those figures
 are estimates.
 
-| Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Source (run 20, b01ecb7) |
+| Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Source (run 24, bfc8e9c) |
 |---|---|---|---|---|
 | core_clk period | 1,000 ps (909 ps for the 1.1 GHz grade) | 1,000 ps | 909 ps | sign-off sdc |
-| setup, SS with 5% OCV, both modes | 0 ps | +114.5 ps | +23.5 ps | sign-off slack |
-| hold, SS and FF, both modes | 0 ps | +8.3 ps (FF) | +8.3 ps (FF) | sign-off slack |
-| abstracts' port timing against flat | 10 ps, the project's tolerance | 7.4 (SS) / 4.3 (FF) ps | 7.4 (SS) / 4.3 (FF) ps | `checks/handoff_timing.py` |
+| setup, SS with 5% OCV, both modes | 0 ps | +111.1 ps | +20.1 ps | sign-off slack |
+| hold, SS and FF, both modes | 0 ps | +8.2 ps (FF) | +8.2 ps (FF) | sign-off slack |
+| abstracts' port timing against flat | 10 ps, the project's tolerance | 6.9 (SS) / 7.4 (FF) ps | 6.9 (SS) / 7.4 (FF) ps | `checks/handoff_timing.py` |
 | hit latency, primitive accept to first lane beat | 9 clocks | 8 clocks | 8 clocks | `+test=workload`, figure `bench_hit_latency_cycles` |
 | hit rate | 1,000 per 1,000 clocks | 1,000 | 1,000 | `+test=workload`, figure `bench_hit_prims_per_kcycle` |
 | decompressor width | 12 to 16 | 16 | 16 | `+test=workload`, figure `bench_decomp_width` |
-| SLVT share of cells | 35% | 4.85% | 4.85% | `checks/slvt_share.py` |
-| static IR drop, VDD / VSS | 3% | 1.55% / 1.95% | 1.67% / 2.13% | sign-off ir, at 121.0 and 128.7 mW; estimates, with the memories at the specification's power at full rate plus their Liberty power |
-| idle standard-cell power | 15% of full load | 11.83% (2.69 mW against 22.76 mW, typical) | 11.82% (2.96 mW against 25.01 mW, typical) | `checks/idle_power.py` on the routed netlist with SPEF, workload at the grade's period |
-| core_clk insertion / skew | 350 / 80 ps | 306.3 / 68.4 ps | 306.3 / 68.4 ps | `checks/clock_tree.tcl` |
-| cfg_clk insertion / skew | 420 / 80 ps | 176.8 / 4.8 ps | 176.8 / 4.8 ps | `checks/clock_tree.tcl` |
+| SLVT share of cells | 35% | 7.08% | 7.08% | `checks/slvt_share.py` |
+| static IR drop, VDD / VSS | 3% | 1.55% / 1.94% | 1.67% / 2.12% | sign-off ir, at 120.9 and 128.6 mW; estimates, with the memories at the specification's power at full rate plus their Liberty power |
+| idle standard-cell power | 15% of full load | 10.36% (2.36 mW against 22.79 mW, typical) | 10.33% (2.59 mW against 25.04 mW, typical) | `checks/idle_power.py` on the routed netlist with SPEF, workload at the grade's period |
+| core_clk insertion / skew | 350 / 80 ps | 302.6 / 59.9 ps | 302.6 / 59.9 ps | `checks/clock_tree.tcl` |
+| cfg_clk insertion / skew | 420 / 80 ps | 173.5 / 5.5 ps | 173.5 / 5.5 ps | `checks/clock_tree.tcl` |
 | withdrawn 256x128 macro | none | none in netlist, DEF, GDS, kit copy and views | the same | `checks/withdrawn_macro.py`, `checks/handoff_views.py` |
 | router DRC, DRC and LVS decks | 0 | 0 | 0 | sign-off routing, drc, lvs |
 | coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | sign-off coverage |
 | mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | sign-off mutants |
 | scan shift | 16 chains | 16 chains | the same | `checks/scan_shift.py` |
-| cells | about 50,000 | 37,978 synthesized, 44,059 placed | the same | sign-off size |
+| cells | about 50,000 | 37,978 synthesized, 43,960 placed (494 of them spare and tie cells, 1,026 hold buffers) | the same | sign-off size and goals, `checks/spares.py`, run 22 |
+| spare cells | the plan's 26 clusters, each within reach of the logic | 468 spares and 26 tie cells as listed in `views/moth_pbc_spares.csv`; farthest logic cell 63.3 um from a spare of its kind | the same | `checks/spares.py`, sign-off rebuilt |
 | die | 264.06 x 166.32 um (frozen) | 43,918 um2 | the same | sign-off goals |
-| utilization | 60%, the project's bound on the frozen outline | 54.0% | the same | `checks/utilization.tcl` |
+| utilization | 60%, the project's bound on the frozen outline | 54.1% | the same | `checks/utilization.tcl` |
 
 The specification's estimate of about 50,000 cells is corrected in the plan
 to about 36,700 from synthesis, with the reason by unit (run 09). The register
@@ -105,11 +115,15 @@ Status
 ------
 
 Both grades are signed off by the sign-off command on one layout. `make
-signoff` from a clean checkout of b01ecb7 rebuilt the layout, ran the whole
-sign-off of each grade, both ending with SIGNOFF PASS (`moth_pbc` and
-`moth_pbc-1100`), and then the project's checks and the hand-off checks
-all passed, and `make signoff` exited with status 0 after 52 minutes. The release runs of both grades on the same build ended with SIGNOFF PASS
-with nothing open. Nothing is open in the sign-off sense.
+signoff` from a clean checkout of bfc8e9c rebuilt the layout (its DEF equal
+byte for byte to the release's), ran the whole sign-off of each grade, both
+ending with SIGNOFF PASS (`moth_pbc` and `moth_pbc-1100`), and then the
+project's checks and the hand-off checks, which all passed, in about 61
+minutes. The release runs of both grades on the same build ended with SIGNOFF
+PASS with nothing open. Nothing is open in the sign-off sense. The ECO
+rehearsal (run 23) is a rehearsal, not a release: its sign-off ran the
+function, logic and timing groups only and ended PARTIAL, with all 19 checks
+passed in each grade.
 
 Known limits of the checks: the sign-off DRC deck samples 92 of the die's 459
 windows; the kit has one RC model, so both SPEF files are the same extraction;
@@ -118,10 +132,16 @@ mutants of 30 survive (`rtl/tile_list.sv:78`, an extra memory read that no
 output shows and an RTL assertion catches, and the L2 read slice's clock-gate
 enable held open, which changes only power, see the verification document);
 the locked testbench does not hold an error beat in the L2 read slice around
-a CLEAR_ERROR write (`tb/pending`).
+a CLEAR_ERROR write (`tb/pending`). The spares' do-not-touch marks are not in
+the DEF, which does not carry them, so the spare check reads the layout's
+cells, ties and places but not the marks. The ECO flow maps each gate to the
+nearest free spare of its master without weighing how scarce a master is, so
+a patch can spread over more clusters than it needs; it refuses a change that
+needs a new port, a changed clock enable or a changed output.
 
 The RTL is frozen at the outline above. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test, and can go into the released layout as a
+metal-only ECO (doc/integration.rst, Metal-only changes).
 
 Building and testing
 --------------------
@@ -151,6 +171,11 @@ GDS and runs the whole sign-off and the project's own checks.
 | `make bench` | the testbench's runs in Verilator, as sign-off runs them; `make sim` runs them in the four-state simulator |
 | `make tb-assert-cases` | each RTL assertion forced to fire once after reset; `make tb-random-start` runs every test from random starts |
 | `make checks` | the project's own checks (see doc/checks.rst) |
+| `make checks_spares_bad` | the spare check failing on three damaged copies of the final DEF |
+| `make layout-hold-buffers` | the final layout's hold buffers by the cause of their repair, with their leakage (`CLASS_CORNER=ff` or `tt`) |
+| `make handoff-release` | the hand-off views and the spare list copied into `views/` after a layout change |
+| `make eco` | the metal-only ECO of `eco/*.patch` on the released layout of `eco/base.txt`, to sign-off of both grades in `build/eco` (see [eco/README.rst](eco/README.rst)); `make eco-base-check` rebuilds the base alone and checks its DEF |
+| `make eco-rehearsal` | the same flow with the scratch change `tests/cases/eco_rehearsal.patch` on the layout in `build/layout`, in `build/eco-rehearsal`; `make eco-check-bad` then shows the patch check failing on a damaged connection list |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make signoff` | the final layout, the hand-off views of both grades, the whole sign-off run of each grade (`moth_pbc` at 1.0 GHz and `moth_pbc-1100` at 1.1 GHz, side by side), the project's checks and the hand-off checks; `SIGNOFF_FLAGS=--record` or `--release` passes to both runs |
 
@@ -175,3 +200,4 @@ Documents
 | [doc/checks.rst](doc/checks.rst) | the project's own checks |
 | [doc/integration.rst](doc/integration.rst) | notes for the shader-core integrator |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs and their records |
+| [eco/README.rst](eco/README.rst) | the metal-only ECO flow, its base and its rehearsal |
