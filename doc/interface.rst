@@ -46,9 +46,9 @@ Reset of core_rst_n alone
 
 Every primitive in the block is dropped, every outstanding L2 request is
 forgotten (the L2 is reset with it), each lane link returns to eight credits,
-the counters and ``STATUS.L2_ERROR`` clear, and all 128 sets of the tag array are
-cleared by a sweep of 128 clocks after the reset ends. ``prim_ready`` first rises
-after the sweep. The register port keeps working: ``CTRL`` keeps its value,
+the counters, ``STATUS.L2_ERROR`` and ``L2_ERROR_INFO`` clear, and all 128 sets
+of the tag array are cleared by a sweep of 128 clocks after the reset ends.
+``prim_ready`` first rises after the sweep. The register port keeps working: ``CTRL`` keeps its value,
 ``STATUS.BUSY`` and ``STATUS.CORE_RESET`` read 1, counters read 0, and a ``CMD``
 write made while the core is in reset or sweeping has no effect.
 
@@ -58,8 +58,9 @@ Reset of cfg_rst_n alone
 The register port and ``CTRL`` return to their reset values, and a register
 transaction in progress is abandoned (its master is reset too). The core keeps
 running: primitives in flight complete, no invalidate starts, and no counter
-clears. Because ``CTRL.RUN`` resets to 1, a core that had been stopped resumes
-accepting primitives.
+clears. ``STATUS.L2_ERROR`` and ``L2_ERROR_INFO`` keep their values. Because
+``CTRL.RUN`` resets to 1 and ``CTRL.STOP_ON_ERROR`` to 0, a core that had been
+stopped by either resumes accepting primitives.
 
 Primitive stream
 ----------------
@@ -134,6 +135,7 @@ l2_rready   output    1     read data accepted
 l2_rid      input     4     transaction ID of the beat
 l2_rdata    input     256   beat data, byte 0 in bits [7:0]
 l2_rresp    input     2     response; any value but OKAY sets ``STATUS.L2_ERROR``
+                            and may be recorded in ``L2_ERROR_INFO``
 l2_rlast    input     1     not read (the block counts two beats for each ID)
 =========== ========= ===== =======================================================
 
@@ -246,8 +248,8 @@ A write is accepted when ``csr_awvalid`` and ``csr_wvalid`` are both 1, and
 and a read are both offered in one clock, the write is served first. Address
 bits [1:0] are not read. A write lands only where ``csr_wstrb[0]`` is 1, because
 every writable field lies in byte 0. Writes to read-only registers are ignored
-and answered OKAY. Reads and writes of unmapped addresses are answered SLVERR,
-and reads then return 0.
+and answered OKAY. Offsets from 0x030 upward are unmapped. Reads and writes of
+unmapped addresses are answered SLVERR, and reads then return 0.
 
 Registers
 ~~~~~~~~~
@@ -256,7 +258,9 @@ Registers
 Offset Name              Access Reset   Description
 ====== ================= ====== ======= ============================================
 0x000  CTRL              RW     0x3     bit 0 RUN: accept primitives; bit 1
-                                        COUNT_EN: counters count
+                                        COUNT_EN: counters count; bit 2
+                                        STOP_ON_ERROR: take no primitive while
+                                        ``STATUS.L2_ERROR`` is 1 (reset 0)
 0x004  CMD               WO     --      bit 0 INVALIDATE, bit 1 CLEAR_COUNTERS,
                                         bit 2 CLEAR_ERROR; each 1 starts the
                                         command once, reads 0
@@ -266,7 +270,7 @@ Offset Name              Access Reset   Description
                                         every fill written; bit 2
                                         L2_ERROR: a response other than OKAY was
                                         seen; bit 3 CORE_RESET: core in reset
-0x00C  ID                RO     see     0x4D50_0110: bits [7:0] are
+0x00C  ID                RO     see     0x4D50_0210: bits [7:0] are
                                 right   ``DECOMP_WIDTH``, bits [15:8] the version
 0x010  PRIM_COUNT        RO     0       primitives accepted
 0x014  HIT_COUNT         RO     0       lookups that found their line valid
@@ -278,6 +282,12 @@ Offset Name              Access Reset   Description
                                         ``prim_ready`` 0
 0x028  LANE_STALL_COUNT  RO     0       clocks in which some lane had a beat to
                                         send and no credit
+0x02C  L2_ERROR_INFO     RO     0       bits [3:0] ``l2_rid`` and bits [5:4]
+                                        ``l2_rresp`` of the first beat with a
+                                        response other than OKAY since the
+                                        core's reset or the last
+                                        ``CMD.CLEAR_ERROR``; 0 while
+                                        ``STATUS.L2_ERROR`` is 0
 ====== ================= ====== ======= ============================================
 
 Fills of returned lines are written while no release read needs their banks, so
@@ -287,7 +297,8 @@ each line whose fill was still pending.
 Reserved bits of every register read 0. ``CMD.CLEAR_COUNTERS`` and
 ``CMD.CLEAR_ERROR`` reach the core within three core clocks of the write's
 acceptance, like ``CTRL`` writes and ``CMD.INVALIDATE``. ``STATUS.L2_ERROR``
-belongs to the core domain and survives a reset of cfg_rst_n alone.
+and ``L2_ERROR_INFO`` belong to the core domain and survive a reset of cfg_rst_n
+alone.
 
 Counters are 32 bits, wrap, count core_clk events while ``CTRL.COUNT_EN`` is 1,
 and reset with the core. Every accepted primitive is counted once in exactly one
@@ -297,6 +308,29 @@ lookup was replayed. Once the block is idle, MISS_COUNT equals L2_REQ_COUNT.
 A ``CTRL`` write reaches the core within three core clocks of the write's
 acceptance. With RUN at 0, ``prim_ready`` stays low, and entries already taken
 complete.
+
+L2 errors
+~~~~~~~~~
+
+A beat that the L2 port takes at rising edge E0 with ``l2_rresp`` other than
+OKAY sets ``STATUS.L2_ERROR`` at E1, whether or not the beat then waits in the
+port's register slice. Where the flag was 0, or a ``CMD.CLEAR_ERROR`` reaches
+the core in the same clock, ``L2_ERROR_INFO`` is written at E1 with the beat's
+``l2_rid`` and ``l2_rresp``. Later error beats leave it unchanged until the flag
+is cleared. ``CMD.CLEAR_ERROR`` clears the flag and ``L2_ERROR_INFO`` together,
+and a core reset clears both.
+
+With ``CTRL.STOP_ON_ERROR`` at 1, the block takes no new primitive while
+``STATUS.L2_ERROR`` is 1, in the same way as with RUN at 0: ``prim_ready`` is
+low from E2 on, so a primitive can still be accepted at E1 and E2, and every
+entry already taken completes. Input resumes once the flag or the bit is 0 in
+the core. ``CMD.CLEAR_ERROR`` clears the flag, and a ``CTRL`` write that clears
+STOP_ON_ERROR reaches the core, within three core clocks of the write's
+acceptance, and ``prim_ready`` rises at the next edge unless RUN is 0, an
+invalidate is in progress or the input is full. Setting STOP_ON_ERROR while the
+flag is already 1 stops the input at the edge after the bit reaches the core.
+The input is open only while RUN is 1 and STOP_ON_ERROR and
+``STATUS.L2_ERROR`` are not both 1.
 
 Invalidate
 ~~~~~~~~~~
@@ -344,6 +378,18 @@ a read of a counter while it increments          the value before or after; orde
 ``CMD.CLEAR_ERROR`` against a response other     the flag is set in the clock after the port takes
 than OKAY                                        the response; where the set and the clear meet in
                                                  one clock, ``STATUS.L2_ERROR`` reads 1 afterwards
+                                                 and ``L2_ERROR_INFO`` holds that beat's ID and
+                                                 response
+``CMD.CLEAR_ERROR`` against an error beat held   the flag is set one clock after the port takes the
+in the L2 read slice                             beat, however long the beat waits, so a clear that
+                                                 reaches the core after that clock clears it
+a second error beat while ``STATUS.L2_ERROR``    the flag stays 1 and ``L2_ERROR_INFO`` keeps the
+is 1                                             first beat
+``CTRL.STOP_ON_ERROR`` set against an error      ``prim_ready`` is low from the edge after the first
+beat                                             one at which both the flag and the bit are 1 in the
+                                                 core
+``CMD.CLEAR_ERROR`` against an error beat with   where the clear and the set meet in one clock, the
+STOP_ON_ERROR at 1                               flag stays 1 and the input stays stopped
 a register write and a read offered together     the write first
 ================================================ =====================================================
 
