@@ -21,9 +21,11 @@ module cache_core
   input  logic [3:0]             l2_rid,
   input  logic [RECORD_W-1:0]    l2_rdata,
   input  logic                   l2_error_response,
+  input  logic [5:0]             l2_error_beat,
   input  logic                   l2_rlast,
 
   input  logic                   ctrl_run,
+  input  logic                   ctrl_stop_on_error,
   input  logic                   cmd_invalidate,
   input  logic                   cmd_clear_error,
   input  logic [BCAST_SLOTS-1:0] slot_freed,
@@ -37,6 +39,7 @@ module cache_core
   output logic                   status_busy,
   output logic                   status_idle,
   output logic                   status_l2_error,
+  output logic [5:0]             status_l2_error_info,
 
   output logic                   ev_accept,
   output logic                   ev_hit,
@@ -47,6 +50,7 @@ module cache_core
 );
 
   // input register
+  logic                      input_run;
   logic                      open;
   logic                      take;
   logic                      entry_valid;
@@ -109,6 +113,9 @@ module cache_core
   logic                      ring_room;
   logic                      queue_empty;
 
+  // an L2 error stops the input as RUN at 0 does, if the setting asks for it
+  assign input_run = ctrl_run & ~(ctrl_stop_on_error & status_l2_error);
+
   prim_in u_prim_in (
     .clk            (core_clk),
     .rst            (core_rst),
@@ -131,7 +138,7 @@ module cache_core
     .clk              (core_clk),
     .rst              (core_rst),
     .scan_en          (scan_en),
-    .ctrl_run         (ctrl_run),
+    .ctrl_run         (input_run),
     .cmd_invalidate   (cmd_invalidate),
     .rest_empty       (rest_empty),
     .open             (open),
@@ -192,8 +199,10 @@ module cache_core
     .l2_rid           (l2_rid),
     .l2_rdata         (l2_rdata),
     .l2_error_response (l2_error_response),
+    .l2_error_beat    (l2_error_beat),
     .cmd_clear_error  (cmd_clear_error),
     .l2_error         (status_l2_error),
+    .l2_error_info    (status_l2_error_info),
     .check_set        (check_set),
     .pending          (pending),
     .pending_slot     (pending_slot),

@@ -25,6 +25,7 @@ module csr
 
   output logic                  ctrl_run,
   output logic                  ctrl_count_en,
+  output logic                  ctrl_stop_on_error,
   output logic                  cmd_invalidate,
   output logic                  cmd_clear_counters,
   output logic                  cmd_clear_error,
@@ -34,6 +35,7 @@ module csr
   input  logic                  decomp_idle,
   input  logic                  broadcast_idle,
   input  logic                  status_l2_error,
+  input  logic [5:0]            status_l2_error_info,
   input  logic                  status_core_reset,
   input  logic [CSR_DATA_W-1:0] prim_count,
   input  logic [CSR_DATA_W-1:0] hit_count,
@@ -57,7 +59,7 @@ module csr
   logic                  write_mapped;
   logic                  read_mapped;
   logic [CSR_DATA_W-1:0] read_value;
-  logic [1:0]            control;
+  logic [2:0]            control;
   logic [2:0]            command;
   logic                  block_idle;
   logic                  port_enable;
@@ -108,16 +110,16 @@ module csr
   assign csr_rvalid = read_respond;
 
   // writes
-  assign write_mapped = csr_awaddr[CSR_ADDR_W-1:2] <= REG_LANE_STALL_COUNT[CSR_ADDR_W-1:2];
+  assign write_mapped = csr_awaddr[CSR_ADDR_W-1:2] <= REG_L2_ERROR_INFO[CSR_ADDR_W-1:2];
   assign write_lands = write_accept && csr_wstrb[0];
 
   always_ff @(posedge port_clk) begin
     if (rst) begin
-      control <= 2'b11;
+      control <= 3'b011;
       command <= 3'b000;
     end else begin
       if (write_lands && csr_awaddr[CSR_ADDR_W-1:2] == REG_CTRL[CSR_ADDR_W-1:2]) begin
-        control <= csr_wdata[1:0];
+        control <= csr_wdata[2:0];
       end
       if (write_lands && csr_awaddr[CSR_ADDR_W-1:2] == REG_CMD[CSR_ADDR_W-1:2]) begin
         command <= csr_wdata[2:0];
@@ -135,6 +137,7 @@ module csr
 
   assign ctrl_run = control[0];
   assign ctrl_count_en = control[1];
+  assign ctrl_stop_on_error = control[2];
   assign cmd_invalidate = command[0];
   assign cmd_clear_counters = command[1];
   assign cmd_clear_error = command[2];
@@ -148,7 +151,7 @@ module csr
     read_value = '0;
     read_mapped = 1'b1;
     case (csr_araddr[CSR_ADDR_W-1:2])
-      REG_CTRL[CSR_ADDR_W-1:2]:              read_value = {30'b0, control};
+      REG_CTRL[CSR_ADDR_W-1:2]:              read_value = {29'b0, control};
       REG_CMD[CSR_ADDR_W-1:2]:               read_value = '0;
       REG_STATUS[CSR_ADDR_W-1:2]:            read_value = {28'b0, status_core_reset, status_l2_error, block_idle, status_busy};
       REG_ID[CSR_ADDR_W-1:2]:                read_value = ID_VALUE;
@@ -159,6 +162,7 @@ module csr
       REG_L2_REQ_COUNT[CSR_ADDR_W-1:2]:      read_value = l2_req_count;
       REG_INPUT_STALL_COUNT[CSR_ADDR_W-1:2]: read_value = input_stall_count;
       REG_LANE_STALL_COUNT[CSR_ADDR_W-1:2]:  read_value = lane_stall_count;
+      REG_L2_ERROR_INFO[CSR_ADDR_W-1:2]:     read_value = {26'b0, status_l2_error_info};
       default:                               read_mapped = 1'b0;
     endcase
   end

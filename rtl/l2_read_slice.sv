@@ -17,7 +17,8 @@ module l2_read_slice
   input  logic                beat_ready,
   output logic [3:0]          beat_id,
   output logic [RECORD_W-1:0] beat_data,
-  output logic                error_response
+  output logic                error_response,
+  output logic [5:0]          error_beat
 );
 
   localparam int BEAT_W = 4 + RECORD_W;
@@ -65,6 +66,11 @@ module l2_read_slice
       port_ready <= ~spare_valid_next;
       error_response <= port_valid & port_ready & (port_resp != 2'b00);
     end
+  end
+
+  // ID and response of the last beat offered, read with error_response
+  always_ff @(posedge slice_clk) begin
+    error_beat <= {port_resp, port_id};
   end
 
   always_ff @(posedge slice_clk) begin

@@ -17,9 +17,11 @@ module miss_track
   input  logic [3:0]                l2_rid,
   input  logic [RECORD_W-1:0]       l2_rdata,
   input  logic                      l2_error_response,
+  input  logic [5:0]                l2_error_beat,
 
   input  logic                      cmd_clear_error,
   output logic                      l2_error,
+  output logic [5:0]                l2_error_info,
 
   input  logic [SET_W-1:0]          check_set,
   output logic [WAYS-1:0]           pending,
@@ -253,6 +255,17 @@ module miss_track
       l2_error <= 1'b1;
     end else if (cmd_clear_error) begin
       l2_error <= 1'b0;
+    end
+  end
+
+  // A clear in the clock of an error beat gives way to the beat, as the flag does.
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      l2_error_info <= '0;
+    end else if (l2_error_response && (!l2_error || cmd_clear_error)) begin
+      l2_error_info <= l2_error_beat;
+    end else if (cmd_clear_error) begin
+      l2_error_info <= '0;
     end
   end
 

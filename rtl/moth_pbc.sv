@@ -160,7 +160,9 @@ module moth_pbc
 
   logic                         run_setting;
   logic                         count_en_setting;
+  logic                         stop_on_error_setting;
   logic                         ctrl_run;
+  logic                         ctrl_stop_on_error;
   logic                         command_invalidate;
   logic                         command_clear_counters;
   logic                         command_clear_error;
@@ -170,6 +172,7 @@ module moth_pbc
   logic                         status_busy;
   logic                         status_idle;
   logic                         status_l2_error;
+  logic [5:0]                   status_l2_error_info;
 
   logic                         ev_accept;
   logic                         ev_hit;
@@ -192,6 +195,7 @@ module moth_pbc
   logic [3:0]                   beat_id;
   logic [RECORD_W-1:0]          beat_data;
   logic                         error_response;
+  logic [5:0]                   error_beat;
 
   // resets
   reset_sync u_core_reset_sync (
@@ -220,7 +224,8 @@ module moth_pbc
     .beat_ready     (beat_ready),
     .beat_id        (beat_id),
     .beat_data      (beat_data),
-    .error_response (error_response)
+    .error_response (error_response),
+    .error_beat     (error_beat)
   );
 
   // lookup, miss handling and release
@@ -243,8 +248,10 @@ module moth_pbc
     .l2_rid          (beat_id),
     .l2_rdata        (beat_data),
     .l2_error_response (error_response),
+    .l2_error_beat   (error_beat),
     .l2_rlast        (l2_rlast),
     .ctrl_run        (ctrl_run),
+    .ctrl_stop_on_error (ctrl_stop_on_error),
     .cmd_invalidate  (cmd_invalidate),
     .cmd_clear_error (cmd_clear_error),
     .slot_freed      (slot_freed),
@@ -256,6 +263,7 @@ module moth_pbc
     .status_busy     (status_busy),
     .status_idle     (status_idle),
     .status_l2_error (status_l2_error),
+    .status_l2_error_info (status_l2_error_info),
     .ev_accept       (ev_accept),
     .ev_hit          (ev_hit),
     .ev_miss         (ev_miss),
@@ -326,6 +334,7 @@ module moth_pbc
     .csr_rresp          (csr_rresp),
     .ctrl_run           (run_setting),
     .ctrl_count_en      (count_en_setting),
+    .ctrl_stop_on_error (stop_on_error_setting),
     .cmd_invalidate     (command_invalidate),
     .cmd_clear_counters (command_clear_counters),
     .cmd_clear_error    (command_clear_error),
@@ -334,6 +343,7 @@ module moth_pbc
     .decomp_idle        (decomp_idle),
     .broadcast_idle     (broadcast_idle),
     .status_l2_error    (status_l2_error),
+    .status_l2_error_info (status_l2_error_info),
     .status_core_reset  (core_rst),
     .prim_count         (prim_count),
     .hit_count          (hit_count),
@@ -351,6 +361,7 @@ module moth_pbc
     .scan_en                (scan_en),
     .set_run                (run_setting),
     .set_count_en           (count_en_setting),
+    .set_stop_on_error      (stop_on_error_setting),
     .command_invalidate     (command_invalidate),
     .command_clear_counters (command_clear_counters),
     .command_clear_error    (command_clear_error),
@@ -363,6 +374,7 @@ module moth_pbc
     .ev_input_stall         (ev_input_stall),
     .ev_lane_stall          (ev_lane_stall),
     .ctrl_run               (ctrl_run),
+    .ctrl_stop_on_error     (ctrl_stop_on_error),
     .cmd_invalidate         (cmd_invalidate),
     .cmd_clear_error        (cmd_clear_error),
     .prim_count             (prim_count),

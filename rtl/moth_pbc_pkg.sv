@@ -50,8 +50,9 @@ package moth_pbc_pkg;
   localparam logic [11:0] REG_L2_REQ_COUNT = 12'h020;
   localparam logic [11:0] REG_INPUT_STALL_COUNT = 12'h024;
   localparam logic [11:0] REG_LANE_STALL_COUNT = 12'h028;
+  localparam logic [11:0] REG_L2_ERROR_INFO = 12'h02C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D50_0110;
+  localparam logic [31:0] ID_VALUE = 32'h4D50_0210;
 
   // record queue ahead of the decompressor
   localparam int RECORD_FIFO_DEPTH = 4;

@@ -7,6 +7,7 @@ module perf_count
 
   input  logic                  set_run,
   input  logic                  set_count_en,
+  input  logic                  set_stop_on_error,
   input  logic                  command_invalidate,
   input  logic                  command_clear_counters,
   input  logic                  command_clear_error,
@@ -21,6 +22,7 @@ module perf_count
   input  logic                  ev_lane_stall,
 
   output logic                  ctrl_run,
+  output logic                  ctrl_stop_on_error,
   output logic                  cmd_invalidate,
   output logic                  cmd_clear_error,
 
@@ -39,6 +41,7 @@ module perf_count
   logic [EVENTS-1:0]                  event_seen;
   logic                               run_seen;
   logic                               count_en_seen;
+  logic                               stop_on_error_seen;
   logic [2:0]                         command_seen;
   logic [2:0]                         command_last;
   logic                               first_sweep;
@@ -57,6 +60,7 @@ module perf_count
   // The samples are clocked only while an input differs from its sample.
   assign command_in = {command_clear_error, command_clear_counters, command_invalidate};
   assign sample_enable = rst | (|event_in) | (|event_seen) | (set_run != run_seen) | (set_count_en != count_en_seen)
+                       | (set_stop_on_error != stop_on_error_seen)
                        | (command_in != command_seen) | (command_seen != command_last) | (first_sweep & ~status_busy);
 
   clock_gate u_sample_gate (
@@ -71,6 +75,7 @@ module perf_count
       event_seen <= '0;
       run_seen <= 1'b0;
       count_en_seen <= 1'b0;
+      stop_on_error_seen <= 1'b0;
       command_seen <= '0;
       command_last <= '0;
       first_sweep <= 1'b1;
@@ -78,6 +83,7 @@ module perf_count
       event_seen <= event_in;
       run_seen <= set_run;
       count_en_seen <= set_count_en;
+      stop_on_error_seen <= set_stop_on_error;
       command_seen <= command_in;
       command_last <= command_seen;
       first_sweep <= first_sweep & status_busy;
@@ -88,6 +94,7 @@ module perf_count
   assign command_start = command_seen & ~command_last & {3{~first_sweep}};
 
   assign ctrl_run = run_seen;
+  assign ctrl_stop_on_error = stop_on_error_seen;
   assign cmd_invalidate = command_start[0];
   assign clear = command_start[1];
   assign cmd_clear_error = command_start[2];
