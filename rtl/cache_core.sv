@@ -50,7 +50,7 @@ module cache_core
 );
 
   // input register
-  logic                      input_run;
+  logic                      input_stopped;
   logic                      open;
   logic                      take;
   logic                      entry_valid;
@@ -114,7 +114,7 @@ module cache_core
   logic                      queue_empty;
 
   // an L2 error stops the input as RUN at 0 does, if the setting asks for it
-  assign input_run = ctrl_run & ~(ctrl_stop_on_error & status_l2_error);
+  assign input_stopped = ctrl_stop_on_error & status_l2_error;
 
   prim_in u_prim_in (
     .clk            (core_clk),
@@ -123,6 +123,7 @@ module cache_core
     .prim_ready     (prim_ready),
     .prim_data      (prim_data),
     .open           (open),
+    .stopped        (input_stopped),
     .take           (take),
     .entry_valid    (entry_valid),
     .entry_addr     (entry_addr),
@@ -138,7 +139,7 @@ module cache_core
     .clk              (core_clk),
     .rst              (core_rst),
     .scan_en          (scan_en),
-    .ctrl_run         (input_run),
+    .ctrl_run         (ctrl_run),
     .cmd_invalidate   (cmd_invalidate),
     .rest_empty       (rest_empty),
     .open             (open),

@@ -57,8 +57,11 @@ module csr
   logic                  read_respond;
   logic                  write_lands;
   logic                  write_mapped;
-  logic                  read_mapped;
-  logic [CSR_DATA_W-1:0] read_value;
+  (* keep *) logic       read_mapped;
+  logic                  info_selected;
+  logic                  control_selected;
+  logic [CSR_DATA_W-1:0] info_value;
+  (* keep *) logic [CSR_DATA_W-1:0] read_value;
   logic [2:0]            control;
   logic [2:0]            command;
   logic                  block_idle;
@@ -151,7 +154,7 @@ module csr
     read_value = '0;
     read_mapped = 1'b1;
     case (csr_araddr[CSR_ADDR_W-1:2])
-      REG_CTRL[CSR_ADDR_W-1:2]:              read_value = {29'b0, control};
+      REG_CTRL[CSR_ADDR_W-1:2]:              read_value = {30'b0, control[1:0]};
       REG_CMD[CSR_ADDR_W-1:2]:               read_value = '0;
       REG_STATUS[CSR_ADDR_W-1:2]:            read_value = {28'b0, status_core_reset, status_l2_error, block_idle, status_busy};
       REG_ID[CSR_ADDR_W-1:2]:                read_value = ID_VALUE;
@@ -162,15 +165,22 @@ module csr
       REG_L2_REQ_COUNT[CSR_ADDR_W-1:2]:      read_value = l2_req_count;
       REG_INPUT_STALL_COUNT[CSR_ADDR_W-1:2]: read_value = input_stall_count;
       REG_LANE_STALL_COUNT[CSR_ADDR_W-1:2]:  read_value = lane_stall_count;
-      REG_L2_ERROR_INFO[CSR_ADDR_W-1:2]:     read_value = {26'b0, status_l2_error_info};
       default:                               read_mapped = 1'b0;
     endcase
   end
 
+  // L2_ERROR_INFO and CTRL.STOP_ON_ERROR came after the layout was frozen. They join
+  // the read data after the register mux, whose outputs are kept, so that a change in
+  // metal finds them.
+  assign info_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_L2_ERROR_INFO[CSR_ADDR_W-1:2];
+  assign control_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_CTRL[CSR_ADDR_W-1:2];
+  assign info_value = {26'b0, info_selected ? status_l2_error_info : 6'b0}
+                    | {29'b0, control_selected & control[2], 2'b0};
+
   always_ff @(posedge clk) begin
     if (read_accept) begin
-      csr_rdata <= read_value;
-      csr_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+      csr_rdata <= read_value | info_value;
+      csr_rresp <= (read_mapped || info_selected) ? RESP_OKAY : RESP_SLVERR;
     end
   end
 

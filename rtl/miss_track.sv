@@ -118,6 +118,7 @@ module miss_track
   // control clock
   logic               control_enable;
   logic               control_clk;
+  logic               info_load;
 
   // Request queue, ID table, beat count and error flag change only with a
   // request, an outstanding read, a beat or a command. l2_rready rises in the
@@ -259,13 +260,11 @@ module miss_track
   end
 
   // A clear in the clock of an error beat gives way to the beat, as the flag does.
+  assign info_load = l2_error_response & (~l2_error | cmd_clear_error) & ~rst;
+
   always_ff @(posedge control_clk) begin
-    if (rst) begin
-      l2_error_info <= '0;
-    end else if (l2_error_response && (!l2_error || cmd_clear_error)) begin
-      l2_error_info <= l2_error_beat;
-    end else if (cmd_clear_error) begin
-      l2_error_info <= '0;
+    if (rst || cmd_clear_error || info_load) begin
+      l2_error_info <= info_load ? l2_error_beat : 6'b0;
     end
   end
 

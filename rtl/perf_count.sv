@@ -60,7 +60,6 @@ module perf_count
   // The samples are clocked only while an input differs from its sample.
   assign command_in = {command_clear_error, command_clear_counters, command_invalidate};
   assign sample_enable = rst | (|event_in) | (|event_seen) | (set_run != run_seen) | (set_count_en != count_en_seen)
-                       | (set_stop_on_error != stop_on_error_seen)
                        | (command_in != command_seen) | (command_seen != command_last) | (first_sweep & ~status_busy);
 
   clock_gate u_sample_gate (
@@ -75,7 +74,6 @@ module perf_count
       event_seen <= '0;
       run_seen <= 1'b0;
       count_en_seen <= 1'b0;
-      stop_on_error_seen <= 1'b0;
       command_seen <= '0;
       command_last <= '0;
       first_sweep <= 1'b1;
@@ -83,11 +81,16 @@ module perf_count
       event_seen <= event_in;
       run_seen <= set_run;
       count_en_seen <= set_count_en;
-      stop_on_error_seen <= set_stop_on_error;
       command_seen <= command_in;
       command_last <= command_seen;
       first_sweep <= first_sweep & status_busy;
     end
+  end
+
+  // The stop setting came after the layout was frozen. It is sampled every clock, so that
+  // the sample gate's enable stays as it was.
+  always_ff @(posedge clk) begin
+    stop_on_error_seen <= set_stop_on_error & ~rst;
   end
 
   // commands are dropped until the sweep after reset has ended

@@ -9,6 +9,7 @@ module prim_in
   input  logic [PRIM_W-1:0]  prim_data,
 
   input  logic               open,
+  input  logic               stopped,
   input  logic               take,
   output logic               entry_valid,
   output logic [ADDR_W-1:5]  entry_addr,
@@ -30,6 +31,7 @@ module prim_in
   logic [ENTRY_W-1:0] port_entry;
   logic [ENTRY_W-1:0] spare_entry;
   logic [ENTRY_W-1:0] entry;
+  (* keep *) logic    ready_next;
 
   // fields read from the stream entry
   assign port_entry = {prim_data[PRIM_FORMAT_BIT],
@@ -43,6 +45,10 @@ module prim_in
   assign entry_free = ~entry_valid | take;
   assign spare_next = entry_free ? spare_valid & accept : spare_valid | accept;
 
+  // The stop on an L2 error came after the layout was frozen. It gates the kept ready
+  // term, which a change in metal finds.
+  assign ready_next = open & ~spare_next;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= 1'b0;
@@ -51,7 +57,7 @@ module prim_in
     end else begin
       entry_valid <= ~entry_free | spare_valid | accept;
       spare_valid <= spare_next;
-      prim_ready <= open & ~spare_next;
+      prim_ready <= ready_next & ~stopped;
     end
   end
 
