@@ -340,7 +340,8 @@ acceptance, and ``STATUS.BUSY`` reads 1 from then until it ends. The block first
 drains, with ``prim_ready`` low: every accepted primitive is looked up and
 released to the broadcast, every L2 request returns, every fill is written and
 every return buffer slot is free. Then it clears the valid bit of all 128 sets,
-one set a clock, and raises ``prim_ready`` again. Every primitive accepted after
+one set a clock, and raises ``prim_ready`` again unless the input is closed (RUN at 0,
+or STOP_ON_ERROR and ``STATUS.L2_ERROR`` both 1). Every primitive accepted after
 the command reaches the core is looked up after the sweep, and so misses until
 its line is fetched again. Primitives accepted before then are served from the
 cache contents of their lookup. An invalidate that arrives while one is in
@@ -389,7 +390,8 @@ is 1                                             first beat
 beat                                             one at which both the flag and the bit are 1 in the
                                                  core
 ``CMD.CLEAR_ERROR`` against an error beat with   where the clear and the set meet in one clock, the
-STOP_ON_ERROR at 1                               flag stays 1 and the input stays stopped
+STOP_ON_ERROR at 1                               flag stays 1 and the input is stopped from E2 after
+                                                 the beat, whether or not it was stopped before
 a register write and a read offered together     the write first
 ================================================ =====================================================
 

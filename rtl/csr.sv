@@ -60,6 +60,7 @@ module csr
   (* keep *) logic       read_mapped;
   logic                  info_selected;
   logic                  control_selected;
+  logic                  id_selected;
   logic [CSR_DATA_W-1:0] info_value;
   (* keep *) logic [CSR_DATA_W-1:0] read_value;
   logic [2:0]            control;
@@ -157,7 +158,7 @@ module csr
       REG_CTRL[CSR_ADDR_W-1:2]:              read_value = {30'b0, control[1:0]};
       REG_CMD[CSR_ADDR_W-1:2]:               read_value = '0;
       REG_STATUS[CSR_ADDR_W-1:2]:            read_value = {28'b0, status_core_reset, status_l2_error, block_idle, status_busy};
-      REG_ID[CSR_ADDR_W-1:2]:                read_value = ID_VALUE;
+      REG_ID[CSR_ADDR_W-1:2]:                read_value = ID_LAYOUT;
       REG_PRIM_COUNT[CSR_ADDR_W-1:2]:        read_value = prim_count;
       REG_HIT_COUNT[CSR_ADDR_W-1:2]:         read_value = hit_count;
       REG_MISS_COUNT[CSR_ADDR_W-1:2]:        read_value = miss_count;
@@ -169,17 +170,18 @@ module csr
     endcase
   end
 
-  // L2_ERROR_INFO and CTRL.STOP_ON_ERROR came after the layout was frozen. They join
-  // the read data after the register mux, whose outputs are kept, so that a change in
-  // metal finds them.
+  // L2_ERROR_INFO, CTRL.STOP_ON_ERROR and the ID's new version came after the layout
+  // was frozen. They join the read data after the register mux, whose outputs are kept,
+  // so that a change in metal finds them. L2_ERROR_INFO reads 0 while the error flag is 0.
   assign info_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_L2_ERROR_INFO[CSR_ADDR_W-1:2];
   assign control_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_CTRL[CSR_ADDR_W-1:2];
-  assign info_value = {26'b0, info_selected ? status_l2_error_info : 6'b0}
+  assign id_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_ID[CSR_ADDR_W-1:2];
+  assign info_value = {26'b0, info_selected && status_l2_error ? status_l2_error_info : 6'b0}
                     | {29'b0, control_selected & control[2], 2'b0};
 
   always_ff @(posedge clk) begin
     if (read_accept) begin
-      csr_rdata <= read_value | info_value;
+      csr_rdata <= (read_value | info_value) ^ (id_selected ? ID_VALUE ^ ID_LAYOUT : '0);
       csr_rresp <= (read_mapped || info_selected) ? RESP_OKAY : RESP_SLVERR;
     end
   end

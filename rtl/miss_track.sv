@@ -259,12 +259,14 @@ module miss_track
     end
   end
 
-  // A clear in the clock of an error beat gives way to the beat, as the flag does.
-  assign info_load = l2_error_response & (~l2_error | cmd_clear_error) & ~rst;
+  // The first error beat after a clear or reset is kept. A clear in the clock of an error
+  // beat gives way to the beat, as the flag does. The register is neither reset nor
+  // cleared, because the register port reads it as 0 while the flag is 0.
+  assign info_load = l2_error_response & (~l2_error | cmd_clear_error);
 
   always_ff @(posedge control_clk) begin
-    if (rst || cmd_clear_error || info_load) begin
-      l2_error_info <= info_load ? l2_error_beat : 6'b0;
+    if (info_load) begin
+      l2_error_info <= l2_error_beat;
     end
   end
 

@@ -53,6 +53,8 @@ package moth_pbc_pkg;
   localparam logic [11:0] REG_L2_ERROR_INFO = 12'h02C;
 
   localparam logic [31:0] ID_VALUE = 32'h4D50_0210;
+  // the ID that the register mux of the frozen layout returns
+  localparam logic [31:0] ID_LAYOUT = 32'h4D50_0110;
 
   // record queue ahead of the decompressor
   localparam int RECORD_FIFO_DEPTH = 4;

@@ -46,19 +46,22 @@ module prim_in
   assign spare_next = entry_free ? spare_valid & accept : spare_valid | accept;
 
   // The stop on an L2 error came after the layout was frozen. It gates the kept ready
-  // term, which a change in metal finds.
-  assign ready_next = open & ~spare_next;
+  // term, reset included, in one gate beside the register, because the term arrives
+  // late from prim_valid.
+  assign ready_next = ~rst & open & ~spare_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= 1'b0;
       spare_valid <= 1'b0;
-      prim_ready <= 1'b0;
     end else begin
       entry_valid <= ~entry_free | spare_valid | accept;
       spare_valid <= spare_next;
-      prim_ready <= ready_next & ~stopped;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    prim_ready <= ready_next & ~stopped;
   end
 
   always_ff @(posedge clk) begin
