@@ -62,7 +62,8 @@
       "+test=registers",
       "+test=fill_race",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=l2_errors"
     ]
   },
   "spec": "doc/interface.rst",
