@@ -18,17 +18,22 @@ ECO_BASE_LAYOUT ?= $(ECO_BASE_TREE)/build/layout
 ECO_SOURCE ?= $(ECO_BASE_TREE)
 
 # the ECO's own scripts, taken from this tree into the copy of the base
-ECO_FLOW_FILES := eco flow/eco_metal.tcl $(ECO_CONFIG) tools/eco.mk tools/eco_map.tcl
+ECO_FLOW_FILES := eco flow/eco_metal.tcl flow/eco_slack.tcl $(ECO_CONFIG) tools/eco.mk tools/eco_map.tcl
 
 ECO_LIBERTY = $(SLOW_LIBS) $(MACRO_LIBS)
 ECO_PATCH_OPTIONS = --base-netlist $(ECO_BASE_LAYOUT)/final.v --base-def $(ECO_BASE_LAYOUT)/final.def \
   --new-netlist $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --skip-ports 'scan_out*'
 
-.PHONY: eco eco-base eco-base-check eco-tree eco-synth eco-patch eco-layout eco-views eco-signoff \
-  eco-rehearsal eco-check-bad
+.PHONY: eco eco-base eco-base-check eco-tree eco-tree-check eco-synth eco-patch eco-layout eco-views eco-signoff \
+  eco-rehearsal eco-check-bad eco-extract-bad
 
+# Release 2.2: the released base rebuilt and checked, the patched copy checked against this
+# tree's RTL, the change wired in metal and its views written. Sign-off runs from this tree
+# (make signoff), whose RTL and testbench are 2.2's.
 eco: eco-base-check
-	$(MAKE) eco-signoff ECO_DIR=$(ECO_DIR)
+	$(MAKE) eco-tree-check
+	$(MAKE) eco-views
+	$(MAKE) eco-check-bad eco-extract-bad
 
 # The base is rebuilt from its release commit in a worktree of its own, at the layout's
 # pinned thread count, and must give the released final DEF byte for byte.
@@ -64,6 +69,12 @@ $(ECO_TREE)/.patched: $(ECO_PATCHES) $(ECO_CONFIG)
 	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_TREE) < $$patch || exit 1; done
 	touch $@
 
+# the patches in order give this tree's RTL, so that sign-off from this tree judges the ECO's RTL
+eco-tree-check: $(ECO_TREE)/.patched
+	@diff -r $(ECO_TREE)/rtl rtl > $(ECO_DIR)/tree_check.txt || \
+	  { echo "the patched copy's RTL differs from this tree's:"; head -n 20 $(ECO_DIR)/tree_check.txt; exit 1; }
+	@echo "eco-tree-check: the patched copy's RTL equals this tree's"
+
 # synthesis of the patched copy, with its own kit
 eco-synth: $(ECO_NETLIST)
 $(ECO_NETLIST): $(ECO_TREE)/.patched
@@ -75,21 +86,51 @@ $(ECO_PATCH_DIR)/patch.v: $(ECO_NETLIST) eco/patch.py
 	mkdir -p $(ECO_PATCH_DIR)
 	python3 eco/patch.py extract $(ECO_PATCH_OPTIONS) --out $(ECO_PATCH_DIR)
 
-$(ECO_PATCH_DIR)/edits.tcl: $(ECO_PATCH_DIR)/mapped.v eco/patch.py
-	python3 eco/patch.py assign $(ECO_PATCH_OPTIONS) --patch-dir $(ECO_PATCH_DIR) --mapped $<
+# setup slack of the base at the rewired pins, so that the most critical cones choose spares first
+$(ECO_PATCH_DIR)/slack.txt: LAYOUT_DIR = $(ECO_PATCH_DIR)
+$(ECO_PATCH_DIR)/slack.txt: LAYOUT_SDC = $(ECO_TREE)/constraints/flow.sdc
+$(ECO_PATCH_DIR)/slack.txt: $(ECO_PATCH_DIR)/patch.v flow/eco_slack.tcl
+	$(call layout_stage,flow/eco_slack.tcl,eco_slack,ECO_BASE_DB=$(ECO_BASE_LAYOUT)/final.odb \
+	  ECO_ENDPOINTS=$(ECO_PATCH_DIR)/endpoints.txt ECO_SLACK=$@ ECO_CLOCKS=$(ECO_PATCH_DIR)/clocks.txt)
+
+$(ECO_PATCH_DIR)/edits.tcl: $(ECO_PATCH_DIR)/mapped.v $(ECO_PATCH_DIR)/slack.txt eco/patch.py
+	python3 eco/patch.py assign $(ECO_PATCH_OPTIONS) --patch-dir $(ECO_PATCH_DIR) --mapped $< \
+	  --slack $(ECO_PATCH_DIR)/slack.txt --clocks $(ECO_PATCH_DIR)/clocks.txt
 	python3 eco/patch.py verify $(ECO_PATCH_OPTIONS) --patch-dir $(ECO_PATCH_DIR) --edits $@ \
 	  || { rm -f $@; exit 1; }
 
-# The check of the patched base must fail once a register's data pin is wired to another net.
+# The check of the patched base must fail once a register's data pin, or the enable of a spare
+# clock gate, is wired to another net.
+ECO_BAD_PINS ?= D ENA
 eco-check-bad: $(ECO_PATCH_DIR)/edits.tcl
-	python3 tests/cases/eco_bad_edits.py $< $(ECO_PATCH_DIR)/bad_edits.tcl
-	@if python3 eco/patch.py verify $(ECO_PATCH_OPTIONS) --patch-dir $(ECO_PATCH_DIR) \
-	  --edits $(ECO_PATCH_DIR)/bad_edits.tcl > $(ECO_PATCH_DIR)/bad_verify.log 2>&1; then \
-	  echo "eco-check-bad: the damaged connection list passed"; exit 1; \
-	fi
-	@grep -q "^FAIL.*next state differs" $(ECO_PATCH_DIR)/bad_verify.log || \
-	  { echo "eco-check-bad: the check failed, but not on the damaged pin"; tail -n 5 $(ECO_PATCH_DIR)/bad_verify.log; exit 1; }
-	@echo "eco-check-bad: rejected ($$(grep -m 1 '^FAIL' $(ECO_PATCH_DIR)/bad_verify.log))"
+	@for pin in $(ECO_BAD_PINS); do \
+	  python3 tests/cases/eco_bad_edits.py $< $(ECO_PATCH_DIR)/bad_edits_$$pin.tcl $$pin || exit 1; \
+	  if python3 eco/patch.py verify $(ECO_PATCH_OPTIONS) --patch-dir $(ECO_PATCH_DIR) \
+	    --edits $(ECO_PATCH_DIR)/bad_edits_$$pin.tcl > $(ECO_PATCH_DIR)/bad_verify_$$pin.log 2>&1; then \
+	    echo "eco-check-bad: the connection list with a damaged $$pin passed"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL.*next state differs" $(ECO_PATCH_DIR)/bad_verify_$$pin.log || \
+	    { echo "eco-check-bad: the check failed, but not on the damaged $$pin"; tail -n 5 $(ECO_PATCH_DIR)/bad_verify_$$pin.log; exit 1; }; \
+	  echo "eco-check-bad: damaged $$pin rejected ($$(grep -m 1 '^FAIL' $(ECO_PATCH_DIR)/bad_verify_$$pin.log))"; \
+	done
+
+# The extraction must refuse a new netlist whose changed register moved to another clock gate
+# of the base, and one with a clock gate that matches none of the base.
+ECO_BAD_NETLISTS := moved_register:"its clock enable changed, but none of its clock gates did" \
+  unmatched_gate:"matches no gate of the base"
+eco-extract-bad: $(ECO_NETLIST)
+	python3 tests/cases/eco_bad_netlist.py $(ECO_NETLIST) $(ECO_PATCH_DIR)/bad
+	@for case in $(ECO_BAD_NETLISTS); do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if python3 eco/patch.py extract $(subst --new-netlist $(ECO_NETLIST),--new-netlist $(ECO_PATCH_DIR)/bad/$$name.v,$(ECO_PATCH_OPTIONS)) \
+	    --out $(ECO_PATCH_DIR)/bad/$$name > $(ECO_PATCH_DIR)/bad/$$name.log 2>&1; then \
+	    echo "eco-extract-bad: $$name passed"; exit 1; \
+	  fi; \
+	  grep -q "$$message" $(ECO_PATCH_DIR)/bad/$$name.log || \
+	    { echo "eco-extract-bad: $$name failed, but not with '$$message'"; tail -n 3 $(ECO_PATCH_DIR)/bad/$$name.log; exit 1; }; \
+	  echo "eco-extract-bad: $$name rejected ($$(tail -n 1 $(ECO_PATCH_DIR)/bad/$$name.log))"; \
+	done
+	@rm -f $(ECO_PATCH_DIR)/bad/*.v
 
 # The wiring on the routed base. The views are written by a second make whose LAYOUT_DIR is
 # the ECO's folder, where the layout flow's own rule for the fill database stands instead.
@@ -101,6 +142,7 @@ $(ECO_LAYOUT_DIR)/11_fill.odb: $(ECO_PATCH_DIR)/edits.tcl flow/eco_metal.tcl flo
 	mkdir -p $(ECO_LAYOUT_DIR)
 	cp $(ECO_BASE_LAYOUT)/final.def $(ECO_LAYOUT_DIR)/base.def
 	$(call layout_stage,flow/eco_metal.tcl,eco_metal,ECO_BASE_DB=$(ECO_BASE_LAYOUT)/final.odb ECO_EDITS=$<)
+	cp $(ECO_PATCH_DIR)/spare_use.csv $(ECO_LAYOUT_DIR)/spare_use.csv
 endif
 
 eco-views: $(ECO_LAYOUT_DIR)/11_fill.odb
@@ -119,11 +161,12 @@ eco-signoff: eco-views
 	done; \
 	exit $$status
 
-# The rehearsal runs the whole ECO with a change that is never released, on the layout
-# of this tree (or ECO_REHEARSAL_BASE), in a folder of its own.
-ECO_REHEARSAL_BASE ?= $(LAYOUT_DIR)
-eco-rehearsal:
-	$(MAKE) eco-signoff ECO_DIR=$(BUILD)/eco-rehearsal ECO_SOURCE=. ECO_BASE_LAYOUT=$(ECO_REHEARSAL_BASE) \
-	  ECO_PATCHES=tests/cases/eco_rehearsal.patch
+# The rehearsal runs the whole ECO with a change that is never released, on the released
+# base and its tree (or ECO_REHEARSAL_SOURCE and ECO_REHEARSAL_BASE), in a folder of its own.
+ECO_REHEARSAL_SOURCE ?= $(ECO_BASE_TREE)
+ECO_REHEARSAL_BASE ?= $(ECO_BASE_LAYOUT)
+eco-rehearsal: eco-base-check
+	$(MAKE) eco-signoff ECO_DIR=$(BUILD)/eco-rehearsal ECO_SOURCE=$(ECO_REHEARSAL_SOURCE) \
+	  ECO_BASE_LAYOUT=$(ECO_REHEARSAL_BASE) ECO_PATCHES=tests/cases/eco_rehearsal.patch
 
 include tools/eco.mk
