@@ -116,7 +116,8 @@ check_spares:
 	  $(PYTHON) checks/spares.py --def $(CHECK_FINAL_DEF) --view $(CHECK_SPARE_VIEW) --settings flow/settings.tcl \
 	  --lef $(CHECK_LEFS)
 
-# Copies of the final DEF with one fault each must fail the spare check, each with its own message.
+# Copies of the final DEF with one fault each must fail the spare check, each with its own message,
+# and so must a copy of the list that calls a used spare free.
 SPARE_BAD := $(CHECK_BUILD)/spares_bad
 SPARE_BAD_CASES := moved_spare:"not at its location" untied_input:"inputs tied" chained_flop:"on no scan chain"
 checks_spares_bad:
@@ -133,6 +134,15 @@ checks_spares_bad:
 	  echo "$$input: rejected ($$(grep -m 1 "^spares: .*$$message" $(SPARE_BAD)/$$input.log))"; \
 	done
 	@rm -f $(SPARE_BAD)/*.def
+	$(PYTHON) tests/cases/checks/spare_bad_view.py $(CHECK_SPARE_VIEW) $(SPARE_BAD)/used_listed_free.csv
+	@echo "expect FAIL: used_listed_free.csv"
+	@if $(CHECK_RUN) spares $(SPARE_BAD)/used_listed_free.log $(PYTHON) checks/spares.py --def $(CHECK_FINAL_DEF) \
+	    --view $(SPARE_BAD)/used_listed_free.csv --settings flow/settings.tcl --lef $(CHECK_LEFS) > /dev/null; then \
+	  echo "used_listed_free: the check passed a bad input"; exit 1; \
+	fi
+	@grep -q "^spares: .*listed free, but" $(SPARE_BAD)/used_listed_free.log || \
+	  { echo "used_listed_free: the check failed, but not on the used spare"; exit 1; }
+	@echo "used_listed_free: rejected ($$(grep -m 1 '^spares: .*listed free, but' $(SPARE_BAD)/used_listed_free.log))"
 
 # small designs, good and bad, with the stock kit since the kit copy lacks the withdrawn macro
 CASES := $(CHECK_BUILD)/cases

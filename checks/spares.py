@@ -117,7 +117,7 @@ def read_view(path):
         rows = list(csv.DictReader(handle))
     if not rows:
         raise Failed(f"{path}: no spares listed")
-    for field in ("instance", "cell", "x_um", "y_um", "cluster", "kind"):
+    for field in ("instance", "cell", "x_um", "y_um", "cluster", "kind", "function", "net"):
         if field not in rows[0]:
             raise Failed(f"{path}: no column {field}")
     return rows
@@ -168,9 +168,11 @@ def main():
 
     # every listed spare, where the view puts it
     listed = set()
+    use = {}
     for row in rows:
         name = row["instance"]
         listed.add(name)
+        use[name] = (row["function"], row["net"])
         if name not in components:
             faults.append(f"{name} of the view is not present in the layout")
             continue
@@ -215,6 +217,17 @@ def main():
         planned = plan["cells"].get(kind)
         if planned and cell != planned[0]:
             faults.append(f"{name} is a {cell}, the plan has {planned[0]} for {kind}")
+        # a spare that a metal-only change uses drives the net that the view gives it
+        function, listed_net = use.get(name, ("free", ""))
+        if function != "free":
+            driven = [net for pin, direction in directions.items() if direction == "OUTPUT"
+                      for net in connections.get((name, pin), []) if len(nets.get(net, [])) > 1]
+            if listed_net not in driven:
+                faults.append(f"{name} is listed as used ({function}) on {listed_net or 'no net'}, "
+                              f"but drives {', '.join(driven) or 'nothing'}")
+            if cell.startswith("SDF") and connections.get((name, "SI"), []) == [tie_net]:
+                faults.append(f"{name} is used, but on no scan chain")
+            continue
         for pin, direction in directions.items():
             held = connections.get((name, pin), [])
             if direction == "INPUT" and held != [tie_net]:
@@ -222,7 +235,7 @@ def main():
             elif direction == "OUTPUT":
                 loads = [f"{inst}/{other}" for net in held for inst, other in nets[net] if (inst, other) != (name, pin)]
                 if loads:
-                    faults.append(f"{name}/{pin}: outputs open, found {', '.join(loads[:4])}")
+                    faults.append(f"{name}/{pin}: listed free, but its output drives {', '.join(loads[:4])}")
         if cell.startswith("SDF"):
             chained = [net for pin in ("SI", "QN", "Q") for net in connections.get((name, pin), []) if net != tie_net]
             if chained:
@@ -264,8 +277,9 @@ def main():
         place_x = numpy.array([x for x, _ in places]).reshape(1, -1)
         place_y = numpy.array([y for _, y in places]).reshape(1, -1)
         farthest = float((numpy.abs(logic_x - place_x) + numpy.abs(logic_y - place_y)).min(axis=1).max())
-        print(f"spares: {master:24s} {by_master_count[master]:4d} cells, farthest logic cell {farthest:6.1f} um "
-              f"(Manhattan) of {len(logic)}")
+        free_count = sum(1 for name in in_layout if components[name][0] == master and use.get(name, ("free",))[0] == "free")
+        print(f"spares: {master:24s} {by_master_count[master]:4d} cells, {free_count:4d} free, farthest logic cell "
+              f"{farthest:6.1f} um (Manhattan) of {len(logic)}")
 
     for fault in faults:
         print(f"spares: {fault}")

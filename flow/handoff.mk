@@ -49,9 +49,11 @@ $(HANDOFF_SDC): $(HANDOFF_DIR)/moth_pbc_%.sdc: $(LAYOUT_DIR)/final_%.sdc
 	$(call stamped_view,# generated from the routed database by make handoff (flow/mode_sdc.tcl$(if $(findstring 1100,$*), for the 1.1 GHz grade) in mode $(lastword $(subst _, ,$*))))
 
 # spare cells by instance, cell, place and cluster, which metal-only changes start from
+# a layout changed in metal lists the spares that it uses beside its DEF
 $(HANDOFF_SPARES): flow/spare_view.py $(LAYOUT_DIR)/final.def
 	@mkdir -p $(@D)
-	$(or $(PYTHON),python3) flow/spare_view.py $(LAYOUT_DIR)/final.def -o $@
+	$(or $(PYTHON),python3) flow/spare_view.py $(LAYOUT_DIR)/final.def -o $@ \
+	  $(if $(wildcard $(LAYOUT_DIR)/spare_use.csv),--use $(LAYOUT_DIR)/spare_use.csv)
 
 # the committed release views, taken from a built hand-off
 handoff-release: $(filter %_ss.lib %_ff.lib,$(HANDOFF_LIBS)) $(HANDOFF_DIR)/moth_pbc.lef $(HANDOFF_SPARES)
