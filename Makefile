@@ -81,17 +81,20 @@ power-sources-check: $(POWER_DEF)
 model:
 	$(MAKE) -C model
 
-# The whole sign-off run of each clock grade on the one final layout. The two runs go side by
-# side, each with half the threads, into build/signoff/moth_pbc and build/signoff/moth_pbc-1100.
-# SIGNOFF_FLAGS passes --record or --release to both.
-FINAL_TARGET ?= layout-final
-FINAL_DEF ?= $(LAYOUT_DIR)/final.def
+# The whole sign-off run of each clock grade on release 2.2's layout: release 2.1's base rebuilt
+# from its commit and checked against its checksum, with the change wired in metal (make eco).
+# Views, power sources and the project's checks are taken from that layout. The two runs go
+# side by side, each with half the threads, into build/signoff/moth_pbc and
+# build/signoff/moth_pbc-1100. SIGNOFF_FLAGS passes --record or --release to both.
+RELEASE_LAYOUT_DIR = $(ECO_LAYOUT_DIR)
+RELEASE_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_LAYOUT_DIR)/11_fill.odb LAYOUT_DIR=$(RELEASE_LAYOUT_DIR) \
+  STAMP_DIR=$(ECO_DIR)/stamps CHECK_SYNTH_NETLIST=$(ECO_NETLIST)
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff:
-	$(MAKE) $(FINAL_TARGET)
-	$(MAKE) handoff
-	$(MAKE) power-sources-check POWER_DEF=$(FINAL_DEF)
+	$(MAKE) eco
+	$(RELEASE_MAKE) handoff
+	$(RELEASE_MAKE) power-sources-check POWER_DEF=$(RELEASE_LAYOUT_DIR)/final.def
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-1000.txt 2>&1 & first=$$!; \
 	sleep 60; \
@@ -99,8 +102,8 @@ signoff:
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	cat $(BUILD)/signoff-1000.txt $(BUILD)/signoff-1100.txt; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(RELEASE_MAKE) checks || status=1; \
+	$(RELEASE_MAKE) handoff-check || status=1; \
 	exit $$status
 
 include tools/tools.mk

@@ -2,20 +2,27 @@ include = ["signoff/moth_pbc.limits.toml", "signoff/power.toml", "signoff/grade$
 design = "design.json"
 
 # One layout is timed in two clock grades. The 1.0 GHz grade is the default; the
-# 1.1 GHz grade is run with -D grade=-1100 and is named moth_pbc-1100.
+# 1.1 GHz grade is run with -D grade=-1100 and is named moth_pbc-1100. The layout is
+# release 2.2: release 2.1's base layers with a metal-only change (eco/eco.mk).
 name = "moth_pbc$grade"
 
 # cfg_clk is core_clk divided by two outside the block, with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [vars]
-final = "build/layout/final"
+final = "build/eco/src/build/eco/final"
 grade = ""
 
+# the synthesis of the patched copy, from which the change was wired
 [files]
-synth = "build/synth/moth_pbc.v"
+synth = "build/eco/src/build/synth/moth_pbc.v"
 def = "$final.def"
 gds = "$final.gds"
+
+[frozen]
+start = "build/eco/src/build/eco/base.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "release 2.2 is a metal-only change on the spare cells of release 2.1's layout"
 
 # port budgets that the specification leaves to the project
 # Scan ports keep the budgets that the flow closes at 1 GHz. In scan mode the
