@@ -309,3 +309,108 @@ the fill fence see their input one clock later and are otherwise unchanged. A
 core reset alone with beats in the slice left every counter exact (the
 reviewer's test of 12 resets). ``STATUS.IDLE`` after a single line now comes
 one clock later and still meets the bound that *Moth-PBC verification* gives.
+
+Review of release 2.2's change
+------------------------------
+
+Release 2.2 adds ``L2_ERROR_INFO`` and ``CTRL.STOP_ON_ERROR`` as a metal-only
+change of release 2.1. One reviewer, with the requirements, the plan, the
+changed interface specification and the first RTL of the change (6e0ec56 and
+fad1a7c), worked cases through it and through the ECO flow as it then stood.
+The reviewer synthesized the change, ran the flow's extraction, mapping and
+spare choice on release 2.1's layout, probed wires and gate chains on the
+router's timer, and ran three testbench runs. The ECO layout, sign-off and the
+four-state runs were not run in the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Shown by
+   * - T1
+     - The extraction compared next states on 8,192 random vectors. A read of
+       0x02C is a 10-bit address decode that those vectors never hit, so
+       ``csr_rdata[0]``, ``[1]`` and ``[3]`` to ``[5]`` and ``csr_rresp[1]``
+       were taken as unchanged: after an error beat with ID 5 and SLVERR a read
+       of 0x02C would return 0x4 with SLVERR.
+     - serious
+     - 65,536 vectors, which find all 11 changed registers. Random vectors
+       remain no proof: sign-off's ``equiv`` proves the final netlist equal to
+       the synthesis of the changed RTL, and ``rtl`` compares it with the RTL.
+     - sign-off ``equiv`` and ``rtl``; ``l2_errors`` reads 0x02C after error
+       beats, on the RTL and in ``gatesim`` on the final netlist
+   * - T2
+     - All 14 new registers sit behind clock gates, two of them gates that
+       synthesis infers and numbers anew in each run, and the first RTL also
+       changed the enable of the settings' sample gate. The flow refused the
+       first and matched gates by name, so it would have paired the wrong
+       gates.
+     - serious
+     - Clock gates are matched by the registers behind them and the function
+       of their enables. A new gate takes spare clock gates, one in each
+       cluster of its registers. The stop setting's sample is clocked every
+       cycle, so that the sample gate keeps its enable.
+     - ``make eco``, ``eco-check-bad`` and ``eco-extract-bad``; sign-off
+       ``equiv``
+   * - T3
+     - The mapped patch was 107 spare gates, 25 of them AO22x1, of which the
+       die has 26, one in each cluster: the register mux itself changed, so each
+       read data bit's cone was its whole mux. Only 8 AO22x1 lie within 100 um
+       of ``csr_rdata``.
+     - serious
+     - The register mux and the input's ready term are kept nets, and the new
+       read terms, the stop and the ID's version join them after. The patch is
+       42 mapped gates; a gate whose master no spare in reach offers is built
+       from a larger master with inputs tied.
+     - run 25 (the estimate and the mapping)
+   * - T4
+     - The flow left the used spare flops' scan pins tied, so the scan check
+       counts 14 flops on no chain and the new registers lie outside full scan.
+     - serious
+     - New registers join the chains in metal, one segment for each clock net,
+       with a spare delay at a hop whose clocks differ.
+     - ``make check_scan_shift`` on the ECO's layout; sign-off hold in mode
+       ``scan`` at FF
+   * - T5
+     - The testbench failed on the new ID and CTRL bit 2 and had no run for
+       the new registers or the new cases of "Where requests meet".
+     - minor
+     - The ``l2_errors`` run, and the existing runs follow the changed
+       specification.
+     - ``make tb-verilator`` and sign-off ``bench``
+   * - T6
+     - The rehearsal's patch no longer applied to this tree, whose RTL is now
+       2.2's.
+     - minor
+     - The rehearsal runs on release 2.1's tree and layout.
+     - run 26
+   * - T7
+     - The invalidate section said that the sweep raises ``prim_ready``
+       without condition, and the row for CLEAR_ERROR against an error beat
+       with STOP_ON_ERROR said the input stays stopped where it had been open.
+     - minor
+     - Both now say that the input is closed while RUN is 0 or the stop
+       holds, and from E2 after the beat.
+     - ``l2_errors``
+   * - T8
+     - The six ID and response bits cross the die from the L2 port (x 262 um)
+       to the register file (x 9 um). An x1 spare driving 150 um gives about
+       370 ps of slew, over the 320 ps limit.
+     - serious (estimate)
+     - Heavy and long nets get spare buffers beside their drivers or at their
+       loads, and repeaters half way.
+     - sign-off ``electrical`` and setup at SS in both grades
+
+Cases that held: the first error sets the flag and the record at E1, later
+errors leave the record, a clear in the clock of the set keeps the flag with
+that beat recorded, a clear one clock earlier gives way to the set, and a
+clear at E2 or later clears both while the beat still waits in the slice. A
+core reset alone clears the flag and the record, a register reset alone keeps
+both and reopens the input. ``prim_ready`` falls after E2 and, after a clear,
+rises in the clock after the flag clears. A read of ``L2_ERROR_INFO`` returns
+the value before or after an update, never a mixture, because the record and
+the flag change in one clock and the read takes them as held values.
