@@ -25,7 +25,7 @@ ECO_PATCH_OPTIONS = --base-netlist $(ECO_BASE_LAYOUT)/final.v --base-def $(ECO_B
   --new-netlist $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --skip-ports 'scan_out*'
 
 .PHONY: eco eco-base eco-base-check eco-tree eco-tree-check eco-synth eco-patch eco-layout eco-views eco-signoff \
-  eco-rehearsal eco-check-bad eco-extract-bad
+  eco-rehearsal eco-check-bad eco-extract-bad eco-picture
 
 # Release 2.2: the released base rebuilt and checked, the patched copy checked against this
 # tree's RTL, the change wired in metal and its views written. Sign-off runs from this tree
@@ -82,7 +82,7 @@ $(ECO_NETLIST): $(ECO_TREE)/.patched
 
 # the functional difference, mapped onto spare masters and given spares and nets
 eco-patch: $(ECO_PATCH_DIR)/edits.tcl
-$(ECO_PATCH_DIR)/patch.v: $(ECO_NETLIST) eco/patch.py
+$(ECO_PATCH_DIR)/patch.v: $(ECO_NETLIST) eco/patch.py $(KIT_DIR)/memories.txt
 	mkdir -p $(ECO_PATCH_DIR)
 	python3 eco/patch.py extract $(ECO_PATCH_OPTIONS) --out $(ECO_PATCH_DIR)
 
@@ -118,7 +118,7 @@ eco-check-bad: $(ECO_PATCH_DIR)/edits.tcl
 # of the base, and one with a clock gate that matches none of the base.
 ECO_BAD_NETLISTS := moved_register:"its clock enable changed, but none of its clock gates did" \
   unmatched_gate:"matches no gate of the base"
-eco-extract-bad: $(ECO_NETLIST)
+eco-extract-bad: $(ECO_NETLIST) $(KIT_DIR)/memories.txt
 	python3 tests/cases/eco_bad_netlist.py $(ECO_NETLIST) $(ECO_PATCH_DIR)/bad
 	@for case in $(ECO_BAD_NETLISTS); do \
 	  name=$${case%%:*}; message=$${case#*:}; \
@@ -170,3 +170,9 @@ eco-rehearsal: eco-base-check
 	  ECO_BASE_LAYOUT=$(ECO_REHEARSAL_BASE) ECO_PATCHES=tests/cases/eco_rehearsal.patch
 
 include tools/eco.mk
+
+# picture of the changed layout: spare clusters green, used spares red, rerouted nets blue
+eco-picture: $(ECO_LAYOUT_DIR)/eco.png
+$(ECO_LAYOUT_DIR)/eco.png: flow/eco_picture.py $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.def
+	$(or $(PYTHON_EXE),python3) flow/eco_picture.py --gds $(ECO_LAYOUT_DIR)/final.gds --def $(ECO_LAYOUT_DIR)/final.def \
+	  --use $(ECO_LAYOUT_DIR)/spare_use.csv --edits $(ECO_PATCH_DIR)/edits.tcl -o $@
