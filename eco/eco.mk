@@ -25,7 +25,7 @@ ECO_PATCH_OPTIONS = --base-netlist $(ECO_BASE_LAYOUT)/final.v --base-def $(ECO_B
   --new-netlist $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --skip-ports 'scan_out*'
 
 .PHONY: eco eco-base eco-base-check eco-tree eco-tree-check eco-synth eco-patch eco-layout eco-views eco-signoff \
-  eco-rehearsal eco-check-bad eco-extract-bad eco-picture
+  eco-rehearsal eco-check-bad eco-extract-bad eco-tree-check-bad eco-picture
 
 # Release 2.2: the released base rebuilt and checked, the patched copy checked against this
 # tree's RTL, the change wired in metal and its views written. Sign-off runs from this tree
@@ -33,7 +33,7 @@ ECO_PATCH_OPTIONS = --base-netlist $(ECO_BASE_LAYOUT)/final.v --base-def $(ECO_B
 eco: eco-base-check
 	$(MAKE) eco-tree-check
 	$(MAKE) eco-views
-	$(MAKE) eco-check-bad eco-extract-bad
+	$(MAKE) eco-check-bad eco-extract-bad eco-tree-check-bad
 
 # The base is rebuilt from its release commit in a worktree of its own, at the layout's
 # pinned thread count, and must give the released final DEF byte for byte.
@@ -74,6 +74,17 @@ eco-tree-check: $(ECO_TREE)/.patched
 	@diff -r $(ECO_TREE)/rtl rtl > $(ECO_DIR)/tree_check.txt || \
 	  { echo "the patched copy's RTL differs from this tree's:"; head -n 20 $(ECO_DIR)/tree_check.txt; exit 1; }
 	@echo "eco-tree-check: the patched copy's RTL equals this tree's"
+
+# The tree check must fail on a copy patched with another change (the rehearsal's).
+eco-tree-check-bad:
+	$(MAKE) --no-print-directory eco-tree ECO_DIR=$(ECO_DIR)/bad-tree ECO_PATCHES=tests/cases/eco_rehearsal.patch > $(ECO_DIR)/bad_tree.log 2>&1
+	@if $(MAKE) --no-print-directory eco-tree-check ECO_DIR=$(ECO_DIR)/bad-tree >> $(ECO_DIR)/bad_tree.log 2>&1; then \
+	  echo "eco-tree-check-bad: a copy with the rehearsal's patch passed the tree check"; exit 1; \
+	fi
+	@grep -q "the patched copy's RTL differs from this tree's" $(ECO_DIR)/bad_tree.log || \
+	  { echo "eco-tree-check-bad: the tree check failed, but not on the RTL"; tail -n 5 $(ECO_DIR)/bad_tree.log; exit 1; }
+	@echo "eco-tree-check-bad: a copy with another patch rejected ($$(grep -c '^diff' $(ECO_DIR)/bad-tree/tree_check.txt) files differ)"
+	rm -rf $(ECO_DIR)/bad-tree/src
 
 # synthesis of the patched copy, with its own kit
 eco-synth: $(ECO_NETLIST)
