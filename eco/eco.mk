@@ -25,7 +25,7 @@ ECO_PATCH_OPTIONS = --base-netlist $(ECO_BASE_LAYOUT)/final.v --base-def $(ECO_B
   --new-netlist $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --skip-ports 'scan_out*'
 
 .PHONY: eco eco-base eco-base-check eco-tree eco-tree-check eco-synth eco-patch eco-layout eco-views eco-signoff \
-  eco-rehearsal eco-check-bad eco-extract-bad eco-tree-check-bad eco-picture
+  eco-rehearsal eco-check-bad eco-extract-bad eco-tree-check-bad eco-picture eco-endpoints
 
 # Release 2.2: the released base rebuilt and checked, the patched copy checked against this
 # tree's RTL, the change wired in metal and its views written. Sign-off runs from this tree
@@ -187,3 +187,26 @@ eco-picture: $(ECO_LAYOUT_DIR)/eco.png
 $(ECO_LAYOUT_DIR)/eco.png: flow/eco_picture.py $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.def
 	$(or $(PYTHON_EXE),python3) flow/eco_picture.py --gds $(ECO_LAYOUT_DIR)/final.gds --def $(ECO_LAYOUT_DIR)/final.def \
 	  --use $(ECO_LAYOUT_DIR)/spare_use.csv --edits $(ECO_PATCH_DIR)/edits.tcl -o $@
+
+# Worst setup and hold slack at every pin that the change touches, before (the base) and after
+# (the ECO), in each grade, mode and corner, one session each, for the change's run record.
+ECO_ENDPOINT_DIR = $(ECO_DIR)/endpoints
+ECO_ENDPOINT_CASES = $(foreach side,base eco,$(foreach grade,_ _1100_,$(foreach mode,func scan,$(foreach corner,ss ff,\
+  $(side)$(grade)$(mode)_$(corner)))))
+ECO_ENDPOINT_FILES = $(ECO_ENDPOINT_CASES:%=$(ECO_ENDPOINT_DIR)/%.tsv)
+eco-endpoints: $(ECO_ENDPOINT_FILES)
+	@for file in $^; do \
+	  grep -q . $$file || { echo "$$file is empty"; exit 1; }; \
+	  awk -F '\t' 'NR > 2 && ($$2 == "untimed" || $$2 == "absent") {n++} END {printf "%s: %d pins, %d untimed or absent\n", FILENAME, NR - 2, n}' $$file; \
+	done
+
+$(ECO_PATCH_DIR)/endpoint_pins.txt: $(ECO_PATCH_DIR)/edits.tcl eco/endpoint_pins.py
+	python3 eco/endpoint_pins.py $(ECO_PATCH_DIR)/endpoints.txt $(ECO_PATCH_DIR)/spare_use.csv $(ECO_PATCH_DIR)/assign.rpt $@
+
+$(ECO_ENDPOINT_DIR)/%.tsv: $(ECO_PATCH_DIR)/endpoint_pins.txt flow/eco_endpoints.tcl
+	@mkdir -p $(@D)
+	@stem=$*; side=$${stem%%_*}; rest=$${stem#*_}; corner=$${rest##*_}; sdc=$${rest%_*}; \
+	dir=$$( [ $$side = base ] && echo $(ECO_BASE_LAYOUT) || echo $(ECO_LAYOUT_DIR) ); \
+	$(LAYOUT_ENV) ENDPOINT_DB=$$dir/final.odb ENDPOINT_SPEF=$$dir/final.spef ENDPOINT_SDC=$$dir/final_$$sdc.sdc \
+	  ENDPOINT_CORNER=$$corner ENDPOINT_PINS=$< ENDPOINT_OUT=$@ \
+	  $(LAYOUT_TOOL) flow/eco_endpoints.tcl > $(ECO_ENDPOINT_DIR)/$*.log 2>&1 || { tail -n 20 $(ECO_ENDPOINT_DIR)/$*.log; rm -f $@; exit 1; }
