@@ -25,7 +25,7 @@ ECO_PATCH_OPTIONS = --base-netlist $(ECO_BASE_LAYOUT)/final.v --base-def $(ECO_B
   --new-netlist $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --skip-ports 'scan_out*'
 
 .PHONY: eco eco-base eco-base-check eco-tree eco-tree-check eco-synth eco-patch eco-layout eco-views eco-signoff \
-  eco-rehearsal eco-check-bad eco-extract-bad eco-tree-check-bad eco-picture eco-endpoints
+  eco-rehearsal eco-check-bad eco-extract-bad eco-tree-check-bad eco-picture eco-endpoints eco-endpoint-tables
 
 # Release 2.2: the released base rebuilt and checked, the patched copy checked against this
 # tree's RTL, the change wired in metal and its views written. Sign-off runs from this tree
@@ -194,7 +194,12 @@ ECO_ENDPOINT_DIR = $(ECO_DIR)/endpoints
 ECO_ENDPOINT_CASES = $(foreach side,base eco,$(foreach grade,_ _1100_,$(foreach mode,func scan,$(foreach corner,ss ff,\
   $(side)$(grade)$(mode)_$(corner)))))
 ECO_ENDPOINT_FILES = $(ECO_ENDPOINT_CASES:%=$(ECO_ENDPOINT_DIR)/%.tsv)
-eco-endpoints: $(ECO_ENDPOINT_FILES)
+eco-endpoints: $(ECO_PATCH_DIR)/endpoint_pins.txt
+	$(MAKE) --no-print-directory -o $(ECO_LAYOUT_DIR)/11_fill.odb LAYOUT_DIR=$(ECO_LAYOUT_DIR) STAMP_DIR=$(ECO_DIR)/stamps \
+	  $(addprefix $(ECO_LAYOUT_DIR)/final_,func.sdc scan.sdc 1100_func.sdc 1100_scan.sdc)
+	$(MAKE) --no-print-directory eco-endpoint-tables
+
+eco-endpoint-tables: $(ECO_ENDPOINT_FILES)
 	@for file in $^; do \
 	  grep -q . $$file || { echo "$$file is empty"; exit 1; }; \
 	  awk -F '\t' 'NR > 2 && ($$2 == "untimed" || $$2 == "absent") {n++} END {printf "%s: %d pins, %d untimed or absent\n", FILENAME, NR - 2, n}' $$file; \
