@@ -319,6 +319,22 @@ Run                     Content
                         responses, counter reads, new generations and clears. Then
                         300 entries on six lines of one set from four tiles with
                         credit stalls. Run with seeds 1 and 2
+``+test=l2_errors``     Release 2.2's registers. ``L2_ERROR_INFO`` reads 0 after
+                        reset and at ``0x02C`` answers OKAY, writes to it are
+                        ignored and answered OKAY, ``0x030`` answers SLVERR.
+                        The first error beat's ``l2_rid`` and ``l2_rresp`` kept
+                        whatever the ID and response, and held over later error
+                        beats. RUN and STOP_ON_ERROR in every combination, with
+                        the flag at 0 and at 1. An error beat in a stream of hits
+                        with STOP_ON_ERROR set: ``prim_ready`` low from the stated
+                        clock (E2), and each way of release (CLEAR_ERROR, a CTRL
+                        write clearing the bit, a ``cfg_rst_n`` reset returning
+                        it to 0) opening the input within its bound. CLEAR_ERROR against an
+                        error beat on each offset around the write, with and
+                        without STOP_ON_ERROR. An error beat held in the L2 read
+                        slice around a CLEAR_ERROR write, the beat first or the
+                        write first. The flag and the report kept over a
+                        ``cfg_rst_n`` reset alone and cleared by a core reset
 ======================= ==============================================================
 
 Review findings and cases
