@@ -48,3 +48,25 @@ foreach net [[ord::get_db_block] getNets] {
   puts $output [format "%s %.1f" [$net getName] $late]
 }
 close $output
+
+# clock arrival at the clock pin of each flop and clock gate of the base, slow corner, spares
+# left out, one '@INSTANCE ps' a line: the ECO learns from them how late each clock net
+# reaches its sinks, and clocks no new register earlier than the earliest flop of its clock
+set output [open $::env(ECO_CLOCKS) a]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {!([string match "*DF*" [$master getName]] || [string match "ICG*" [$master getName]])
+      || [string match "spare_*" [$inst getName]]} {
+    continue
+  }
+  set pin [get_pins -quiet "[string map {\[ \\\[ \] \\\]} [$inst getName]]/CLK"]
+  if {$pin eq "" || [catch {rise_arrival $pin ss} late]} continue
+  puts $output [format "@%s %.1f" [$inst getName] $late]
+  incr count
+}
+close $output
+if {$count == 0} {
+  error "no clock arrival at a flop or clock gate of the base"
+}
+puts "eco_slack: clock arrival at $count flops and clock gates"
