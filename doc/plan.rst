@@ -808,6 +808,30 @@ The clock domain of a cell is that of the registers and input ports whose
 signals reach it. The cfg_clk logic sits in the register block at the left, so
 its reach is short.
 
+Use by release 2.2
+~~~~~~~~~~~~~~~~~~
+
+Release 2.2's change (the L2 error report and stop on error) uses 96 spares in
+16 clusters and leaves 372 spare and tie cells free (run 25):
+
+============= ====== ======= ======= ============= ====== ======= =======
+Spare         Base   Used    Free    Spare         Base   Used    Free
+============= ====== ======= ======= ============= ====== ======= =======
+``INVx1``     78     39      39      ``OAI22x1``   26     4       22
+``BUFx2``     26     14      12      ``XOR2x1``    26     2       24
+``NAND2x1``   52     7       45      ``SDFHx1``    52     14      38
+``NOR2x1``    26     4       22      ``ICGx1``     26     4       22
+``AOI21x1``   26     1       25      ``TIEHIx1``   26     0       26
+``AOI22x1``   26     1       25      ``TIELOx1``   26     0       26
+``AO22x1``    26     1       25      ``OAI21x1``   26     5       21
+============= ====== ======= ======= ============= ====== ======= =======
+
+The change took most of the buffers and inverters near the register file
+(clusters c06, c08, c15 and c16) and beside the L2 read slice (c12 to c14): the plan's mix holds one buffer a cluster,
+and a change whose registers take ports straight from the pins, or whose nets
+run far, needs more. The ``TIELOx1`` column counts the spare tie-low cells; the
+26 tie cells that hold the spare inputs stay in use as before.
+
 Names and ties
 ~~~~~~~~~~~~~~
 

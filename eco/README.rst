@@ -3,8 +3,9 @@ Metal-only ECO
 
 A functional change after the release is made in metal only, on the spare cells
 of the released layout. The released RTL, scripts and layout stay as they are.
-The change is a patch of the RTL and, where the ports or registers change, of the
-testbench, kept in ``eco/`` and applied to a copy of the released tree. The copy
+The change is a patch of the RTL, kept in ``eco/`` and applied to a copy of the
+released tree; this tree's RTL, testbench and documents carry the changed
+function. The copy
 is synthesized, and the registers whose next state differs are wired to new
 logic built from free spares. Only the nets whose pins change are routed again.
 No cell of the base is added, moved, resized or removed, fillers and taps
@@ -13,27 +14,37 @@ included.
 Flow
 ----
 
-``make eco`` runs every step below in ``build/eco``. Each step is also a target
-of its own.
+``make eco`` runs the steps below from ``eco-base-check`` to ``eco-views`` in
+``build/eco``, then the checks of the flow on bad inputs. Each step is also a
+target of its own.
 
-===================== ===========================================================
-Target                Step
-===================== ===========================================================
-``eco-base``          rebuilds the released layout from its commit (see below)
-``eco-base-check``    compares the rebuilt final DEF with the released checksum
-``eco-tree``          copies the released tree to ``build/eco/src``, adds the ECO
-                      scripts of this tree and applies ``eco/*.patch``
-``eco-synth``         synthesizes the patched copy, with its own kit copy
-``eco-patch``         finds the changed registers, maps their new logic onto
-                      spare masters, chooses the spares and checks the result
-``eco-layout``        wires the spares into the routed base and routes the
-                      touched nets (``flow/eco_metal.tcl``)
-``eco-views``         writes the final DEF, netlist, SPEF and GDS by the rules of
-                      the layout flow
-``eco-signoff``       runs sign-off on both grades from the patched copy
-``eco-check-bad``     shows the patch check failing on a damaged connection list
-``eco-rehearsal``     the whole flow with the rehearsal change (see below)
-===================== ===========================================================
+======================== ========================================================
+Target                   Step
+======================== ========================================================
+``eco-base``             rebuilds the released layout from its commit (see below)
+``eco-base-check``       compares the rebuilt final DEF with the released checksum
+``eco-tree``             copies the released tree to ``build/eco/src``, adds the
+                         ECO scripts of this tree and applies ``eco/*.patch`` in
+                         the order of their names
+``eco-tree-check``       requires the patched copy's RTL to equal this tree's
+``eco-synth``            synthesizes the patched copy, with its own kit copy
+``eco-patch``            finds the changed registers and clock gates, maps their
+                         new logic onto spare masters, chooses the spares and
+                         checks the result
+``eco-layout``           wires the spares into the routed base and routes the
+                         touched nets (``flow/eco_metal.tcl``)
+``eco-views``            writes the final DEF, netlist, SPEF and GDS by the rules
+                         of the layout flow
+``eco-check-bad``        shows the patch check failing on a damaged data pin and
+                         a damaged clock-gate enable
+``eco-extract-bad``      shows the extraction refusing a register moved to another
+                         clock gate and a clock gate that matches none of the base
+``eco-tree-check-bad``   shows the tree check failing on a copy with another patch
+``eco-picture``          draws the changed layout (``doc/layout-2.2.png``)
+``eco-signoff``          sign-off of the function, logic and timing groups of both
+                         grades from the patched copy (the rehearsal's)
+``eco-rehearsal``        the whole flow with the rehearsal change (see below)
+======================== ========================================================
 
 =================================== ===============================================
 File                                Content
@@ -45,10 +56,69 @@ File                                Content
                                     written at the release
 ``eco/*.patch``                     the change itself, for ``patch -p1``
 ``flow/eco_metal.tcl``              the wiring and routing on the routed base
-``signoff/moth_pbc_eco.toml``       sign-off of the result
+``flow/eco_slack.tcl``              setup slack and clock arrivals of the base, which
+                                    order the spare choice
+``flow/eco_picture.py``             the picture of the changed layout
+``tests/cases/eco_bad_*.py``        the damaged inputs of the flow's bad checks
+``signoff/moth_pbc_eco.toml``       sign-off of the rehearsal, from its patched copy
+``signoff/moth_pbc.toml``           sign-off of release 2.2 (``make signoff``)
 ``tools/eco.mk``, ``eco_map.tcl``   synthesis of the patch onto the spare masters
 ``tests/cases/eco_rehearsal.patch`` the rehearsal change
 =================================== ===============================================
+
+Releases and their targets
+--------------------------
+
+================= ============================================================ =====================================
+Release           What builds it                                               Layout
+================= ============================================================ =====================================
+2.1 (base)        ``make eco-base`` (``make eco-base-check`` compares its      ``build/eco-base/bfc8e9c.../build/
+                  ``final.def`` with the checksum in ``eco/base.txt``)         layout``
+2.2               ``make eco`` (the base, then ``eco/01_l2_error.patch`` wired ``build/eco/src/build/eco``
+                  in metal); ``make signoff`` runs it and signs it off
+================= ============================================================ =====================================
+
+The tree's ``rtl/``, ``tb/`` and documents carry release 2.2's function. Release
+2.1's RTL and layout scripts are those of its commit, which ``make eco-base``
+checks out; nothing of the main line enters the base. ``make eco-tree-check``
+requires the patched copy's RTL to equal this tree's, so that the sign-off of
+this tree judges the RTL that was wired, and ``make eco-tree-check-bad`` shows
+it failing on a copy patched with the rehearsal's change.
+
+A second metal-only change
+--------------------------
+
+A second change starts from release 2.2's layout and from its RTL:
+
+1. Its patch is written by ``git diff`` from 2.2's RTL to the new RTL and
+   added as ``eco/02_NAME.patch``. The patches apply in the order of their
+   names, so that the copy holds 2.1's tree, then 2.2's change, then the new
+   one, and ``make eco-tree-check`` still compares the copy with this tree.
+2. The base of the wiring is 2.2's routed layout, which ``make eco`` builds:
+   ``ECO_BASE_LAYOUT=build/eco/src/build/eco`` with ``ECO_DIR`` set to a folder
+   of its own, so that 2.2's layout is not overwritten. ``eco/base.txt`` would
+   then also carry the checksum of 2.2's ``final.def``, which the release run
+   of 2.2 records (run 27), so that the rebuilt 2.2 is checked before use.
+3. The spares that 2.2 uses drive loads and are not free; the mapping takes
+   only those that 2.2 left.
+
+Not written yet: the extraction matches registers by name, and in 2.2's routed
+netlist the 14 registers that 2.2 added are named after their spare flops
+(``spare_c08_flop_0`` and so on). A second change would find them new again
+and wire them a second time. The fix is a renaming of those flops from 2.2's
+``spare_use.csv`` before the comparison; until it is written, a second change
+has to be made on 2.1's base with both patches, which gives a different
+release 2.3 layout than an ECO on 2.2 would.
+
+Release 2.2 leaves 372 of the 494 spare and tie cells free (the ``function``
+column of ``views/moth_pbc_spares.csv`` reads ``free``): 25 ``AO22x1``, 25
+``AOI21x1``, 25 ``AOI22x1``, 12 ``BUFx2``, 22 ``ICGx1``, 39 ``INVx1``, 45
+``NAND2x1``, 22 ``NOR2x1``, 21 ``OAI21x1``, 22 ``OAI22x1``, 38 ``SDFHx1``, 26
+``TIEHIx1``, 26 ``TIELOx1`` and 24 ``XOR2x1``. Clusters c06, c08, c15 and c16,
+beside the register file and the cache core's miss tracking at the left, and c12
+to c14 beside the L2 read slice are the most used; a change there finds its
+buffers and inverters first taken (``no free spare buffer or inverter pair
+within 30 um`` in the mapping's report).
 
 Finding the change
 ------------------
@@ -57,24 +127,41 @@ Finding the change
 synthesized netlist of the patched copy and the Liberty functions of the cells.
 Register outputs (by register name, which synthesis keeps), memory outputs and
 input ports are the common inputs of both netlists. Each gets a random signature
-of 8,192 bits, and every net of both netlists is simulated from them. Half of
+of 65,536 bits, and every net of both netlists is simulated from them. Half of
 the bits are drawn with a bias of 1/4, 1/16 or their complements, so that
 address decodes and other rare terms are seen too. ``scan_en`` is held at 0,
-and the scan outputs are not compared.
+and the scan outputs are not compared. The signatures are a sample, not a
+proof: with 8,192 bits (release 2.1's flow) six of the 2.2 change's eleven
+changed registers, the read data bits of the new address, went unseen. The
+proof is sign-off's ``equiv``, which compares the ECO's final netlist with the
+RTL.
 
-A register's next state is taken behind its clock gates: where the gate's
-enable is 0 the register keeps its state. A register whose next state differs
-from the base's is changed, and a register that the base lacks is new. A
-changed register whose clock root or clock enable differs, a changed output
-port or a net that reaches an input the base lacks stops the step, because
-these need a spare clock gate or a port buffer that the flow does not wire.
+Synthesis numbers its inferred clock gates anew, so each clock gate of the new
+netlist is first matched to one of the base: by name where it is instantiated,
+by the function of its enable where that is unique, then by the registers
+behind it and by its child gates. A register's next state is taken behind its
+clock gates: where the gate's enable is 0 the register keeps its state. A
+register whose next state differs from the base's is changed, and a register
+that the base lacks is new. A matched gate whose enable or test input computes
+another function is rewired like a data pin. A gate of the new netlist that
+clocks only new registers is a new clock gate. The step stops where
 
-From the data pin of each changed or new register the new netlist is walked
-back. The walk stops at a net whose signature, or its complement, equals a net
-of the base. Of several such nets the one driven nearest to the register is
-taken. Clock nets, constant nets and the spares' own nets are never reused. The
-gates passed on the way form the patch, which is written as a module of plain
-assignments (``patch.v``).
+- a register's clock root differs from the base's,
+- a register's clock enable changed but none of its clock gates did
+  (``moved_register`` in ``make eco-extract-bad``),
+- a clock gate matches no gate of the base and clocks registers of the base
+  (``unmatched_gate`` in ``make eco-extract-bad``),
+- an output port or a macro input that the base lacks appears, or an output
+  port changes other than through its register,
+- a net reaches an input that the base lacks.
+
+From the data pin of each changed or new register, and from the enable of each
+changed or new clock gate, the new netlist is walked back. The walk stops at a
+net whose signature, or its complement, equals a net of the base. Of several
+such nets the one driven nearest to the register is taken. Clock nets,
+constant nets and the spares' own nets are never reused. The gates passed on
+the way form the patch, which is written as a module of plain assignments
+(``patch.v``).
 
 Spares
 ------
@@ -82,18 +169,67 @@ Spares
 The patch is synthesized for area with only the masters of the free spare gates
 allowed (``tools/eco_map.tcl``). A spare is free while no output of it drives a
 load, so a second ECO on a patched layout finds the spares that the first one
-left. Each mapped gate aims at the centre of the base pins that it connects and
-of the gates around it. The gates with most base pins take the nearest free
-spare of their master first. A new register takes a spare scan flop, whose
-scan enable and scan input stay on the tie net, and its clock pin joins the
-nearest leaf net of the same clock that is behind no clock gate.
+left.
+
+Each mapped gate aims at the centre of the base pins that it connects and of
+the gates around it. The cones of the endpoints with the least setup slack in
+the base (``flow/eco_slack.tcl``) choose first. Within a cone, gates with the
+most base pins choose first, and of those the ones whose master has the fewest
+free spares, so that a scarce master (one ``AO22x1`` a cluster) goes where it
+is needed most. A spare outside the clusters that the cone already uses costs a
+penalty, so that each cone stays in as few clusters as its reach allows. A gate
+with no free spare of its master in reach is built from a larger master with
+its extra inputs tied to the cluster's tie net (0) or joined to another input
+of the gate: an inverter from a ``NAND2x1`` with both inputs joined, an
+``OAI21x1`` from an ``OAI22x1`` with one input at 0, a ``NOR2x1`` from an
+``OAI22x1`` with both pairs joined. No spare tie-high cell is used: such a cell
+has no connection in the base, and sign-off's ``[frozen]`` check counts it as
+a cell added.
+
+A new register takes a spare scan flop. A new register behind a new clock gate
+takes a spare clock gate, cloned into each cluster of its registers so that
+each clock net stays short; its clock comes from the net of its parent's tree
+whose arrival, with the gate's delay, comes nearest to that of the leaf beside
+it, its enable from the patch and its test enable from the base clock gate
+nearest to it. Where a new gate's enable implies those of gates above it, the
+spare gate may sit on the tree above them. With ``--new-gates hold`` a new
+register holds its state through its data path on the leaf of the gate's parent
+instead, and no spare clock gate is used. A register behind no new gate takes,
+of the nets that carry its clock behind the same gates (those that feed other
+clock gates included), the one within 30 um, or else any, whose arrival with
+the wire to it comes nearest the median arrival of its clock's leaves; a net
+that feeds other clock buffers is tapped only within 15 um, since a long tap
+slows every leaf behind it. The arrivals come from the base's timing
+(``flow/eco_slack.tcl``), which also gives the arrival at every flop and clock
+gate of the base.
+
+New registers on one clock net form one segment of a scan chain, from spare to
+spare. The chain hop nearest to the segment's start, on a flop of the same
+clock, is broken and passes through the segment, whose scan enable is that
+flop's, on ``scan_en``. The hop is chosen by the clock arrivals of the flops
+around it, and a hop whose flops lag by more than 5 ps takes spare inverters
+or a buffer for hold in shift.
+
+A new register fed from an input port through fewer than four buffers lacks
+the hold delay that the base put in front of its port registers: it is clocked
+about 65 ps ahead of its leaf where the tree has such a net, but no more than
+5 ps ahead of the base's earliest flop, so that the block's clock insertion,
+which the timing abstracts give the integrator, stays; and it takes a spare
+inverter pair or buffer within 25 um, or two pairs within 50 um when it is one
+buffer behind its port, set aside before the chain and the long nets take
+theirs. Loads of a net are grouped by cluster: a group far from the
+driver is driven by a spare buffer beside the driver, a group beyond twice that
+distance also gets a repeater half way, and a net with several loads and much
+wire gets a buffer at its centre.
 
 ``eco/patch.py verify`` then applies the connection list to the base netlist
 and simulates it against the new netlist on other random signatures. Every
 register's next state, every memory input and every output but the scan
 outputs must agree, otherwise the step fails. ``make eco-check-bad`` wires one
-register's data pin of the list to another net and checks that this step then
-fails with ``next state differs``.
+register's data pin, and then one spare clock gate's enable, to another net
+and checks that the step fails with ``next state differs`` each time. The step
+writes ``spare_use.csv`` (each used spare with its function and net), from
+which the spare list of the changed layout is written.
 
 Wiring and routing
 ------------------
@@ -114,9 +250,10 @@ the fillers are untouched, and ``flow/final.tcl`` and the GDS rule of the
 layout flow write the views from it. The stage reports timing of the whole
 block before and after (``eco_base_summary.txt``, ``eco_metal_summary.txt``)
 and the setup and hold paths to every rewired register
-(``eco_metal_setup.rpt``, ``eco_metal_hold.rpt``). Timing is repaired only if
-these show a miss, and then only with free spares (a buffer or a stronger
-gate) and routing. The rehearsal needed none.
+(``eco_metal_setup.rpt``, ``eco_metal_hold.rpt``). Timing is repaired only with
+free spares and routing: the mapping's own buffers, hold inverters and clock
+choice (above) are that repair, and neither the rehearsal nor release 2.2
+needed a further round.
 
 The released base
 -----------------
@@ -148,15 +285,22 @@ no commit or the rebuilt DEF differs from its checksum.
 Sign-off
 --------
 
-``signoff/moth_pbc_eco.toml`` includes the same limits, power sources and grade
-file as ``signoff/moth_pbc.toml`` and repeats its port budgets, macros and
-listed exceptions. Its netlist is the synthesis of the patched copy, and its
-layout the ECO's ``final.def`` and ``final.gds``. Its ``[frozen]`` table starts
-from the base's ``final.def`` and keeps the base layers, pins and outline, so
-that sign-off fails on any cell or filler that moved. It runs from the root of
-the patched copy, so that the RTL and the testbench are the patched ones::
+Release 2.2 is signed off by ``make signoff`` with ``signoff/moth_pbc.toml``,
+from this tree, whose RTL and testbench are 2.2's. Its netlist is the synthesis
+of the patched copy, and its layout the ECO's ``final.def`` and ``final.gds``.
+Its ``[frozen]`` table starts from the base's ``final.def`` (copied to
+``base.def`` in the ECO's layout folder) and keeps the base layers, pins and
+outline, so that sign-off fails on any cell or filler added, moved, resized or
+removed. The hand-off views, power sources and the project's checks of ``make
+signoff`` are taken from the ECO's layout folder.
 
-   cd build/eco/src
+The rehearsal is signed off by ``make eco-signoff`` with
+``signoff/moth_pbc_eco.toml``, which includes the same limits, power sources
+and grade file and repeats the port budgets, macros and listed exceptions. It
+runs from the root of the patched copy, so that the RTL and the testbench are
+the patched ones::
+
+   cd build/eco-rehearsal/src
    signoff run signoff/moth_pbc_eco.toml --only function,logic,timing -j 4 --out ../signoff-1000
    signoff run signoff/moth_pbc_eco.toml -D grade=-1100 --only function,logic,timing -j 4 --out ../signoff-1100
 
