@@ -138,6 +138,29 @@ The ``csr_`` port is an AXI4-Lite slave on ``cfg_clk`` with a 12-bit address
 It serves one transaction at a time and answers SLVERR for an unmapped address.
 The registers are listed in *Moth-PBC interface*, section Registers.
 
+Release 2.2 changes the register map for software, and nothing else at the
+port:
+
+- ``ID`` reads ``0x4D50_0210`` (version field 2, ``DECOMP_WIDTH`` unchanged).
+- ``L2_ERROR_INFO`` at ``0x02C``, read-only in the core domain: bits [3:0] the
+  ``l2_rid`` and bits [5:4] the ``l2_rresp`` of the first L2 read beat with a
+  response other than OKAY since the core's reset or the last
+  ``CMD.CLEAR_ERROR``. It reads 0 while ``STATUS.L2_ERROR`` is 0, clears with
+  the flag and survives a ``cfg_rst_n`` reset alone. Reads and writes of
+  ``0x02C`` are answered OKAY (writes are ignored); ``0x030`` upward stay
+  unmapped.
+- ``CTRL`` bit 2, ``STOP_ON_ERROR``, read-write, reset 0 (``CTRL`` still
+  resets to ``0x3``): while it and ``STATUS.L2_ERROR`` are 1, ``prim_ready``
+  is low from the second rising edge after the edge at which the port takes
+  the error beat (E2 in the interface's L2 errors section), as with ``RUN`` at
+  0; entries already taken complete. ``CMD.CLEAR_ERROR`` or a ``CTRL`` write
+  clearing the bit opens the input again within three core clocks of the
+  write's acceptance.
+
+Software written for release 2.1 sees only the new ``ID`` value: with
+``STOP_ON_ERROR`` at its reset value 0, the block takes primitives after an L2
+error as before.
+
 Timing at the ports
 -------------------
 
@@ -274,7 +297,8 @@ SDC                          ``moth_pbc_func.sdc``,      the mode's constraints 
 SDC, 1.1 GHz                 ``moth_pbc_1100_func.sdc``, the same with core_clk at 909 ps                 no
                              ``moth_pbc_1100_scan.sdc``
 spare list                   ``moth_pbc_spares.csv``     every spare and tie cell with its master,        ``views/``
-                                                         place (um), orientation, cluster and kind
+                                                         place (um), orientation, cluster, kind, and
+                                                         function and net (``free`` where unused)
 ============================ =========================== ================================================ ==========
 
 The kit's extraction rules hold one RC model, so there is no separate maximum
@@ -356,14 +380,22 @@ via layers alone, so that the base layers of the released layout stay as they
 are. The RTL change is a patch in ``eco/``. ``make eco`` rebuilds the released
 layout from the commit in ``eco/base.txt`` and checks its DEF against the
 released checksum, applies the patch to a copy of the released tree,
-synthesizes the copy, maps the logic of each changed register onto free spares,
-routes only the nets whose pins changed, and signs the result off in both
-grades with a ``[frozen]`` table that holds the base layers, pins and outline
-(``signoff/moth_pbc_eco.toml``). The ports, the LEF and the placement of every
-cell stay as released. The ECO flow writes the DEF, netlist, SPEF and GDS, but
-not the timing abstracts, which a changed layout needs anew. A change that needs a new port, a changed clock enable or more
-spares than lie near its logic cannot be made this way. ``eco/README.rst``
-gives the steps, and run 23 the rehearsal on release 2.1's layout.
+synthesizes the copy, maps the logic of each changed register and clock gate
+onto free spares, stitches new registers into the scan chains, routes only the
+nets whose pins changed, and writes the views; ``make signoff`` then signs the
+result off in both grades with a ``[frozen]`` table that holds the base layers,
+pins and outline. ``eco/README.rst`` gives the steps.
+
+Release 2.2 is the first such change (run 25 for the mapping, run 27 for the
+release): the L2 error report and the stop on error (Register port, above) on
+96 spares in 16 clusters, 14 new registers and 11 changed ones, with no base
+cell added, moved, resized or removed. The ports, the pins, the outline and the
+LEF are release 2.1's; the timing abstracts are new, since the layout changed.
+The spare list marks each used spare with its function and net and leaves 372
+spare and tie cells free. The block's clock insertion stays within 0.2 ps of
+release 2.1's (the clock tree check reads 302.8 ps and 60.0 ps of skew on
+core_clk, against 302.6 and 59.9), so a shader core balanced to release 2.1
+needs no change of its clock for 2.2.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
