@@ -232,9 +232,11 @@ feed points.
 Scan
 ----
 
-Scan has 16 chains of ``SDFH`` flops, each within one clock domain. Chains 0 to
-14 are on ``core_clk`` with 674 or 675 flops each, and chain 15 is on
-``cfg_clk`` with 45 flops. Chain *n* runs from ``scan_in[n]`` to
+Scan has 16 chains of ``SDFH`` flops, each within one clock domain. In release
+2.2, chains 0 to 14 are on ``core_clk`` with 709 to 713 flops each, and chain
+15 is on ``cfg_clk`` with 46 flops; the change's 14 new registers joined the
+chains in metal (``checks/scan_shift.py``: 10,707 flops on chains, 38 unused
+spare flops off them). Chain *n* runs from ``scan_in[n]`` to
 ``scan_out[n]``. The flops have only an inverted output, so a chain inverts
 between some of its flops, and the scan shift check flushes every chain with
 that in mind. The reset synchronizers are on no chain. ``scan_en`` selects the

@@ -401,7 +401,39 @@ a miss that waits for a release token.
 Results
 -------
 
-The latest figures come from ``make signoff`` on a clean checkout of b01ecb7
+Release 2.2's figures come from ``make signoff`` on a clean checkout of ef1ce91
+(run 27), whose sign-off runs of both grades ran the bench, gatesim, coverage
+and mutant checks on release 2.2's RTL and testbench, with the ``l2_errors``
+run. The testbench is no longer locked: its runs changed only where the
+specification changed (the ``ID`` value, ``CTRL`` bit 2, ``0x02C``), and the
+``tb/pending`` row of an error beat held in the L2 read slice around a
+``CLEAR_ERROR`` write was dropped, since ``l2_errors`` holds that case and
+passes.
+
+============================== ================================================= =========================
+Figure                         Value                                             Source
+============================== ================================================= =========================
+bench                          16 of 16 items, all 12 runs pass                  sign-off bench
+gatesim                        24 of 24 items, on the synthesized and the final  sign-off gatesim
+                               netlists
+line coverage                  100% (722 of 722)                                 sign-off coverage
+branch coverage                100% (300 of 300)                                 sign-off coverage
+mutants, all modules           28 of 30 (bar 85%), survivors in                  sign-off mutants
+                               ``tile_list.sv`` and ``l2_read_slice.sv``, as
+                               in release 2.1
+mutants, control logic         20 of 20 (bar 70%), 2 others proved equivalent    sign-off mutants
+``hit_latency_cycles``         8 (limit 9)                                       ``+test=workload``
+``hit_prims_per_kcycle``       1000 with ``decomp_width`` 16                     ``+test=workload``
+idle standard-cell power       2.38 mW against 22.82 mW at full load, 10.43%     ``checks/idle_power.py``,
+                               (limit 15%), typical corner, at 1 ns              routed netlist and SPEF
+============================== ================================================= =========================
+
+The mutants are the sign-off command's draw over the whole RTL, the new logic
+included; its two survivors are release 2.1's two. The lines and branches of
+the new logic are covered with the rest (100%). The figures below are those of
+earlier releases.
+
+The figures of release 2.0 come from ``make signoff`` on a clean checkout of b01ecb7
 (release 2.0, run 20), whose sign-off runs of both grades ran the bench,
 gatesim, coverage and mutant checks on the RTL with the L2 read slice, and from
 the project's idle-power checks in the same run. The testbench is the one of

@@ -96,9 +96,10 @@ A second change starts from release 2.2's layout and from its RTL:
    one, and ``make eco-tree-check`` still compares the copy with this tree.
 2. The base of the wiring is 2.2's routed layout, which ``make eco`` builds:
    ``ECO_BASE_LAYOUT=build/eco/src/build/eco`` with ``ECO_DIR`` set to a folder
-   of its own, so that 2.2's layout is not overwritten. ``eco/base.txt`` would
-   then also carry the checksum of 2.2's ``final.def``, which the release run
-   of 2.2 records (run 27), so that the rebuilt 2.2 is checked before use.
+   of its own, so that 2.2's layout is not overwritten. ``eco/base.txt``
+   carries the MD5 checksum of 2.2's ``final.def`` as
+   ``release_2_2_final_def_md5`` (from the release build, run 27), against
+   which a rebuilt 2.2 is to be checked before use; no target reads it yet.
 3. The spares that 2.2 uses drive loads and are not free; the mapping takes
    only those that 2.2 left.
 

@@ -12,7 +12,8 @@ Runs 00 to 05 lay out the synthesized netlist of the RTL of dc74845, and later
 runs that of their own commit. From run 14 on, setup is at 909 ps, the 1.1 GHz
 grade's period, on the router's timer with a gate's inputs timed one by one, and
 from run 20 on, setup and hold are the sign-off command's, as are the cell
-counts of runs 22 to 24. Run 00's cell count is that netlist's. A commit with
+counts of runs 22 to 27, except run 25, whose slack is the router's timer after
+the ECO. Run 00's cell count is that netlist's. A commit with
 a plus sign is that commit with the changes of the run's record, before they were
 committed. A field that the run's record does not give is left empty.
 
@@ -46,6 +47,9 @@ Run                                  Commit    Stage reached    Setup    TNS    
 22 input hold buffers (`22`_)        51fe675   sign-off slack   +20.1    0        +34.0 / +8.2      33         0       42,994   43,960
 23 ECO rehearsal (`23`_)             bfc8e9c+  metal ECO        +23.0    0        +34.0 / +8.2                 0       42,994   43,960
 24 release 2.1 (`24`_)               bfc8e9c   sign-off         +20.1    0        +34.0 / +8.2      33         0       42,994   43,960
+25 2.2 change, mapping (`25`_)       c67f6e9   metal ECO        +17.8    0        +29.5 / +6.5                 0       42,994   43,960
+26 ECO rehearsal again (`26`_)       af5d911   metal ECO        +20.7    0        +34.0 / +8.2                 0       42,994   43,960
+27 release 2.2 (`27`_)               ef1ce91   sign-off         +19.0    0        +28.7 / +5.9                 0       42,994   43,960
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -72,3 +76,6 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _22: 22-input-hold-buffers.rst
 .. _23: 23-eco-rehearsal.rst
 .. _24: 24-release-2.1.rst
+.. _25: 25-eco-2.2-estimate-mapping.rst
+.. _26: 26-eco-rehearsal-rerun.rst
+.. _27: 27-release-2.2.rst
