@@ -38,8 +38,11 @@ Each new check of the flow is shown failing on a bad input there: a damaged
 data pin and a damaged clock-gate enable in the connection list, a register
 moved to another clock gate and a clock gate that matches none of the base in
 the new netlist, and a copy patched with another change. The spare check's
-bad case of a used spare listed free is ``make checks_spares_bad``
-(``used_listed_free``), which was run at 7ff4f8e, not in this run.
+bad case of a used spare listed free is part of ``make checks_spares_bad``,
+which is not in ``make signoff``; run afterwards in ``/work/main`` on this
+layout (same checksum) it gave::
+
+   used_listed_free: rejected (spares: spare_c05_inv_0/Y: listed free, but its output drives spare_c14_flop_1/D)
 
 Verdicts
 --------
