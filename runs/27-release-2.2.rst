@@ -69,6 +69,23 @@ has no antenna rules), levels (no hardened block), faults (none listed) and
 record (a run that writes the record) read N/A. The lock line compared the
 project's copy of the lock, since the checkout stood beside it.
 
+The release runs (``--release``, and ``-D grade=-1100 --release``) on the same
+build, each into a folder of its own (``build/release-1000``,
+``build/release-1100``), exit status 0 each:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 5 s
+   PASS  frozen       3 of 3 items passed, 166 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS moth_pbc: 31 passed; not applicable: antenna, levels, faults
+
+   SIGNOFF PASS moth_pbc-1100: 31 passed; not applicable: antenna, levels, faults
+
+Both reports carry the release flag (``release: true`` in each
+``report.json``), and neither lists a check that was not run.
+
 ``[frozen]`` compares the final DEF with release 2.1's (``base.def`` in the ECO's
 layout folder) and keeps ``base_layers``, ``pins`` and ``outline``, with no
 ``except``:

@@ -16,10 +16,61 @@ The routed layout: data banks in two rows at the bottom, tag and pending-queue
 memories at the left, return buffer at the right, lane outputs along the top
 edge.
 
+![Release 2.2, changed in metal](doc/layout-2.2.png)
+
+Release 2.2 (`doc/layout-2.2.png`, drawn by `flow/eco_picture.py`): the spare
+clusters (green), the 96 spares that the change uses (red) and the nets that
+it routed (blue), on release 2.1's base layers.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's layout with a change of function made in the
+metal layers alone, on its spare cells: no base cell added, moved, resized or
+removed, fill and taps included (sign-off `frozen`: `cells_added` 0,
+`base_layers`, `pins` and `outline` unchanged, 180 nets rerouted). `make
+signoff` on a clean checkout of ef1ce91 rebuilt release 2.1's base from its
+commit, checked its final DEF against the released checksum, wired the change,
+and ended with SIGNOFF PASS for both grades and every project and hand-off
+check passing (run 27). The release runs of both grades on that build ended
+with SIGNOFF PASS with the release flag set (`runs/signoff/ef1ce91-release.txt`).
+The commits after ef1ce91 change documents, run records, `eco/base.txt` (the
+checksum of 2.2's final DEF, which no target reads) and `runs/signoff.csv`
+(the figures that run recorded) only.
+
+For software (the register map, *Moth-PBC interface*, Registers):
+
+- `ID` reads `0x4D50_0210` (version 2).
+- `L2_ERROR_INFO` at `0x02C`, read-only: `l2_rid` in bits [3:0] and `l2_rresp`
+  in bits [5:4] of the first L2 read beat with an error response since the core
+  reset or the last `CMD.CLEAR_ERROR`; 0 while `STATUS.L2_ERROR` is 0. It
+  survives a `cfg_rst_n` reset alone. `0x030` upward stay unmapped (SLVERR).
+- `CTRL` bit 2, `STOP_ON_ERROR` (reset 0, so `CTRL` still resets to `0x3`):
+  with it and `STATUS.L2_ERROR` at 1, `prim_ready` is low from the second edge
+  after the error beat, as with `RUN` at 0; `CLEAR_ERROR` or clearing the bit
+  opens the input within three core clocks of the write.
+
+For an integrator: the ports, the pins, the outline and the LEF are release
+2.1's (`views/moth_pbc.lef` is byte for byte the same file); the timing
+abstracts of both grades are new, since the layout changed, with the clock
+insertion within 0.2 ps of release 2.1's (core_clk 302.8 ps with 60.0 ps of
+skew at SS, against 302.6 and 59.9); the abstracts match flat timing within
+6.8 ps at SS and 7.3 ps at FF (release 2.1: 6.9 and 7.4). The spare list marks
+each of the 96 used spares with its function and net; 372 spare and tie cells
+stay free for a later change (`eco/README.rst`, A second metal-only change).
+
+What the change costs (run 27 against run 24): setup at 1.1 GHz +19.0 ps
+(was +20.1; the worst path is now `l2_rresp[0]` into the new error capture
+register), hold at FF +5.9 ps (was +8.2; the scan input of a new register),
+idle standard-cell power 10.43% of full load (was 10.36%).
+
+Open: see Status. The testbench is no longer locked: it follows release 2.2's
+specification and adds the `l2_errors` run (doc/verification.rst).
+
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0's block, function and outline with spare cells in
+Release 2.1 (the base of release 2.2) is release 2.0's block, function and outline with spare cells in
 the layout, a metal-only ECO flow for later changes, and the input-port hold
 buffers traced and cut. Its release runs (`signoff run signoff/moth_pbc.toml
 --release` and the same with `-D grade=-1100`, run 24) ran on a clean build of
@@ -55,7 +106,7 @@ Against release 2.0 (run 20, commit b01ecb7), release 2.1 changes:
   2.0's. The ports and the LEF are unchanged: `views/moth_pbc.lef` is release
   2.0's file, which the release runs' view comparison rebuilt byte for byte.
 
-Open: nothing in the sign-off sense. The testbench is locked as in release
+Open at release 2.1: nothing in the sign-off sense. The testbench was locked as in release
 2.0, and `tb/pending` lists two things that it does not cover: an error beat
 held in the L2 read slice around a CLEAR_ERROR write, which the design review's
 own test covered, and a surviving mutant of the slice's clock-gate enable that
@@ -75,35 +126,37 @@ is in `runs/signoff/b01ecb7-release.txt`.
 Targets and results
 -------------------
 
-Figures come from `make signoff` on a clean checkout of commit bfc8e9c (run 24,
-console output in `runs/signoff/bfc8e9c-clean.txt`): the sign-off command's
-runs of both grades, the project's own checks and the testbench's workload run
-in those runs. Both grades are timed on the same layout, so every figure that
-does not depend on the clock is the same in both. Memory power and every path
-through a memory rest on the kit's typical-only memory views, so those figures
-are estimates.
+Figures come from `make signoff` on a clean checkout of commit ef1ce91 (run 27,
+release 2.2, console output in `runs/signoff/ef1ce91-clean.txt`): the sign-off
+command's runs of both grades, the project's own checks and the testbench's
+workload run in those runs. Both grades are timed on the same layout, so every
+figure that does not depend on the clock is the same in both. Memory power and
+every path through a memory rest on the kit's typical-only memory views, so
+those figures are estimates. Release 2.1's figures (run 24, bfc8e9c) are in
+`runs/24-release-2.1.rst`.
 
-| Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Source (run 24, bfc8e9c) |
+| Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Source (run 27, ef1ce91) |
 |---|---|---|---|---|
 | core_clk period | 1,000 ps (909 ps for the 1.1 GHz grade) | 1,000 ps | 909 ps | sign-off sdc |
-| setup, SS with 5% OCV, both modes | 0 ps | +111.1 ps | +20.1 ps | sign-off slack |
-| hold, SS and FF, both modes | 0 ps | +8.2 ps (FF) | +8.2 ps (FF) | sign-off slack |
-| abstracts' port timing against flat | 10 ps, the project's tolerance | 6.9 (SS) / 7.4 (FF) ps | 6.9 (SS) / 7.4 (FF) ps | `checks/handoff_timing.py` |
+| setup, SS with 5% OCV, both modes | 0 ps | +110.0 ps | +19.0 ps | sign-off slack |
+| hold, SS and FF, both modes | 0 ps | +5.9 ps (FF) | +5.9 ps (FF) | sign-off slack |
+| metal-only change of release 2.1 | no base cell added, moved, resized or removed | `cells_added` 0, removed 0, resized 0, moved 0; base layers, pins and outline unchanged; 180 nets rerouted | the same | sign-off frozen |
+| abstracts' port timing against flat | 10 ps, the project's tolerance | 6.8 (SS) / 7.3 (FF) ps | 6.8 (SS) / 7.3 (FF) ps | `checks/handoff_timing.py` |
 | hit latency, primitive accept to first lane beat | 9 clocks | 8 clocks | 8 clocks | `+test=workload`, figure `bench_hit_latency_cycles` |
 | hit rate | 1,000 per 1,000 clocks | 1,000 | 1,000 | `+test=workload`, figure `bench_hit_prims_per_kcycle` |
 | decompressor width | 12 to 16 | 16 | 16 | `+test=workload`, figure `bench_decomp_width` |
 | SLVT share of cells | 35% | 7.08% | 7.08% | `checks/slvt_share.py` |
 | static IR drop, VDD / VSS | 3% | 1.55% / 1.94% | 1.67% / 2.12% | sign-off ir, at 120.9 and 128.6 mW; estimates, with the memories at the specification's power at full rate plus their Liberty power |
-| idle standard-cell power | 15% of full load | 10.36% (2.36 mW against 22.79 mW, typical) | 10.33% (2.59 mW against 25.04 mW, typical) | `checks/idle_power.py` on the routed netlist with SPEF, workload at the grade's period |
-| core_clk insertion / skew | 350 / 80 ps | 302.6 / 59.9 ps | 302.6 / 59.9 ps | `checks/clock_tree.tcl` |
-| cfg_clk insertion / skew | 420 / 80 ps | 173.5 / 5.5 ps | 173.5 / 5.5 ps | `checks/clock_tree.tcl` |
+| idle standard-cell power | 15% of full load | 10.43% (2.38 mW against 22.82 mW, typical) | 10.41% (2.61 mW against 25.07 mW, typical) | `checks/idle_power.py` on the routed netlist with SPEF, workload at the grade's period |
+| core_clk insertion / skew | 350 / 80 ps | 302.8 / 60.0 ps | 302.8 / 60.0 ps | `checks/clock_tree.tcl` |
+| cfg_clk insertion / skew | 420 / 80 ps | 177.1 / 7.8 ps | 177.1 / 7.8 ps | `checks/clock_tree.tcl` |
 | withdrawn 256x128 macro | none | none in netlist, DEF, GDS, kit copy and views | the same | `checks/withdrawn_macro.py`, `checks/handoff_views.py` |
 | router DRC, DRC and LVS decks | 0 | 0 | 0 | sign-off routing, drc, lvs |
-| coverage, lines / branches | 90% | 100% / 100% | 100% / 100% | sign-off coverage |
+| coverage, lines / branches | 90% | 100% / 100% (722 lines, 300 branches) | the same | sign-off coverage |
 | mutants caught, all / control | 85% / 70% | 28 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | sign-off mutants |
-| scan shift | 16 chains | 16 chains | the same | `checks/scan_shift.py` |
-| cells | about 50,000 | 37,978 synthesized, 43,960 placed (494 of them spare and tie cells, 1,026 hold buffers) | the same | sign-off size and goals, `checks/spares.py`, run 22 |
-| spare cells | the plan's 26 clusters, each within reach of the logic | 468 spares and 26 tie cells as listed in `views/moth_pbc_spares.csv`; farthest logic cell 63.3 um from a spare of its kind | the same | `checks/spares.py`, sign-off rebuilt |
+| scan shift | 16 chains | 16 chains, with the 14 new registers | the same | `checks/scan_shift.py` |
+| cells | about 50,000 | 38,030 synthesized (10,715 registers), 43,960 placed (494 of them spare and tie cells, 96 spares in use) | the same | sign-off size and goals, `checks/spares.py`, run 25 |
+| spare cells | the plan's 26 clusters, each within reach of the logic | 96 of 468 spares used, 372 spare and tie cells free, as listed in `views/moth_pbc_spares.csv` | the same | `checks/spares.py`, sign-off rebuilt |
 | die | 264.06 x 166.32 um (frozen) | 43,918 um2 | the same | sign-off goals |
 | utilization | 60%, the project's bound on the frozen outline | 54.1% | the same | `checks/utilization.tcl` |
 
@@ -114,33 +167,40 @@ slice of release 2.0 adds about 1,400.
 Status
 ------
 
-Both grades are signed off by the sign-off command on one layout. `make
-signoff` from a clean checkout of bfc8e9c rebuilt the layout (its DEF equal
-byte for byte to the release's), ran the whole sign-off of each grade, both
-ending with SIGNOFF PASS (`moth_pbc` and `moth_pbc-1100`), and then the
-project's checks and the hand-off checks, which all passed, in about 61
-minutes. The release runs of both grades on the same build ended with SIGNOFF
-PASS with nothing open. Nothing is open in the sign-off sense. The ECO
-rehearsal (run 23) is a rehearsal, not a release: its sign-off ran the
-function, logic and timing groups only and ended PARTIAL, with all 19 checks
-passed in each grade.
+Release 2.2 is signed off by the sign-off command in both grades on one
+layout, a metal-only change of release 2.1: `make signoff` from a clean
+checkout of ef1ce91, beside the lock, rebuilt release 2.1's base (its final DEF
+equal to the released checksum), wired the change on its spares, wrote the
+views and abstracts, ran the whole sign-off of each grade (`moth_pbc` and
+`moth_pbc-1100`, both SIGNOFF PASS with every group run, `[frozen]` passing
+with `cells_added` 0), then the project's checks and the hand-off checks,
+which all passed; its exit status was 0 (run 27). The release runs of both
+grades on the same build (`--release`, each with its own `--out`) ended with
+SIGNOFF PASS with the release flag set and nothing open (`moth_pbc` and
+`moth_pbc-1100`, 31 checks passed each; console output in
+`runs/signoff/ef1ce91-release.txt`). Nothing is open in the sign-off sense. CI
+(`.ci/run` with an empty HOME on a clean clone of 8709fae, whose later commits
+change documents and records only) passed.
 
-Known limits of the checks: the sign-off DRC deck samples 92 of the die's 459
-windows; the kit has one RC model, so both SPEF files are the same extraction;
-paths through the memories and their power rest on typical-only views; two
-mutants of 30 survive (`rtl/tile_list.sv:78`, an extra memory read that no
-output shows and an RTL assertion catches, and the L2 read slice's clock-gate
-enable held open, which changes only power, see the verification document);
-the locked testbench does not hold an error beat in the L2 read slice around
-a CLEAR_ERROR write (`tb/pending`). The spares' do-not-touch marks are not in
-the DEF, which does not carry them, so the spare check reads the layout's
-cells, ties and places but not the marks. The ECO flow maps each gate to the
-nearest free spare of its master without weighing how scarce a master is, so
-a patch can spread over more clusters than it needs; it refuses a change that
-needs a new port, a changed clock enable or a changed output.
+Known limits of the checks: the sign-off DRC deck ran on 92 of the die's 459 windows;
+the kit has one RC model, so both SPEF files are the same extraction; paths
+through the memories and their power rest on typical-only views; two mutants
+of 30 survive (`rtl/tile_list.sv:78`, an extra memory read that no output shows
+and an RTL assertion catches, and the L2 read slice's clock-gate enable held
+open, which changes only power, see the verification document). The spares'
+do-not-touch marks are not in the DEF, so the spare check reads the layout's
+cells, ties and places but not the marks. The ECO flow finds the change by
+simulating 65,536 random vectors, which is a sample (release 2.1's 8,192 missed
+six of the eleven changed registers); the proof that the wired layout does what
+the RTL says is sign-off's `equiv` and `rtl`. A second metal-only change cannot
+yet start from release 2.2's layout, because the extraction matches registers
+by name and 2.2's new registers carry their spare flops' names
+(`eco/README.rst`, A second metal-only change). The change took most of the
+spare buffers and inverters beside the register file and the L2 read slice.
+The least hold margin at FF is +5.9 ps, on a new register's scan input.
 
-The RTL is frozen at the outline above. Later RTL changes need a reason from a
-report, a review or a failing test, and can go into the released layout as a
+The RTL carries release 2.2's function. Later RTL changes need a reason from a
+report, a review or a failing test, and go into the released layout as a
 metal-only ECO (doc/integration.rst, Metal-only changes).
 
 Building and testing
@@ -156,7 +216,8 @@ bad inputs, synthesis, the layout flow through
 detailed placement, the equivalence check of the placed netlist against the
 RTL, the sign-off command's early check on the placed DEF, and the floorplan
 and scan check. `make signoff` rebuilds every result from a clean checkout to
-GDS and runs the whole sign-off and the project's own checks.
+GDS, release 2.1's base and release 2.2's change in metal, and runs the whole
+sign-off and the project's own checks.
 
 | Target | Result |
 |---|---|
@@ -174,10 +235,12 @@ GDS and runs the whole sign-off and the project's own checks.
 | `make checks_spares_bad` | the spare check failing on three damaged copies of the final DEF |
 | `make layout-hold-buffers` | the final layout's hold buffers by the cause of their repair, with their leakage (`CLASS_CORNER=ff` or `tt`) |
 | `make handoff-release` | the hand-off views and the spare list copied into `views/` after a layout change |
-| `make eco` | the metal-only ECO of `eco/*.patch` on the released layout of `eco/base.txt`, to sign-off of both grades in `build/eco` (see [eco/README.rst](eco/README.rst)); `make eco-base-check` rebuilds the base alone and checks its DEF |
-| `make eco-rehearsal` | the same flow with the scratch change `tests/cases/eco_rehearsal.patch` on the layout in `build/layout`, in `build/eco-rehearsal`; `make eco-check-bad` then shows the patch check failing on a damaged connection list |
+| `make eco-base-check` | release 2.1's layout, rebuilt from the commit in `eco/base.txt` in a worktree, its final DEF checked against the released checksum |
+| `make eco` | release 2.2: the base, `eco/*.patch` applied to a copy of its tree and wired in metal on its spares, the views in `build/eco/src/build/eco`, and the flow's checks on bad inputs (see [eco/README.rst](eco/README.rst)) |
+| `make eco-endpoints`, `make eco-picture` | the slack at every pin that the change touches, before and after, and the picture of the changed layout |
+| `make eco-rehearsal` | the flow with the scratch change `tests/cases/eco_rehearsal.patch` on release 2.1's base, in `build/eco-rehearsal`, with the function, logic and timing groups of sign-off |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `make signoff` | the final layout, the hand-off views of both grades, the whole sign-off run of each grade (`moth_pbc` at 1.0 GHz and `moth_pbc-1100` at 1.1 GHz, side by side), the project's checks and the hand-off checks; `SIGNOFF_FLAGS=--record` or `--release` passes to both runs |
+| `make signoff` | release 2.2's layout (`make eco`), the hand-off views of both grades, the whole sign-off run of each grade (`moth_pbc` at 1.0 GHz and `moth_pbc-1100` at 1.1 GHz, side by side), the project's checks and the hand-off checks; `SIGNOFF_FLAGS=--record` or `--release` passes to both runs |
 
 The project needs these installed tools: the sign-off command `signoff`
 (only its SIGNOFF PASS counts as signed off), OpenROAD and KLayout (pictures,
@@ -200,4 +263,4 @@ Documents
 | [doc/checks.rst](doc/checks.rst) | the project's own checks |
 | [doc/integration.rst](doc/integration.rst) | notes for the shader-core integrator |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs and their records |
-| [eco/README.rst](eco/README.rst) | the metal-only ECO flow, its base and its rehearsal |
+| [eco/README.rst](eco/README.rst) | the metal-only ECO flow, its base, release 2.2's change and its rehearsal |
