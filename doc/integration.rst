@@ -448,6 +448,17 @@ its netlist and SPEF where a port has less.
 Open items
 ----------
 
+Release 2.2 is signed off by the sign-off command in both grades on one layout,
+a metal-only change of release 2.1: ``make signoff`` on a clean checkout of
+ef1ce91 gave SIGNOFF PASS for ``moth_pbc`` and ``moth_pbc-1100`` with every
+group run and ``[frozen]`` passing with ``cells_added`` 0, the project's checks
+and the hand-off checks passed (the abstracts within 6.8 ps of flat timing at
+SS and 7.3 ps at FF), and the release runs of both grades on that build passed
+with the release flag (run 27). What an integrator of release 2.1 sees change:
+the register map (Register port, above) and the timing abstracts; the LEF, the
+ports, the pins and the clock insertion stay. Nothing is open in the sign-off
+sense. The paragraphs below are those of release 2.0.
+
 Release 2.0 is signed off by the sign-off command in both grades on one layout:
 ``make signoff`` on a clean checkout of b01ecb7 gave SIGNOFF PASS for
 ``moth_pbc`` (1.0 GHz) and ``moth_pbc-1100`` (1.1 GHz), and the project's
