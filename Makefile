@@ -35,6 +35,20 @@ export SLOW_LIBS TYPICAL_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
+# A derivative is a set of settings over the full-size flow, chosen with VARIANT (flow/VARIANT.tcl).
+# It builds in build/VARIANT and keeps its views in views/VARIANT. VARIANT=compact is release 3.0.
+VARIANT ?=
+ifneq ($(VARIANT),)
+VARIANT_BUILD := $(BUILD)/$(VARIANT)
+LAYOUT_DIR ?= $(VARIANT_BUILD)/layout
+STAMP_DIR ?= $(VARIANT_BUILD)/stamps
+HANDOFF_DIR ?= $(VARIANT_BUILD)/handoff
+CHECK_BUILD ?= $(VARIANT_BUILD)/checks
+endif
+VIEWS_DIR := views$(VARIANT:%=/%)
+LAYOUT_VARIANT := $(VARIANT)
+LAYOUT_SETTINGS := flow/settings.tcl $(VARIANT:%=flow/%.tcl)
+export LAYOUT_VARIANT
 LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(SYNTH_SDC)
@@ -71,37 +85,65 @@ early: $(PLACED_DEF)
 
 # IR-drop feed points from the outline of a layout and the bump plan
 POWER_DEF ?= $(PLACED_DEF)
+POWER_TOML := signoff/power$(VARIANT:%=-%).toml
 power-sources: $(POWER_DEF)
-	tclsh signoff/power_sources.tcl $(POWER_DEF) >signoff/power.toml
+	tclsh signoff/power_sources.tcl $(POWER_DEF) >$(POWER_TOML)
 
 power-sources-check: $(POWER_DEF)
-	tclsh signoff/power_sources.tcl $(POWER_DEF) >$(BUILD)/power.toml
-	diff -q signoff/power.toml $(BUILD)/power.toml || { echo "signoff/power.toml is stale: make power-sources"; exit 1; }
+	@mkdir -p $(BUILD)/$(VARIANT)
+	tclsh signoff/power_sources.tcl $(POWER_DEF) >$(BUILD)/$(VARIANT)/power.toml
+	diff -q $(POWER_TOML) $(BUILD)/$(VARIANT)/power.toml || { echo "$(POWER_TOML) is stale: make power-sources"; exit 1; }
 
 model:
 	$(MAKE) -C model
 
-# The whole sign-off run of each clock grade on release 2.2's layout: release 2.1's base rebuilt
-# from its commit and checked against its checksum, with the change wired in metal (make eco).
-# Views, power sources and the project's checks are taken from that layout. The two runs go
-# side by side, each with half the threads, into build/signoff/moth_pbc and
-# build/signoff/moth_pbc-1100. SIGNOFF_FLAGS passes --record or --release to both.
+# Both clock grades of one layout, signed off side by side with half the threads each:
+# $(1) the configuration's -D for the layout, $(2) its name. SIGNOFF_FLAGS passes --record or
+# --release to both. Each run writes build/signoff/NAME, and its output build/signoff-NAME.txt.
+SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+define signoff_grades
+	@status=0; \
+	signoff run signoff/$(TOP).toml $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$(2).txt 2>&1 & first=$$!; \
+	sleep 60; \
+	signoff run signoff/$(TOP).toml $(1) -D grade=-1100 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$(2)-1100.txt 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(BUILD)/signoff-$(2).txt $(BUILD)/signoff-$(2)-1100.txt; \
+	exit $$status
+endef
+
+# Release 3.0, the compact derivative: its layout and views built from this tree, the whole
+# sign-off of each grade, the project's checks and the hand-off checks, and then release
+# 2.2 rebuilt and held to its checksum (make eco). A failed step does not stop the later ones.
+COMPACT_MAKE = $(MAKE) --no-print-directory VARIANT=compact
+signoff:
+	@status=0; \
+	$(COMPACT_MAKE) handoff || status=1; \
+	$(COMPACT_MAKE) power-sources-check POWER_DEF=$(BUILD)/compact/layout/final.def || status=1; \
+	$(COMPACT_MAKE) signoff-grades || status=1; \
+	$(COMPACT_MAKE) checks || status=1; \
+	$(COMPACT_MAKE) handoff-check || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	exit $$status
+
+.PHONY: signoff-grades signoff-2.2
+signoff-grades:
+	$(call signoff_grades,$(VARIANT:%=-D variant=-%),$(TOP)$(VARIANT:%=-%))
+
+# The whole sign-off of each grade on release 2.2's layout: release 2.1's base rebuilt from
+# its commit and checked against its checksum, with the change wired in metal (make eco),
+# whose final DEF is held to release 2.2's checksum. Views, power sources and the project's
+# checks are taken from that layout.
 RELEASE_LAYOUT_DIR = $(ECO_LAYOUT_DIR)
 RELEASE_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_LAYOUT_DIR)/11_fill.odb LAYOUT_DIR=$(RELEASE_LAYOUT_DIR) \
   STAMP_DIR=$(ECO_DIR)/stamps CHECK_SYNTH_NETLIST=$(ECO_NETLIST)
-SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-signoff:
+signoff-2.2:
 	$(MAKE) eco
 	$(RELEASE_MAKE) handoff
 	$(RELEASE_MAKE) power-sources-check POWER_DEF=$(RELEASE_LAYOUT_DIR)/final.def
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-1000.txt 2>&1 & first=$$!; \
-	sleep 60; \
-	signoff run signoff/$(TOP).toml -D grade=-1100 -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-1100.txt 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	cat $(BUILD)/signoff-1000.txt $(BUILD)/signoff-1100.txt; \
+	$(MAKE) --no-print-directory signoff-grades || status=1; \
 	$(RELEASE_MAKE) checks || status=1; \
 	$(RELEASE_MAKE) handoff-check || status=1; \
 	exit $$status
@@ -118,7 +160,11 @@ bench: tb-verilator
 sim: tb-fourstate
 
 # continuous integration
-CI_STEPS := ci-signoff tb-assert-cases tb-random-start design-files kit-test synth $(PLACE_TARGET) equivalence early $(LAYOUT_CHECK_TARGET) floorplan-check-bad
+CI_STEPS := ci-signoff tb-assert-cases tb-random-start design-files kit-test synth $(PLACE_TARGET) equivalence early $(LAYOUT_CHECK_TARGET) floorplan-check-bad \
+  compact-layout compact-floorplan-check
+.PHONY: compact-layout compact-floorplan-check
+compact-layout compact-floorplan-check: compact-%:
+	$(MAKE) --no-print-directory VARIANT=compact $*
 .PHONY: ci-signoff
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff-ci

@@ -3,7 +3,7 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 LAYOUT_TOOL ?= openroad -threads 4 -no_splash -exit
 
-CHECK_BUILD := build/checks
+CHECK_BUILD ?= build/checks
 CHECK_RUN := sh checks/run_check.sh
 CHECK_LAYOUT = $(LAYOUT_TOOL)
 
@@ -110,10 +110,11 @@ check_utilization:
 	$(CHECK_RUN) utilization $(CHECK_BUILD)/utilization.log $(CHECK_LAYOUT) checks/utilization.tcl
 
 # spares of the final layout against the committed list that metal-only changes start from
-CHECK_SPARE_VIEW ?= views/moth_pbc_spares.csv
+CHECK_SPARE_VIEW ?= $(or $(VIEWS_DIR),views)/moth_pbc_spares.csv
+CHECK_SETTINGS ?= $(or $(LAYOUT_SETTINGS),flow/settings.tcl)
 check_spares:
 	@$(CHECK_RUN) spares $(CHECK_BUILD)/spares.log \
-	  $(PYTHON) checks/spares.py --def $(CHECK_FINAL_DEF) --view $(CHECK_SPARE_VIEW) --settings flow/settings.tcl \
+	  $(PYTHON) checks/spares.py --def $(CHECK_FINAL_DEF) --view $(CHECK_SPARE_VIEW) $(addprefix --settings ,$(CHECK_SETTINGS)) \
 	  --lef $(CHECK_LEFS)
 
 # Copies of the final DEF with one fault each must fail the spare check, each with its own message,
@@ -126,7 +127,7 @@ checks_spares_bad:
 	  input=$${case%%:*}; message=$${case#*:}; \
 	  echo "expect FAIL: $$input.def"; \
 	  if $(CHECK_RUN) spares $(SPARE_BAD)/$$input.log $(PYTHON) checks/spares.py --def $(SPARE_BAD)/$$input.def \
-	      --view $(CHECK_SPARE_VIEW) --settings flow/settings.tcl --lef $(CHECK_LEFS) > /dev/null; then \
+	      --view $(CHECK_SPARE_VIEW) $(addprefix --settings ,$(CHECK_SETTINGS)) --lef $(CHECK_LEFS) > /dev/null; then \
 	    echo "$$input: the check passed a bad input"; exit 1; \
 	  fi; \
 	  grep -q "^CHECK spares FAIL [0-9]" $(SPARE_BAD)/$$input.log || { echo "$$input: the check did not measure the bad input"; exit 1; }; \
@@ -137,7 +138,7 @@ checks_spares_bad:
 	$(PYTHON) tests/cases/checks/spare_bad_view.py $(CHECK_SPARE_VIEW) $(SPARE_BAD)/used_listed_free.csv
 	@echo "expect FAIL: used_listed_free.csv"
 	@if $(CHECK_RUN) spares $(SPARE_BAD)/used_listed_free.log $(PYTHON) checks/spares.py --def $(CHECK_FINAL_DEF) \
-	    --view $(SPARE_BAD)/used_listed_free.csv --settings flow/settings.tcl --lef $(CHECK_LEFS) > /dev/null; then \
+	    --view $(SPARE_BAD)/used_listed_free.csv $(addprefix --settings ,$(CHECK_SETTINGS)) --lef $(CHECK_LEFS) > /dev/null; then \
 	  echo "used_listed_free: the check passed a bad input"; exit 1; \
 	fi
 	@grep -q "^spares: .*listed free, but" $(SPARE_BAD)/used_listed_free.log || \

@@ -80,8 +80,9 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-expect {abs($target_utilization - 0.50) < 1e-9} "the settings aim at 50% utilization ($target_utilization)"
-expect {$utilization > 0.45 && $utilization < 0.55} \
+expect {abs($target_utilization - $planned_utilization) < 1e-9} \
+  "the settings aim at [format %g [expr {100 * $planned_utilization}]]% utilization ($target_utilization)"
+expect {abs($utilization - $planned_utilization) < 0.05} \
   [format "utilization at the floorplan %.1f%% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um)" \
     [expr {100 * $utilization}] $cell_area $macro_area $core_width $core_height]
 set aspect [expr {$core_width / $core_height}]
@@ -142,12 +143,29 @@ foreach inst $lookup_stack {
 expect {$stack_ok} "tag and queue macros flush left, pins facing into the core"
 
 set return_ok 1
-foreach inst [insts_of $return_master] {
-  if {[[$inst getBBox] xMax] != [$core xMax] || [pin_side $inst] ne "left"} {
+if {$return_arrangement eq "stack"} {
+  foreach inst [insts_of $return_master] {
+    if {[[$inst getBBox] xMax] != [$core xMax] || [pin_side $inst] ne "left"} {
+      set return_ok 0
+    }
+  }
+  expect {$return_ok} "return buffer macros flush right, pins facing the banks"
+} else {
+  # a mirrored pair above the banks, the right one flush right, pins facing one channel
+  set pair [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [insts_of $return_master]]
+  set bank_top [$core yMin]
+  foreach inst [insts_of $bank_master] {
+    set bank_top [expr {max($bank_top, [[$inst getBBox] yMax])}]
+  }
+  lassign $pair left right
+  if {[llength $pair] != 2 || [[$right getBBox] xMax] != [$core xMax] || [pin_side $left] ne "right" ||
+      [pin_side $right] ne "left" || [[$left getBBox] yMin] != [[$right getBBox] yMin] ||
+      [[$left getBBox] yMin] < $bank_top ||
+      abs(([[$right getBBox] xMin] - [[$left getBBox] xMax]) - [ord::microns_to_dbu $return_channel]) > [ord::microns_to_dbu 0.01]} {
     set return_ok 0
   }
+  expect {$return_ok} "return buffer macros a mirrored pair above the banks, flush right, pins facing a [format %.2f $return_channel] um channel"
 }
-expect {$return_ok} "return buffer macros flush right, pins facing the banks"
 
 proc lowest {insts} {
   set low {}
@@ -159,7 +177,11 @@ proc lowest {insts} {
   return $low
 }
 set flush_bottom 1
-foreach group [list [insts_of $queue_master] [insts_of $return_master]] {
+set bottom_groups [list [insts_of $queue_master]]
+if {$return_arrangement eq "stack"} {
+  lappend bottom_groups [insts_of $return_master]
+}
+foreach group $bottom_groups {
   if {[llength $group] && [[[lowest $group] getBBox] yMin] != [$core yMin]} {
     set flush_bottom 0
   }
@@ -209,6 +231,18 @@ dict for {row insts} $bank_rows {
 }
 expect {$pairs_ok} "bank macros in mirrored pairs around a [format %.2f $bank_channel] um pin channel"
 expect {$channels_blocked} "placement blockage over every bank channel"
+if {$return_arrangement eq "pair" && [llength $pair] == 2} {
+  set gap_x0 [[$left getBBox] xMax]
+  set gap_x1 [[$right getBBox] xMin]
+  set covered 0
+  foreach box $blockages {
+    if {[$box xMin] <= $gap_x0 && [$box xMax] >= $gap_x1 && [$box yMin] <= [[$left getBBox] yMin] &&
+        [$box yMax] >= [[$left getBBox] yMax]} {
+      set covered 1
+    }
+  }
+  expect {$covered} "placement blockage over the return buffer channel"
+}
 
 # rows keep the halo clear around every macro
 lassign $macro_row_halo halo_x halo_y

@@ -123,21 +123,24 @@ def read_view(path):
     return rows
 
 
-def read_plan(path):
-    text = open(path).read()
+def read_plan(paths):
     plan = {}
-    for name in ("spare_clusters", "spare_reach_clusters", "spare_tie"):
-        match = re.search(rf"^set {name} (\S+)", text, re.M)
-        if not match:
-            raise Failed(f"{path}: no setting {name}")
-        plan[name] = match.group(1)
-    match = re.search(r"^set spare_cells \{([^}]*)\}", text, re.M)
-    if not match:
-        raise Failed(f"{path}: no setting spare_cells")
-    words = match.group(1).split()
-    if not words or len(words) % 3:
-        raise Failed(f"{path}: spare_cells is not a list of kind, master and count")
-    plan["cells"] = {words[i]: (words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)}
+    for path in paths:
+        text = open(path).read()
+        for name in ("spare_clusters", "spare_reach_clusters", "spare_tie"):
+            match = re.search(rf"^set {name} (\S+)", text, re.M)
+            if match:
+                plan[name] = match.group(1)
+        match = re.search(r"^set spare_cells \{([^}]*)\}", text, re.M)
+        if match:
+            words = match.group(1).split()
+            if not words or len(words) % 3:
+                raise Failed(f"{path}: spare_cells is not a list of kind, master and count")
+            plan["cells"] = {words[i]: (words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)}
+    for name in ("spare_clusters", "spare_reach_clusters", "spare_tie", "cells"):
+        if name not in plan:
+            setting = "spare_cells" if name == "cells" else name
+            raise Failed(f"{' '.join(paths)}: no setting {setting}")
     return plan
 
 
@@ -145,7 +148,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--view", required=True, help="committed list of spares")
-    parser.add_argument("--settings", required=True, help="flow settings with the planned mix")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings with the planned mix, a derivative's after the full-size ones")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for pin directions and sizes")
     args = parser.parse_args()
 

@@ -1,7 +1,9 @@
-# The outline was fixed at the plan's 50%. The placed design may grow by 10 points for the
-# clock trees, timing repair and hold buffers before the outline no longer fits it.
-set plan 50
-set limit 60
+# The outline was fixed at the plan's utilization (50%, and 65% for the compact derivative).
+# The placed design may grow by 10 points for the clock trees, timing repair and hold buffers
+# before the outline no longer fits it.
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set plan [format %g [expr {100 * $planned_utilization}]]
+set limit [expr {$plan + 10}]
 
 proc fail {reason} {
   puts "utilization: $reason"

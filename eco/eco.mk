@@ -24,7 +24,7 @@ ECO_LIBERTY = $(SLOW_LIBS) $(MACRO_LIBS)
 ECO_PATCH_OPTIONS = --base-netlist $(ECO_BASE_LAYOUT)/final.v --base-def $(ECO_BASE_LAYOUT)/final.def \
   --new-netlist $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --skip-ports 'scan_out*'
 
-.PHONY: eco eco-base eco-base-check eco-tree eco-tree-check eco-synth eco-patch eco-layout eco-views eco-signoff \
+.PHONY: eco eco-final-check eco-final-check-bad eco-base eco-base-check eco-tree eco-tree-check eco-synth eco-patch eco-layout eco-views eco-signoff \
   eco-rehearsal eco-check-bad eco-extract-bad eco-tree-check-bad eco-picture eco-endpoints eco-endpoint-tables
 
 # Release 2.2: the released base rebuilt and checked, the patched copy checked against this
@@ -33,7 +33,8 @@ ECO_PATCH_OPTIONS = --base-netlist $(ECO_BASE_LAYOUT)/final.v --base-def $(ECO_B
 eco: eco-base-check
 	$(MAKE) eco-tree-check
 	$(MAKE) eco-views
-	$(MAKE) eco-check-bad eco-extract-bad eco-tree-check-bad
+	$(MAKE) eco-final-check
+	$(MAKE) eco-check-bad eco-extract-bad eco-tree-check-bad eco-final-check-bad
 
 # The base is rebuilt from its release commit in a worktree of its own, at the layout's
 # pinned thread count, and must give the released final DEF byte for byte.
@@ -159,6 +160,29 @@ endif
 eco-views: $(ECO_LAYOUT_DIR)/11_fill.odb
 	$(MAKE) -o $(ECO_LAYOUT_DIR)/11_fill.odb LAYOUT_DIR=$(ECO_LAYOUT_DIR) STAMP_DIR=$(ECO_DIR)/stamps \
 	  $(addprefix $(ECO_LAYOUT_DIR)/final,.def .v .spef .gds)
+
+# Release 2.2's final DEF, rebuilt, must equal the released one byte for byte.
+ECO_FINAL_DEF ?= $(ECO_LAYOUT_DIR)/final.def
+ECO_FINAL_DEF_MD5 = $(shell sed -n 's/^release_2_2_final_def_md5 *//p' $(ECO_BASE_FILE) 2>/dev/null)
+eco-final-check:
+	@test -n "$(ECO_FINAL_DEF_MD5)" || { echo "$(ECO_BASE_FILE) gives no checksum of release 2.2's final DEF"; exit 1; }
+	@test -s $(ECO_FINAL_DEF) || { echo "$(ECO_FINAL_DEF) is missing"; exit 1; }
+	@sum=$$(md5sum < $(ECO_FINAL_DEF) | cut -d ' ' -f 1); \
+	if [ "$$sum" != "$(ECO_FINAL_DEF_MD5)" ]; then \
+	  echo "rebuilt release 2.2 $(ECO_FINAL_DEF) has checksum $$sum, released $(ECO_FINAL_DEF_MD5)"; exit 1; \
+	fi; \
+	echo "release 2.2: final DEF equals the release ($$sum)"
+
+# The checksum check must fail on a copy of the final DEF with one line added.
+eco-final-check-bad:
+	@mkdir -p $(ECO_DIR)/bad-final
+	{ cat $(ECO_FINAL_DEF); echo "# one line more"; } > $(ECO_DIR)/bad-final/final.def
+	@if $(MAKE) --no-print-directory eco-final-check ECO_FINAL_DEF=$(ECO_DIR)/bad-final/final.def > $(ECO_DIR)/bad-final/check.log 2>&1; then \
+	  echo "eco-final-check-bad: a changed DEF passed"; exit 1; \
+	fi
+	@grep -q "has checksum" $(ECO_DIR)/bad-final/check.log || { echo "eco-final-check-bad: the check failed, but not on the checksum"; exit 1; }
+	@echo "eco-final-check-bad: changed DEF rejected ($$(grep -m 1 'has checksum' $(ECO_DIR)/bad-final/check.log))"
+	rm -f $(ECO_DIR)/bad-final/final.def
 
 # sign-off of each grade, from the patched copy, one run at a time
 ECO_SIGNOFF_GROUPS ?= function,logic,timing

@@ -141,20 +141,27 @@ foreach name [concat $queues $tags] {
 set stack_top $y
 
 # return buffer, flush right
-set return_x [expr {$core_ux - $return_width}]
-set y $core_ly
-set row 0
-foreach name $returns {
-  set y [put_macro $name $return_x $y [expr {$row % 2 ? "MX" : "R0"}]]
-  set y [expr {$y + $return_height}]
-  incr row
+if {$return_arrangement eq "stack"} {
+  set return_x [expr {$core_ux - $return_width}]
+  set y $core_ly
+  set row 0
+  foreach name $returns {
+    set y [put_macro $name $return_x $y [expr {$row % 2 ? "MX" : "R0"}]]
+    set y [expr {$y + $return_height}]
+    incr row
+  }
+  set return_top $y
+  set beside_banks $return_width
+} elseif {$return_arrangement eq "pair"} {
+  set beside_banks 0.0
+} else {
+  error "unknown return_arrangement $return_arrangement"
 }
-set return_top $y
 
 # data banks: a row for each bank group, the two macros of a bank facing one channel
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set bank_block_width [expr {4 * $pair_width}]
-set free_width [expr {$core_width - $stack_width - $return_width - $bank_block_width}]
+set free_width [expr {$core_width - $stack_width - $beside_banks - $bank_block_width}]
 if {$free_width < 20.0} {
   error [format "bank rows leave %.2f um beside the lookup and return macros" $free_width]
 }
@@ -182,6 +189,25 @@ foreach name $banks {
   set bank_top [expr {max($bank_top, [ord::dbu_to_microns [[[$block findInst $name] getBBox] yMax]])}]
 }
 
+# Without room beside the banks, the return buffers face one channel above them at the
+# right, under the lane band, and the AXI4 pins take the right edge below them.
+if {$return_arrangement eq "pair"} {
+  lassign $macro_row_halo halo_x halo_y
+  set return_y [expr {$core_uy - $lane_band_height - $halo_y - $return_height}]
+  if {$return_y < $bank_top + 2 * $halo_y} {
+    error [format "return buffers at y %.2f overlap the halo of the bank rows (top %.2f)" $return_y $bank_top]
+  }
+  set channel_x [expr {$core_ux - $return_width - $return_channel}]
+  put_macro [lindex $returns 0] [expr {$channel_x - $return_width}] $return_y MY
+  put_macro [lindex $returns 1] [expr {$channel_x + $return_channel}] $return_y R0
+  set return_bottom $return_y
+  foreach name $returns {
+    set return_bottom [expr {min($return_bottom, [ord::dbu_to_microns [[[$block findInst $name] getBBox] yMin]])}]
+  }
+  puts [format "return buffers: pair at y %.2f, channel %.2f um at x %.2f, %.2f um above the banks" \
+    $return_bottom $return_channel $channel_x [expr {$return_bottom - $bank_top}]]
+}
+
 # rows and taps
 lassign $macro_row_halo halo_x halo_y
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
@@ -193,6 +219,13 @@ foreach channel_x $bank_channels {
   set blockage [odb::dbBlockage_create $block \
     [ord::microns_to_dbu $channel_x] [ord::microns_to_dbu $core_ly] \
     [ord::microns_to_dbu [expr {$channel_x + $bank_channel}]] [ord::microns_to_dbu $bank_top]]
+  $blockage setSoft
+}
+if {$return_arrangement eq "pair"} {
+  set return_top [expr {$return_bottom + $return_height}]
+  set blockage [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu $channel_x] [ord::microns_to_dbu $return_bottom] \
+    [ord::microns_to_dbu [expr {$channel_x + $return_channel}]] [ord::microns_to_dbu $return_top]]
   $blockage setSoft
 }
 
@@ -241,7 +274,11 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 set left_split [expr {$stack_top + $prim_share * ($die_height - $stack_top)}]
 set_io_pin_constraint -pin_names [get_ports prim_*] -region left:[expr {$stack_top + $halo_y}]-$left_split
 set_io_pin_constraint -pin_names [get_ports csr_*] -region left:$left_split-$die_height
-set_io_pin_constraint -pin_names [get_ports l2_*] -region right:[expr {$return_top + $halo_y}]-$die_height
+if {$return_arrangement eq "stack"} {
+  set_io_pin_constraint -pin_names [get_ports l2_*] -region right:[expr {$return_top + $halo_y}]-$die_height
+} else {
+  set_io_pin_constraint -pin_names [get_ports l2_*] -region right:$corner_avoidance-[expr {$return_bottom - $halo_y}]
+}
 place_pins -hor_layers $side_layers -ver_layers $lane_layers -corner_avoidance $corner_avoidance
 
 write_db $layout_dir/1_floorplan.odb

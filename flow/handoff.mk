@@ -1,4 +1,5 @@
 HANDOFF_DIR ?= build/handoff
+VIEWS_DIR ?= views
 HANDOFF_CORNERS = ss ff
 HANDOFF_MODES = func scan
 EXTRACTION_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
@@ -10,7 +11,7 @@ HANDOFF_LIBS = $(foreach grade,_ _1100_,$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/moth_
 HANDOFF_SDC = $(foreach grade,_ _1100_,$(HANDOFF_MODES:%=$(HANDOFF_DIR)/moth_pbc$(grade)%.sdc))
 HANDOFF_SPARES = $(HANDOFF_DIR)/moth_pbc_spares.csv
 HANDOFF_VIEWS = $(HANDOFF_COPIES) $(HANDOFF_SPEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/moth_pbc.lef $(HANDOFF_SDC) $(HANDOFF_SPARES)
-RELEASE_VIEWS = $(addprefix views/,moth_pbc_ss.lib moth_pbc_ff.lib moth_pbc_1100_ss.lib moth_pbc_1100_ff.lib moth_pbc.lef \
+RELEASE_VIEWS = $(addprefix $(VIEWS_DIR)/,moth_pbc_ss.lib moth_pbc_ff.lib moth_pbc_1100_ss.lib moth_pbc_1100_ff.lib moth_pbc.lef \
   moth_pbc_spares.csv)
 
 .PHONY: handoff handoff-release
@@ -57,6 +58,6 @@ $(HANDOFF_SPARES): flow/spare_view.py $(LAYOUT_DIR)/final.def
 
 # the committed release views, taken from a built hand-off
 handoff-release: $(filter %_ss.lib %_ff.lib,$(HANDOFF_LIBS)) $(HANDOFF_DIR)/moth_pbc.lef $(HANDOFF_SPARES)
-	@mkdir -p views
-	cp $^ views/
-	@git status --short views
+	@mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
+	@git status --short $(VIEWS_DIR)

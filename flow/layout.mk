@@ -6,6 +6,7 @@ KIT_DIR ?= build/kit
 LAYOUT_THREADS := 8
 LAYOUT_ROUTE_THREADS := 8
 STAMP_DIR ?= build/stamps
+LAYOUT_SETTINGS ?= flow/settings.tcl
 
 # The make include of tools/ names the router; OpenROAD stands in without it.
 # Pictures and the floorplan check run in OpenROAD, which reads the router's DEF.
@@ -18,7 +19,7 @@ LAYOUT_OPTIONS ?= $(wildcard tools/layout_options.tcl)
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
   KIT_DIR=$(KIT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_ROUTE_THREADS=$(LAYOUT_ROUTE_THREADS) \
-  LAYOUT_OPTIONS=$(LAYOUT_OPTIONS)
+  LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) LAYOUT_VARIANT=$(LAYOUT_VARIANT)
 LAYOUT_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 5_spares 6_detail_place \
   7_cts 8_grt 9_route 10_eco 11_fill
 FINAL_VIEWS = $(addprefix $(LAYOUT_DIR)/final,.odb .def .v .lef .spef .gds .png _ss.lib _tt.lib _ff.lib \
@@ -54,29 +55,29 @@ define picture
 endef
 
 # placement
-$(LAYOUT_DIR)/1_floorplan.odb: $(call stamps,flow/floorplan.tcl flow/settings.tcl $(LAYOUT_NETLIST))
+$(LAYOUT_DIR)/1_floorplan.odb: $(call stamps,flow/floorplan.tcl $(LAYOUT_SETTINGS) $(LAYOUT_NETLIST))
 	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
 
-$(LAYOUT_DIR)/2_pdn.odb: $(call stamps,flow/pdn.tcl flow/settings.tcl $(LAYOUT_DIR)/1_floorplan.odb)
+$(LAYOUT_DIR)/2_pdn.odb: $(call stamps,flow/pdn.tcl $(LAYOUT_SETTINGS) $(LAYOUT_DIR)/1_floorplan.odb)
 	$(call layout_stage,flow/pdn.tcl,2_pdn)
 
-$(LAYOUT_DIR)/3_scan_swap.odb: $(call stamps,flow/scan_swap.tcl flow/settings.tcl $(LAYOUT_DIR)/2_pdn.odb)
+$(LAYOUT_DIR)/3_scan_swap.odb: $(call stamps,flow/scan_swap.tcl $(LAYOUT_SETTINGS) $(LAYOUT_DIR)/2_pdn.odb)
 	$(call layout_stage,flow/scan_swap.tcl,3_scan_swap)
 
-$(LAYOUT_DIR)/4_global_place.odb: $(call stamps,flow/global_place.tcl flow/settings.tcl $(LAYOUT_SDC) \
+$(LAYOUT_DIR)/4_global_place.odb: $(call stamps,flow/global_place.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) \
   $(LAYOUT_DIR)/3_scan_swap.odb)
 	$(call layout_stage,flow/global_place.tcl,4_global_place)
 
-$(LAYOUT_DIR)/5_scan_stitch.odb: $(call stamps,flow/scan_stitch.tcl flow/settings.tcl $(LAYOUT_SDC) \
+$(LAYOUT_DIR)/5_scan_stitch.odb: $(call stamps,flow/scan_stitch.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) \
   $(LAYOUT_DIR)/4_global_place.odb)
 	$(call layout_stage,flow/scan_stitch.tcl,5_scan_stitch)
 
 # spare cells, after the chains are stitched so that no chain takes a spare flop
-$(LAYOUT_DIR)/5_spares.odb: $(call stamps,flow/spares.tcl flow/settings.tcl $(LAYOUT_SDC) \
+$(LAYOUT_DIR)/5_spares.odb: $(call stamps,flow/spares.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) \
   $(LAYOUT_DIR)/5_scan_stitch.odb)
 	$(call layout_stage,flow/spares.tcl,5_spares)
 
-$(LAYOUT_DIR)/6_detail_place.odb: $(call stamps,flow/detail_place.tcl flow/settings.tcl $(LAYOUT_SDC) \
+$(LAYOUT_DIR)/6_detail_place.odb: $(call stamps,flow/detail_place.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) \
   $(LAYOUT_DIR)/5_spares.odb)
 	$(call layout_stage,flow/detail_place.tcl,6_detail_place)
 
@@ -88,7 +89,7 @@ $(LAYOUT_DIR)/placed.png: $(call stamps,flow/picture.tcl $(LAYOUT_DIR)/placed.de
 	$(call picture,$(LAYOUT_DIR)/placed.def,$@)
 
 # clock trees and timing repair at both corners
-$(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/7_cts.def &: $(call stamps,flow/cts.tcl flow/settings.tcl $(LAYOUT_SDC) \
+$(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/7_cts.def &: $(call stamps,flow/cts.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) \
   $(LAYOUT_OPTIONS) $(LAYOUT_DIR)/6_detail_place.odb)
 	$(call layout_stage,flow/cts.tcl,7_cts)
 
@@ -96,21 +97,21 @@ $(LAYOUT_DIR)/cts.png: $(call stamps,flow/picture.tcl $(LAYOUT_DIR)/7_cts.def)
 	$(call picture,$(LAYOUT_DIR)/7_cts.def,$@)
 
 # routing
-$(LAYOUT_DIR)/8_grt.odb: $(call stamps,flow/global_route.tcl flow/settings.tcl $(LAYOUT_SDC) \
+$(LAYOUT_DIR)/8_grt.odb: $(call stamps,flow/global_route.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) \
   $(LAYOUT_DIR)/7_cts.odb)
 	$(call layout_stage,flow/global_route.tcl,8_grt)
 
-$(LAYOUT_DIR)/9_route.odb: $(call stamps,flow/route.tcl flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/8_grt.odb)
+$(LAYOUT_DIR)/9_route.odb: $(call stamps,flow/route.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(LAYOUT_DIR)/8_grt.odb)
 	$(call layout_stage,flow/route.tcl,9_route)
 
-$(LAYOUT_DIR)/10_eco.odb: $(call stamps,flow/eco.tcl flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/9_route.odb)
+$(LAYOUT_DIR)/10_eco.odb: $(call stamps,flow/eco.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(LAYOUT_DIR)/9_route.odb)
 	$(call layout_stage,flow/eco.tcl,10_eco)
 
-$(LAYOUT_DIR)/11_fill.odb: $(call stamps,flow/fill.tcl flow/settings.tcl $(LAYOUT_DIR)/10_eco.odb)
+$(LAYOUT_DIR)/11_fill.odb: $(call stamps,flow/fill.tcl $(LAYOUT_SETTINGS) $(LAYOUT_DIR)/10_eco.odb)
 	$(call layout_stage,flow/fill.tcl,11_fill)
 
 # hand-off views
-$(addprefix $(LAYOUT_DIR)/final,.odb .def .v .lef .spef) &: $(call stamps,flow/final.tcl flow/settings.tcl \
+$(addprefix $(LAYOUT_DIR)/final,.odb .def .v .lef .spef) &: $(call stamps,flow/final.tcl $(LAYOUT_SETTINGS) \
   $(LAYOUT_DIR)/11_fill.odb)
 	$(call layout_stage,flow/final.tcl,final)
 
@@ -128,13 +129,13 @@ MODEL_SDC = constraints/flow.sdc
 MODEL_LIBS = $(MODEL_CORNERS:%=$(LAYOUT_DIR)/final_%.lib) $(LAYOUT_DIR)/final_1100_ss.lib $(LAYOUT_DIR)/final_1100_ff.lib
 MODE_SDCS = $(SDC_MODES:%=$(LAYOUT_DIR)/final_%.sdc) $(SDC_MODES:%=$(LAYOUT_DIR)/final_1100_%.sdc)
 
-$(MODEL_LIBS): $(call stamps,flow/timing_model.tcl flow/settings.tcl $(MODEL_SDC) \
+$(MODEL_LIBS): $(call stamps,flow/timing_model.tcl $(LAYOUT_SETTINGS) $(MODEL_SDC) \
   $(LAYOUT_OPTIONS) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef)
 	$(call layout_stage,flow/timing_model.tcl,$(basename $(notdir $@))_lib,MODEL_CORNER=$(lastword $(subst _, ,$(basename $@))) \
 	  MODEL_LIB=$@ MODEL_LIBRARY=$(patsubst final%,moth_pbc%,$(basename $(notdir $@))) MODEL_SDC=$(MODEL_SDC) \
 	  CORE_CLK_PERIOD=$(call GRADE_PERIOD,$@))
 
-$(MODE_SDCS): $(call stamps,flow/mode_sdc.tcl flow/settings.tcl constraints/func.sdc constraints/scan.sdc \
+$(MODE_SDCS): $(call stamps,flow/mode_sdc.tcl $(LAYOUT_SETTINGS) constraints/func.sdc constraints/scan.sdc \
   $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef)
 	$(call layout_stage,flow/mode_sdc.tcl,$(basename $(notdir $@))_sdc,SDC_MODE=$(lastword $(subst _, ,$(basename $@))) \
 	  SDC_FILE=$@ CORE_CLK_PERIOD=$(call GRADE_PERIOD,$@))
@@ -200,7 +201,7 @@ FLOORPLAN_BAD_CASES = \
   swapped_lanes.def:"lane ports in lane order" \
   broken_chain.def:"chains from scan_in" \
   floorplan_bad_layers.tcl:"routing ends at M7" \
-  floorplan_bad_utilization.tcl:"aim at 50% utilization"
+  floorplan_bad_utilization.tcl:"settings aim at"
 
 floorplan-check-bad: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/1_floorplan.odb
 	python3 tests/cases/floorplan_bad_inputs.py $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/bad_inputs

@@ -38,6 +38,7 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 
 # floorplan
 set target_utilization 0.50
+set planned_utilization 0.50
 set aspect_ratio 1.6
 # the outline is frozen with the RTL: {width height} of the core in um
 set frozen_core_size {261.90 164.16}
@@ -59,6 +60,9 @@ set queue_pattern *u_pend_queue.g_memory*
 set return_pattern *u_miss_track.g_rbuf*
 set bank_channel 11.88
 set macro_stack_spacing 0.072
+# return buffers stacked flush right from the bottom, or a mirrored pair above the banks
+set return_arrangement stack
+set return_channel 11.88
 
 # pins
 set lane_count 16
@@ -436,4 +440,10 @@ proc check_constraints {} {
     puts [join $kept "\n"]
     error "check_setup finds gaps in the constraints"
   }
+}
+
+# A derivative layout takes its own settings over these, from flow/VARIANT.tcl.
+set layout_variant [env_or LAYOUT_VARIANT ""]
+if {$layout_variant ne ""} {
+  source [file join [file dirname [info script]] $layout_variant.tcl]
 }

@@ -22,23 +22,5 @@ vars = { CORE_CLK_PERIOD = "909" }
 name = "scan"
 sdc = ["constraints/scan.sdc"]
 
-# release views, equal to the ones that make handoff builds
-[[rebuilt]]
-committed = "views/moth_pbc_1100_ss.lib"
-built = "build/handoff/moth_pbc_1100_ss.lib"
-
-[[rebuilt]]
-committed = "views/moth_pbc_1100_ff.lib"
-built = "build/handoff/moth_pbc_1100_ff.lib"
-
-[[rebuilt]]
-committed = "views/moth_pbc.lef"
-built = "build/handoff/moth_pbc.lef"
-
-# the workload runs at the grade's period, for power and IR drop
 [power]
 workload = "test=workload +period_ns=0.909"
-
-[[rebuilt]]
-committed = "views/moth_pbc_spares.csv"
-built = "build/handoff/moth_pbc_spares.csv"

@@ -1,28 +1,21 @@
-include = ["signoff/moth_pbc.limits.toml", "signoff/power.toml", "signoff/grade$grade.toml"]
+include = ["signoff/moth_pbc.limits.toml", "signoff/power$variant.toml", "signoff/grade$grade.toml",
+    "signoff/layout$variant$grade.toml"]
 design = "design.json"
 
 # One layout is timed in two clock grades. The 1.0 GHz grade is the default; the
-# 1.1 GHz grade is run with -D grade=-1100 and is named moth_pbc-1100. The layout is
-# release 2.2: release 2.1's base layers with a metal-only change (eco/eco.mk).
-name = "moth_pbc$grade"
+# 1.1 GHz grade is run with -D grade=-1100. Without a variant the layout is release
+# 2.2 (moth_pbc, moth_pbc-1100): release 2.1's base layers with a metal-only change
+# (eco/eco.mk). With -D variant=-compact it is release 3.0, the compact derivative
+# (moth_pbc-compact, moth_pbc-compact-1100). The layout files name each one's
+# netlist, layout, frozen base, goals and release views.
+name = "moth_pbc$variant$grade"
 
 # cfg_clk is core_clk divided by two outside the block, with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [vars]
-final = "build/eco/src/build/eco/final"
 grade = ""
-
-# the synthesis of the patched copy, from which the change was wired
-[files]
-synth = "build/eco/src/build/synth/moth_pbc.v"
-def = "$final.def"
-gds = "$final.gds"
-
-[frozen]
-start = "build/eco/src/build/eco/base.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 2.2 is a metal-only change on the spare cells of release 2.1's layout"
+variant = ""
 
 # port budgets that the specification leaves to the project
 # Scan ports keep the budgets that the flow closes at 1 GHz. In scan mode the
