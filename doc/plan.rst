@@ -853,3 +853,417 @@ clock. A spare flop is on no scan chain, because the chains are stitched before
 the spares are added and the clock tree stage stitches again only the flops on
 a clock tree. The spare check compares the routed layout with the committed
 list of spares (see *Moth-PBC integration notes*, Spare cells).
+
+Compact derivative
+------------------
+
+Release 3.0 is the same block on a smaller die, for a slot of at most 36,000 um2
+in the shader core. RTL, ports, memories, clocks, constraints and targets are
+those of release 2.2. The layout is built anew from the same synthesized netlist
+by the full-size flow with a few settings of its own. No layout of the
+derivative has been run. The figures below are computed from the LEF sizes, the
+pitches of the technology LEF, the flow's settings and release 2.2's measured
+figures (run 27 in runs/), and the IR figures also from a resistive model of the
+grid. Every one of them is an estimate until the first layout.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the formula of `Outline`_ with *U* = 65% and *r* = 1.6, each
+side rounded up to the 0.54 um grid.
+
+=========================================== ==========================================
+Figure                                      Value (estimate)
+=========================================== ==========================================
+*A_macro*, LEF sizes                        15,632.1 um2
+*A_cell*, synthesized netlist               5,648.9 um2
+*A_core* = (*A_macro* + *A_cell*) / 0.65    32,740.0 um2
+*W* = sqrt(1.6 *A_core*) = 228.88 um        228.96 um
+*H* = *W* / 1.6 = 143.10 um                 143.10 um
+core                                        228.96 x 143.10 um, 32,764.2 um2, 1.60 to 1
+die, 1.08 um margin on each side            231.12 x 145.26 um, 33,572.5 um2, 1.59 to 1
+=========================================== ==========================================
+
+*A_cell* is the synthesized figure (21,281.0 um2 with the memories in the
+Liberty views, less the macros), and the floorplan measures it again from LEF
+sizes. The outline stays at 228.96 by 143.10 um for any cell area from 5,564.3
+to 5,664.6 um2, and 15.7 um2 more moves it to 229.50 by 143.64 um (die
+33,776 um2), so it is frozen with the first floorplan, as the full-size outline
+was. The die is 2,427 um2 under the slot and 24% under release 2.2's 43,918 um2.
+
+=================================================== ========================
+Stage                                               Utilization (estimate)
+=================================================== ========================
+floorplan, synthesized cells and macros             65.0%
+after the scan swap (0.07 um2 on each of 10,715     67.2%
+flops, 750 um2)
+placed, 7,460 um2 of cells as in release 2.2 and    70.9%
+about 140 um2 of taps
+=================================================== ========================
+
+The placed figure stays under the utilization check's 75% (the planned 65% and
+10 points). Cells and taps cover 44% of the area that the macros leave, against
+28% in release 2.2.
+
+The outline cannot shrink much further, and the height limits it first. At the
+right the core stacks the bank rows (84.07 um with the upper row's raise), a
+halo above them and one below the return buffers, the return buffers (46.8 um),
+their top halo and the lane band (8.64 um), 142.75 um in all, while the next
+grid step down is 142.56 um. At 1.6 to 1 only one step of width can go
+(228.42 um, up to *U* = 65.5%). With the aspect ratio free, the bottom edge
+needs the lookup stack, the bank rows and the floorplan's minimum of 20 um of
+logic, 218.0 um or 4.8% less, but the right gap would then hold its logic (AXI4
+master, L2 read slice, beat registers and the ``l2_`` hold buffers, about
+600 um2) in 7.8 um of rows at about 90% (estimate). Pins limit nothing at this
+size, the IR drop keeps about 5 mV in hand, and the top right is already the
+most congested place of the block (see `Routing demand`_).
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Beside the bank rows the core leaves 30.96 um, less than one return buffer
+(33.25 um). The two return buffers therefore stand side by side above the bank
+rows at the top right, flush right, as a mirrored pair around a channel. The
+lookup stack is unchanged, and the bank rows keep their form, centred in the
+width beside the stack. No macro is rotated by 90 degrees.
+
+=================================== =========== ======== ============================
+Macros                              Orientation Pin edge Lower left, die (um,
+                                                         estimate)
+=================================== =========== ======== ============================
+pending queue 0                     MY          right    1.08, 1.08
+pending queue 1                     R180        right    1.08, 34.752
+tag 0                               MY          right    1.08, 68.352
+tag 1                               R180        right    1.08, 90.096
+lower bank row, left macro          MY          right    33.28 + 45.32 *k*, 1.08
+lower bank row, right macro         R0          left     61.88 + 45.32 *k*, 1.08
+upper bank row, left macro          R180        right    33.28 + 45.32 *k*, 43.152
+upper bank row, right macro         MX          left     61.88 + 45.32 *k*, 43.152
+return buffer 0                     MY          right    146.26, 87.624
+return buffer 1                     R0          left     196.79, 87.624
+=================================== =========== ======== ============================
+
+Bank *k* counts from 0 to 3 from the left in each row. The lookup stack is
+110.62 um tall with its raises. The bank block (181.28 by 84.07 um) leaves
+15.48 um of logic on each side (release 2.2 had 15.3 um). The return buffer pair
+is 83.78 um wide with its channel, its top under the lane band's 1.08 um halo
+and its bottom 2.47 um above the upper bank row.
+
+The arrangement follows the data flow. A release reads one bank pair, and the
+pair select, the record FIFO and decompress sit just above the bank rows, left
+of the return buffers, as in release 2.2. The tag and pending-queue macros stay
+at the left beside the list input and the scoreboard, which use them every
+clock. The return buffers are written from the L2 port, so the AXI4 pins take
+the right edge below them and the L2 read slice and the beat registers fill the
+right gap of the banks. A return buffer's read data sit at the bottom of its pin
+edge and leave through the bottom of the channel. Return buffer 1 fills bank
+channels 2 and 3, and channel 3 lies under the return buffer channel (10.8 um of
+its 11.88 um overlap). Return buffer 0 fills channels 0 and 1, and its read data
+run west over the bank rows on M6, together with both buffers' records for the
+pair select. The longest bank read wire now runs from the lower row of channel 3
+up its channel and west to the pair select, about 140 um (estimate), within the
+170 um that `Hit latency`_ budgets for clock 4.
+
+Channels and halos
+~~~~~~~~~~~~~~~~~~
+
+A return buffer has 521 signal pins on its pin edge, one on every M4 track: read
+data from 0.06 to 12.30 um, write data from 19.55 to 31.79 um, address at 39 um,
+and the enables and clock at the top. The pair thus puts 1,042 pins into one
+channel. Both macros are written from the same beat register, so each write pin
+faces the other macro's write pin on the same net and track. The channel carries
+785 nets: 512 read data, 256 write data, 12 address, 4 enables and the clock. By
+the argument of `Macro placement`_, which weighs the nets leaving a channel
+against the vertical tracks of M3, M5 and M7 across it, the channel needs more
+than the banks' 11.88 um.
+
+===================================== ========== ====== ============== ======
+Channel                               Width (um) Nets   Tracks on M3   Share
+                                                        M5 M7
+===================================== ========== ====== ============== ======
+bank pair, unchanged                  11.88      405    763            53%
+return buffers, at the banks' width   11.88      785    763            103%
+return buffers, chosen                17.28      785    1,110          71%
+release 2.2, logic gap beside the     15.30      785    983            80%
+stacked return buffers
+===================================== ========== ====== ============== ======
+
+The bank channel's nets are counted from the RTL (256 read data of its four
+macros, 128 write data shared by the two rows, 16 address, 4 enables and the
+clock), where `Macro placement`_ estimated 530. At 11.88 um the return buffer
+channel would carry more nets than it has tracks, which does not fit. The
+derivative's channel is 17.28 um (32 grid steps), 71% of its tracks. That is
+under the 80% at which release 2.2's gap carried the same nets without a router
+marker, and leaves room for pins that now stand on both sides of one channel.
+The channel carries a soft blockage at 50% density like the bank channels, for
+the hold buffers at the macro inputs and the memory clock buffer.
+
+Rows keep a halo of 2.16 um beside and 1.08 um above and below every macro, and
+the macro grid a halo of 0.54 um. The bank channels keep 7.56 um of rows and the
+return buffer channel 12.96 um. The strip between the upper bank row and the
+return buffers (2.47 um) is narrower than both halos and a row, so it holds no
+cell and only routes. Above the return buffers the lane band keeps its 8.64 um
+of rows. The left gap holds 11.16 um of rows between the halos of the stack and
+the banks, and the right gap 13.32 um.
+
+Pin access follows the M4 track fix of run 03 in runs/. The M4 tracks run
+through the pins of a macro on the core's bottom edge (36 nm offset), which
+serves every macro at R0 or MY whose lower edge lies at 24 nm plus a multiple of
+48 nm. The return buffers are placed down from the top, so their lower edge is
+rounded down to such a place (87.624 um, not 87.66 um). Raising them to the next
+track, as the stacks are raised, would put their top halo 0.11 um into the lane
+band's lowest row. In the channel the read pins of the two macros share their M4
+tracks, one from each side, so each track carries two stubs of different nets,
+which must leave by vias at different places across the channel. The write pins
+are joined straight across.
+
+Derivative pins
+~~~~~~~~~~~~~~~
+
+========= =============================== ===== ========== ===============================================
+Edge      Ports                           Pins  Layers     Place (die, estimate)
+========= =============================== ===== ========== ===============================================
+top       ``lane0_`` to ``lane15_``       2,144 M3 M5 M7   lane *n* from 14.445 *n* to 14.445 (*n* + 1) um
+left      ``prim_``, then ``csr_``        236   M4 M6      above the lookup stack, ``prim_`` from 112.78
+                                                           to 130.16 um and ``csr_`` above
+right     ``l2_``                         324   M4 M6      below the return buffers, 2.0 to 86.54 um
+bottom    ``core_clk``, ``cfg_clk``       2     M7         middle of the edge (115.56 um)
+bottom    ``core_rst_n``, ``cfg_rst_n``,  35    M5         beside the clocks
+          ``scan_``
+========= =============================== ===== ========== ===============================================
+
+A lane's sixteenth of the die is 14.445 um, against 16.50 um in release 2.2, and
+each pin takes two tracks of its layer.
+
+===== ============ ============== ======================== ======================
+Layer Pitch (um)   Pin step (um)  Slots in 14.445 um       Edge for 134 pins (um)
+===== ============ ============== ======================== ======================
+M3    0.036        0.072          200                      9.6
+M5    0.048        0.096          150                      12.9
+M7    0.064        0.128          112                      17.2
+===== ============ ============== ======================== ======================
+
+A lane's 134 pins take 29% of its 462 slots, or 51% of the 262 on M5 and M7, and
+M5 alone would hold a lane at 89%. The floorplan's rule of two slots a pin needs
+8.3 um a lane, which would allow a die down to 134 um wide. The left edge above
+the lookup stack shrinks from 53.5 to 32.5 um. ``prim_`` (130 pins) needs
+12.5 um of M4 in its 17.4 um, and ``csr_`` (106 pins) 10.2 um in the 13.1 um
+left under the corner avoidance. The ``l2_`` pins need 31.1 um of M4 in 84.5 um.
+Every side interface therefore still fits on one layer.
+
+Grid, bumps and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 2.2's. The table gives the flow's settings, by which release
+2.2 was built (the table in `Power grid and IR drop`_ shows earlier pitches for
+M5, M6 and M8).
+
+===== ========== ========== ============================== =======================================
+Layer Direction  Width (um) Pitch on each rail (um)        Where
+===== ========== ========== ============================== =======================================
+M1 M2 horizontal 0.018      0.54                           cell rails
+M5    vertical   0.12       5.4                            core, and a second set over the macros
+M5    vertical   0.12       1.08                           over the pending-queue macros
+M6    horizontal 0.288      5.4, and 2.7 over the          core
+                            pending-queue macros
+M7    vertical   0.544      10.8                           core
+M8    horizontal 2.0        6.0                            core
+M9    vertical   2 x 2.0    25, in every bump column       block supply pins
+===== ========== ========== ============================== =======================================
+
+The bump rule is unchanged. Pads of 16 um stand in rows 50 um apart, shared by
+both rails, and in columns 25 um apart, all centred on the die. The rails
+alternate along a row and swap from row to row, VDD at the bottom left. The die
+holds three rows and nine columns.
+
+================= ================================== ===== =====
+Row, die y (um)   Sites (x = 15.56 + 25 *k* um)      VDD   VSS
+================= ================================== ===== =====
+122.63            VDD at even *k*                    5     4
+72.63             VSS at even *k*                    4     5
+22.63             VDD at even *k*                    5     4
+total             27                                 14    13
+================= ================================== ===== =====
+
+Release 2.2 had 40 sites and 20 bumps a rail. The feed points are now 112 on VDD
+and 104 on VSS. Each rail still carries 172.7 mA at 1.0 GHz and 183.7 mA at
+1.1 GHz, so a bump carries 12.3 mA (VDD) or 13.3 mA (VSS) at 1.0 GHz and 13.1 or
+14.1 mA at 1.1 GHz, against 8.6 and 9.2 mA in release 2.2. The bottom and top
+bump rows now stand 21.5 um from the edges of the core, where release 2.2's
+stood 7.1 um from them.
+
+The drop is estimated as in `Derivation`_, as a sum of steps from the feed
+points down, but anchored on release 2.2's measured figures. Below M8 and inside
+the macro stacks nothing changes, so each region keeps release 2.2's drop there
+and takes the change that the new bump sites make above it. That change was
+computed with a resistive sheet model of each rail's straps (M6 and M8 across,
+M5, M7 and M9 up, about 0.4 ohm a square) on a 0.5 um mesh of both dies, with
+sign-off's feed points held at the supply. Run 27's power was placed macro by
+macro (4.8 mW a bank, 5.1 mW a return buffer, 3.8 mW a tag, 6.5 mW a
+pending-queue macro, 108.0 mW in all) and the cells' 12.9 mW over the free area,
+twice as dense in the lane band.
+
+=========================== ======================= ============ ================ ================
+Region, rail                Release 2.2, 1.0 /      Change       Release 3.0,     Release 3.0,
+                            1.1 GHz (mV)            (mV)         1.0 GHz          1.1 GHz
+                                                                 (estimate)       (estimate)
+=========================== ======================= ============ ================ ================
+pending queues, VSS         13.6 / 14.8, measured   +0.6 / +0.7  14.2 mV, 2.0%    15.5 mV, 2.2%
+pending queues, VDD         10.9 / 11.7, measured   -1.0 / -1.1  9.8 mV, 1.4%     10.6 mV, 1.5%
+bank rows, VSS, bottom edge 6.2 on run 07's layout, +0.2 / +0.2  6.4 mV, 0.9%     6.7 mV, 1.0%
+                            6.5 scaled
+return buffers, VDD         not reported            model        3.7 mV, 0.5%     3.9 mV, 0.6%
+lane band, VSS              not reported            model        6.5 mV, 0.9%     7.1 mV, 1.0%
+=========================== ======================= ============ ================ ================
+
+The two model rows add the model's drop above M8 (3.5 and 2.9 mV at 1.0 GHz) to
+the drop below it, about 0.2 mV for a return buffer, which draws half a bank's
+density, and the 3.6 mV of `Derivation`_ for the cells of the lane band. The
+worst point of the bank rows moves to their bottom edge, and the formula of
+`Derivation`_ gives the step there. The vertical straps of a rail over a 25 um
+column (about 0.06 ohm/um) collect about 180 uA/um from the bank rows and run
+21.5 um past the last bump, which drops 2.5 mV, against 0.3 mV over the 7.1 um
+of release 2.2. The model's 2.1 mV at that edge agrees.
+
+The worst drop stays on VSS at the pending-queue macros, 15.5 mV (2.2%) at
+1.1 GHz, 5.5 mV under the specification's 21 mV. The shrink moves it little,
+because the lost row and column fed the low-power logic that the shrink removes,
+and the bump lattice keeps its spacing around the dense macros. No change is
+needed for the estimate. If the routed figure comes near the limit, a fourth
+bump row is no option, since it needs a die 166 um tall. Reversing the rails'
+order (VSS at the bottom left) would give VSS 14 bumps and the site beside the
+pending queues, 1.9 mV less on VSS and 1.5 mV more on VDD there by the model,
+but it changes the shader core's bump plan. The block's own step is the further
+M7 strap over the pending-queue macros that run 07 in runs/ left open.
+
+Clock trees on the smaller die
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock pins stay at the middle of the bottom edge. The farthest core_clk
+sinks are still the lane output registers at the top corners, now about 143 um
+up and 115 um across from the root, against about 170 and 135 um. At the 55 ps
+per 100 um of buffered trunk of `Clock tree`_, the 47 um saved is about 26 ps.
+
+================================ ============== ==================== ===========
+Figure                           Release 2.2    Release 3.0          Limit
+                                 (run 27)       (estimate)
+================================ ============== ==================== ===========
+core_clk insertion               302.8 ps       about 275 ps         350 ps
+core_clk skew                    60.0 ps        about 60 ps          80 ps
+cfg_clk insertion                177.1 ps       about 165 ps         420 ps
+memory clock lead, return        40 ps          40 ps
+buffers and tags
+================================ ============== ==================== ===========
+
+The skew follows the tree's bound of 60 ps, which stays. The register file is
+about 25 um closer to the root than before. The memory clock leads are kept,
+40 ps for the return buffer and tag macros and none for the banks and pending
+queues, whose inputs pass through logic. The bank pairs keep their clock pins at
+the boundary between the rows, where one branch serves all 16 macros. The return
+buffers' clock pins face each other at the top of their channel, 17.3 um apart,
+so one memory clock buffer serves both. They lie about 210 um from the root and
+50 to 90 um from the beat registers that launch into them, and their branch must
+still arrive 40 ps ahead of those registers. The trunk to lanes 10 to 15 has no
+buffer sites over the return buffers and is expected to climb the right gap and
+the return buffer channel.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+The logic is the same, so the mix and the 24 clusters placed by cell count stay
+as in `Spare cells`_. The reach bound scales with the outline's linear size, to
+60 um x sqrt(33,572 / 43,918) = 52.5 um. The derivative uses 50 um, rounded
+down, so that no logic lies farther from a spare, in proportion to the die, than
+in release 2.1. Run 21's farthest distances in turn (106.6, 62.4 and 59.9 um)
+scale to 93.2, 54.6 and 52.4 um, all over 50 um, so three clusters are expected
+to be added for reach, and perhaps a fourth.
+
+=============================== ==========================================
+Figure                          Release 3.0 (estimate)
+=============================== ==========================================
+clusters                        27 or 28 (24 by cell count, 3 or 4 for reach)
+spare and tie cells             513 or 532
+cell area                       65.3 or 67.8 um2, 0.2% of the core
+=============================== ==========================================
+
+The spare stage stops when it needs more added clusters than its cap of four, so
+the derivative raises the cap to six.
+
+Routing demand
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, with 25% of every layer's tracks held back for the
+detailed router. The table weighs the nets that cross each narrow place against
+its tracks, at the pitches of the technology LEF less the power straps, which
+take about 7% of M5, 14% of M6, 12% of M7 and 13% of M2, and 15% more of M5 over
+the macros.
+
+=============================================== ============ ======== =======
+Place and cut                                   Nets         Usable   Share
+                                                (estimate)   tracks
+=============================================== ============ ======== =======
+bank channel, across (M3 M5 M7)                 405          543      75%
+return buffer channel at 17.28 um, across its   529          789      67%
+bottom (read data, address, enables, clock)
+the same at 11.88 um                            529          543      97%
+return buffer write data, up over return        256          787      33%
+buffer 1 (M5 M7)
+one lane's port wires (M3 M5 M7 across          134          660      20%
+14.445 um)
+west edge of the return buffers, full height    1,734        1,859    93%
+(M6 over macros, M2 M4 M6 in strip and band)
+=============================================== ============ ======== =======
+
+The last row is the block's congested place, at 93% (estimate). East of the
+return buffers' west edge everything is macro except the channels, the right
+gap, the strip and the lane band, so M6 is the only horizontal layer over most
+of it. Westward through that cut run the 512 read data of the return buffers,
+the 276 read, address and enable nets of bank channel 3 and about half those of
+channel 2, and the lane outputs of lanes 10 to 15, which stand over the return
+buffers. The band there (724 um2) holds their 785 output registers at about 40%,
+but it cannot also take their lane selects (about 58 um2 a lane, from the
+broadcast's synthesized logic), so the selects sit west of the return buffers
+and their outputs, 133 a lane, cross the cut. Below the return buffers the cut
+has 959 usable tracks for 928 nets, and above them 900 for 806.
+
+Total wire length is expected near 610,000 um (estimate). Release 2.2's
+683,378 um scaled by the linear size (0.873) gives 596,600 um, and the nets of
+the bank block do not shrink. The usable supply of M2 to M7 over the core is
+about 2.06 million um of track (M5 to M7 only over the macros), so the average
+use is about 30%, against 23% in release 2.2. The cut above, not the average, is
+the limit.
+
+The congested cut assumes that the router uses nearly every M6 track over the
+return buffers and the bank rows. If the first global route shows overflow
+there, the outline goes to *U* = 61% by the same formula, a core of 236.52 by
+147.96 um and a die of 238.68 by 150.12 um (35,831 um2, inside the slot), with
+the lane band 13.50 um tall. The return buffers stay where they are, and the
+4.86 um of extra height goes to the band above them. That band then holds the
+selects and output registers of lanes 10 to 15 at about 60%, mainly the 512 nets
+of the quarter bus cross above the return buffers, and the cut falls to about
+77% (estimate). The bump sites stay at 27, and the placed utilization falls to
+about 66%.
+
+Settings of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================== =================================================
+Setting                         Release 3.0
+=============================== =================================================
+target utilization              65%, the outline frozen at the first floorplan
+return buffers                  mirrored pair above the banks, flush right
+return buffer channel           17.28 um, with a soft blockage
+return buffer lower edge        rounded down to an M4 pin track
+spare reach                     50 um, at most 6 clusters added
+sign-off's IR feed points       112 VDD and 104 VSS, from the new die
+=============================== =================================================
+
+Every other setting is release 2.2's. The outline, macro places, halos, pin
+slots and bump sites are arithmetic on the LEF sizes and the flow's settings.
+The utilization, congestion, wire length, clock and spare figures are scaled
+from release 2.2. The IR figures rest on the specification's macro power and the
+memories' typical-only views, as release 2.2's did, and on a model of the grid
+above M8 that was checked against the formula of `Derivation`_ at one point
+only. Timing was not estimated beyond that bank read wire. The first
+floorplan, the first global route and the sign-off IR check on the routed layout
+replace these figures.

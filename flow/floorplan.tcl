@@ -194,6 +194,10 @@ foreach name $banks {
 if {$return_arrangement eq "pair"} {
   lassign $macro_row_halo halo_x halo_y
   set return_y [expr {$core_uy - $lane_band_height - $halo_y - $return_height}]
+  # Down to the nearest M4 pin track, since a raise would put the halo into the lane band.
+  set return_dbu [ord::microns_to_dbu $return_y]
+  set return_miss [expr {($return_dbu + [m4_pin_offset $return_master] - $m4_offset) % $m4_pitch}]
+  set return_y [ord::dbu_to_microns [expr {$return_dbu - $return_miss}]]
   if {$return_y < $bank_top + 2 * $halo_y} {
     error [format "return buffers at y %.2f overlap the halo of the bank rows (top %.2f)" $return_y $bank_top]
   }
