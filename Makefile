@@ -161,9 +161,9 @@ sim: tb-fourstate
 
 # continuous integration
 CI_STEPS := ci-signoff tb-assert-cases tb-random-start design-files kit-test synth $(PLACE_TARGET) equivalence early $(LAYOUT_CHECK_TARGET) floorplan-check-bad \
-  compact-layout compact-floorplan-check
-.PHONY: compact-layout compact-floorplan-check
-compact-layout compact-floorplan-check: compact-%:
+  compact-layout compact-floorplan-check compact-floorplan-check-bad
+.PHONY: compact-layout compact-floorplan-check compact-floorplan-check-bad
+compact-layout compact-floorplan-check compact-floorplan-check-bad: compact-%:
 	$(MAKE) --no-print-directory VARIANT=compact $*
 .PHONY: ci-signoff
 ci-signoff:

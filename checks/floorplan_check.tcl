@@ -88,6 +88,15 @@ expect {abs($utilization - $planned_utilization) < 0.05} \
 set aspect [expr {$core_width / $core_height}]
 expect {$aspect > 1.5 && $aspect < 1.7} [format "core aspect %.2f, long edges top and bottom" $aspect]
 expect {[$core dx] == [lindex $die_size 0] - 2 * [ord::microns_to_dbu $core_margin]} "placed and floorplan outlines agree"
+if {[llength $frozen_core_size] == 2} {
+  lassign $frozen_core_size frozen_width frozen_height
+  expect {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001} \
+    [format "core at the frozen outline %.2f x %.2f um" $frozen_width $frozen_height]
+} else {
+  fail "the settings freeze no outline"
+}
+set die_area [expr {[um [lindex $die_size 0]] * [um [lindex $die_size 1]]}]
+expect {$die_area <= $die_area_limit} [format "die within the slot, %.1f of at most %g um2" $die_area $die_area_limit]
 
 # macros
 set macros {}
@@ -157,11 +166,11 @@ if {$return_arrangement eq "stack"} {
   foreach inst [insts_of $bank_master] {
     set bank_top [expr {max($bank_top, [[$inst getBBox] yMax])}]
   }
-  lassign $pair left right
-  if {[llength $pair] != 2 || [[$right getBBox] xMax] != [$core xMax] || [pin_side $left] ne "right" ||
-      [pin_side $right] ne "left" || [[$left getBBox] yMin] != [[$right getBBox] yMin] ||
-      [[$left getBBox] yMin] < $bank_top ||
-      abs(([[$right getBBox] xMin] - [[$left getBBox] xMax]) - [ord::microns_to_dbu $return_channel]) > [ord::microns_to_dbu 0.01]} {
+  lassign $pair pair_left pair_right
+  if {[llength $pair] != 2 || [[$pair_right getBBox] xMax] != [$core xMax] || [pin_side $pair_left] ne "right" ||
+      [pin_side $pair_right] ne "left" || [[$pair_left getBBox] yMin] != [[$pair_right getBBox] yMin] ||
+      [[$pair_left getBBox] yMin] < $bank_top ||
+      abs(([[$pair_right getBBox] xMin] - [[$pair_left getBBox] xMax]) - [ord::microns_to_dbu $return_channel]) > [ord::microns_to_dbu 0.01]} {
     set return_ok 0
   }
   expect {$return_ok} "return buffer macros a mirrored pair above the banks, flush right, pins facing a [format %.2f $return_channel] um channel"
@@ -232,12 +241,12 @@ dict for {row insts} $bank_rows {
 expect {$pairs_ok} "bank macros in mirrored pairs around a [format %.2f $bank_channel] um pin channel"
 expect {$channels_blocked} "placement blockage over every bank channel"
 if {$return_arrangement eq "pair" && [llength $pair] == 2} {
-  set gap_x0 [[$left getBBox] xMax]
-  set gap_x1 [[$right getBBox] xMin]
+  set gap_x0 [[$pair_left getBBox] xMax]
+  set gap_x1 [[$pair_right getBBox] xMin]
   set covered 0
   foreach box $blockages {
-    if {[$box xMin] <= $gap_x0 && [$box xMax] >= $gap_x1 && [$box yMin] <= [[$left getBBox] yMin] &&
-        [$box yMax] >= [[$left getBBox] yMax]} {
+    if {[$box xMin] <= $gap_x0 && [$box xMax] >= $gap_x1 && [$box yMin] <= [[$pair_left getBBox] yMin] &&
+        [$box yMax] >= [[$pair_left getBBox] yMax]} {
       set covered 1
     }
   }
@@ -260,6 +269,16 @@ foreach row [$block getRows] {
   }
 }
 expect {$intruding == 0} "no row within the macro halo ($intruding rows)"
+
+# the lane band and its halo clear of macros
+set band_bottom [expr {[$core yMax] - [ord::microns_to_dbu [lindex $macro_row_halo 1]] - [ord::microns_to_dbu $lane_band_height]}]
+set in_band {}
+foreach inst [concat {*}[dict values $macros]] {
+  if {[[$inst getBBox] yMax] > $band_bottom} {
+    lappend in_band [$inst getName]
+  }
+}
+expect {[llength $in_band] == 0} "lane band clear of macros [lrange $in_band 0 3]"
 
 # pins by interface and edge
 set die [$block getDieArea]

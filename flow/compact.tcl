@@ -2,16 +2,26 @@
 # Only what differs from the full-size settings stands here.
 
 # floorplan
-set target_utilization 0.65
-set planned_utilization 0.65
-set frozen_core_size {}
+# At 65% the cut west of the return buffers ran 35% over its tracks in global routing
+# (attempt 1), so the outline takes the plan's fallback.
+set target_utilization 0.62
+set planned_utilization 0.62
+# frozen at attempt 2's floorplan, from 6,000.3 um2 of cells at 62%
+set frozen_core_size {236.52 147.96}
+set die_area_limit 36000
 
 # macros
-# The return buffers' 785 channel nets need more tracks than a bank channel has.
+# The return buffers' 785 channel nets need more tracks than a bank channel has. The pair
+# stands just over the bank rows, so that the height above it goes to the lanes over it.
 set return_arrangement pair
 set return_channel 17.28
+set return_bank_gap 2.16
 
 # spares
 # The logic is the same, so the cluster count stays. The reach bound shrinks with the outline.
 set spare_reach 50
 set spare_reach_clusters 6
+
+# pictures
+# at the scale of release 2.2's final picture, 264.06 um over 1,000 pixels
+set picture_resolution 0.26406

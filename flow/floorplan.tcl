@@ -193,23 +193,28 @@ foreach name $banks {
 # right, under the lane band, and the AXI4 pins take the right edge below them.
 if {$return_arrangement eq "pair"} {
   lassign $macro_row_halo halo_x halo_y
-  set return_y [expr {$core_uy - $lane_band_height - $halo_y - $return_height}]
-  # Down to the nearest M4 pin track, since a raise would put the halo into the lane band.
-  set return_dbu [ord::microns_to_dbu $return_y]
-  set return_miss [expr {($return_dbu + [m4_pin_offset $return_master] - $m4_offset) % $m4_pitch}]
-  set return_y [ord::dbu_to_microns [expr {$return_dbu - $return_miss}]]
+  # Under the lane band, down to the nearest M4 pin track, since a raise would put the
+  # halo into the band. A gap over the banks, when set, puts them lower.
+  if {$return_bank_gap ne ""} {
+    set return_y [expr {$bank_top + $return_bank_gap}]
+  } else {
+    set return_y [expr {$core_uy - $lane_band_height - $halo_y - $return_height}]
+    set return_dbu [ord::microns_to_dbu $return_y]
+    set return_miss [expr {($return_dbu + [m4_pin_offset $return_master] - $m4_offset) % $m4_pitch}]
+    set return_y [ord::dbu_to_microns [expr {$return_dbu - $return_miss}]]
+  }
   if {$return_y < $bank_top + 2 * $halo_y} {
     error [format "return buffers at y %.2f overlap the halo of the bank rows (top %.2f)" $return_y $bank_top]
   }
-  set channel_x [expr {$core_ux - $return_width - $return_channel}]
-  put_macro [lindex $returns 0] [expr {$channel_x - $return_width}] $return_y MY
-  put_macro [lindex $returns 1] [expr {$channel_x + $return_channel}] $return_y R0
+  set return_channel_x [expr {$core_ux - $return_width - $return_channel}]
+  set return_y [put_macro [lindex $returns 0] [expr {$return_channel_x - $return_width}] $return_y MY]
+  put_macro [lindex $returns 1] [expr {$return_channel_x + $return_channel}] $return_y R0
   set return_bottom $return_y
   foreach name $returns {
     set return_bottom [expr {min($return_bottom, [ord::dbu_to_microns [[[$block findInst $name] getBBox] yMin]])}]
   }
   puts [format "return buffers: pair at y %.2f, channel %.2f um at x %.2f, %.2f um above the banks" \
-    $return_bottom $return_channel $channel_x [expr {$return_bottom - $bank_top}]]
+    $return_bottom $return_channel $return_channel_x [expr {$return_bottom - $bank_top}]]
 }
 
 # rows and taps
@@ -228,8 +233,8 @@ foreach channel_x $bank_channels {
 if {$return_arrangement eq "pair"} {
   set return_top [expr {$return_bottom + $return_height}]
   set blockage [odb::dbBlockage_create $block \
-    [ord::microns_to_dbu $channel_x] [ord::microns_to_dbu $return_bottom] \
-    [ord::microns_to_dbu [expr {$channel_x + $return_channel}]] [ord::microns_to_dbu $return_top]]
+    [ord::microns_to_dbu $return_channel_x] [ord::microns_to_dbu $return_bottom] \
+    [ord::microns_to_dbu [expr {$return_channel_x + $return_channel}]] [ord::microns_to_dbu $return_top]]
   $blockage setSoft
 }
 

@@ -202,6 +202,13 @@ FLOORPLAN_BAD_CASES = \
   broken_chain.def:"chains from scan_in" \
   floorplan_bad_layers.tcl:"routing ends at M7" \
   floorplan_bad_utilization.tcl:"settings aim at"
+# the compact derivative's own: its return buffer pair and its frozen outline in its slot
+ifeq ($(LAYOUT_VARIANT),compact)
+FLOORPLAN_BAD_CASES += raised_return.def:"lane band clear of macros" \
+  shifted_return_blockage.def:"placement blockage over the return buffer channel" \
+  floorplan_bad_outline.tcl:"core at the frozen outline" \
+  floorplan_bad_slot.tcl:"die within the slot"
+endif
 
 floorplan-check-bad: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/1_floorplan.odb
 	python3 tests/cases/floorplan_bad_inputs.py $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/bad_inputs

@@ -27,7 +27,9 @@ foreach {control visible} {
 }
 # the size in pixels is given by the width if asked, else by the height
 set die [[ord::get_db_block] getDieArea]
-if {[env_or PICTURE_WIDTH ""] ne ""} {
+if {[info exists picture_resolution]} {
+  set resolution $picture_resolution
+} elseif {[env_or PICTURE_WIDTH ""] ne ""} {
   set resolution [expr {[ord::dbu_to_microns [$die dx]] / $::env(PICTURE_WIDTH)}]
 } else {
   set resolution [expr {[ord::dbu_to_microns [$die dy]] / [env_or PICTURE_HEIGHT 900]}]

@@ -42,6 +42,7 @@ set planned_utilization 0.50
 set aspect_ratio 1.6
 # the outline is frozen with the RTL: {width height} of the core in um
 set frozen_core_size {261.90 164.16}
+set die_area_limit 43920
 set core_margin 1.08
 set site asap7sc7p5t
 set outline_grid 0.540
@@ -63,6 +64,7 @@ set macro_stack_spacing 0.072
 # return buffers stacked flush right from the bottom, or a mirrored pair above the banks
 set return_arrangement stack
 set return_channel 11.88
+set return_bank_gap ""
 
 # pins
 set lane_count 16

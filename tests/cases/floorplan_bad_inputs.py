@@ -46,10 +46,53 @@ def broken_chain(lines):
     raise SystemExit("no scan input in the DEF's nets")
 
 
+def raised_return(lines):
+    """Both return buffer macros raised by 10 um, into the lane band of the compact floorplan."""
+    units = None
+    moved = 0
+    for index, line in enumerate(lines):
+        unit = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+        if unit:
+            units = int(unit.group(1))
+        match = re.match(r"(\s*- \S+ fakeram7_64x256 \+ (?:FIXED|PLACED|FIRM) \( -?\d+ )(-?\d+)( \).*)", line)
+        if match and units:
+            lines[index] = match.group(1) + str(int(match.group(2)) + 10 * units) + match.group(3) + "\n"
+            moved += 1
+    if moved != 2:
+        raise SystemExit("no two return buffer macros in the DEF")
+    return lines
+
+
+def shifted_return_blockage(lines):
+    """The blockage of the return buffer channel, the highest one, moved 5.37 um right."""
+    units = None
+    best = None
+    for index, line in enumerate(lines):
+        unit = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+        if unit:
+            units = int(unit.group(1))
+        match = re.match(r"(\s*- PLACEMENT \+ SOFT RECT \( )(-?\d+) (-?\d+)( \) \( )(-?\d+) (-?\d+)( \).*)", line)
+        if match and (best is None or int(match.group(3)) > best[1]):
+            best = (index, int(match.group(3)), match)
+    if best is None or not units or best[1] <= 1080:
+        raise SystemExit("no return buffer channel blockage in the DEF")
+    index, _, match = best
+    shift = round(5.37 * units)
+    lines[index] = (match.group(1) + f"{int(match.group(2)) + shift} {match.group(3)}" + match.group(4)
+                    + f"{int(match.group(5)) + shift} {match.group(6)}" + match.group(7) + "\n")
+    return lines
+
+
 CASES = {
     "rotated_macro": rotated_macro,
     "swapped_lanes": swapped_lanes,
     "broken_chain": broken_chain,
+    "raised_return": raised_return,
+}
+
+# cases that only a floorplan with the return buffer pair has
+PAIR_CASES = {
+    "shifted_return_blockage": shifted_return_blockage,
 }
 
 
@@ -59,7 +102,11 @@ def main():
     source = Path(sys.argv[1]).read_text().splitlines(keepends=True)
     output = Path(sys.argv[2])
     output.mkdir(parents=True, exist_ok=True)
-    for name, mutate in CASES.items():
+    cases = dict(CASES)
+    if sum("fakeram7_64x256" in line and "FIXED" in line for line in source) == 2 and \
+            any(re.match(r"\s*- PLACEMENT \+ SOFT RECT \( -?\d+ (?!1080 )", line) for line in source):
+        cases.update(PAIR_CASES)
+    for name, mutate in cases.items():
         (output / f"{name}.def").write_text("".join(mutate(list(source))))
         print(output / f"{name}.def")
 

@@ -1,0 +1,1 @@
+set die_area_limit 30000
