@@ -17,6 +17,12 @@ set return_arrangement pair
 set return_channel 17.28
 set return_bank_gap 2.16
 
+# timing repair after the tree
+# Sign-off read the slice's input hold 2.7 ps below the router's timer, which the ECO had
+# left at +2.3 ps without a repair, since no endpoint missed (run 31).
+set eco_hold_margin 6
+set eco_hold_trigger 6.0
+
 # spares
 # The logic is the same, so the cluster count stays. The reach bound shrinks with the outline.
 set spare_reach 50

@@ -35,7 +35,9 @@ set before [violations]
 puts "eco: before repair $before"
 stage_summary eco_before
 
-if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
+set worst_hold [worst_slack -min]
+puts [format "eco: worst hold %.1f ps, repaired below %.1f ps" $worst_hold $eco_hold_trigger]
+if {[tcl::mathop::+ {*}[dict values $before]] == 0 && $worst_hold >= $eco_hold_trigger} {
   puts "eco: nothing to repair, the routed design is kept as it is"
 } else {
   set old [snapshot]

@@ -195,6 +195,8 @@ set port_register_share 0.5
 set setup_margin 0
 set hold_margin 15
 set eco_hold_margin 3
+# The ECO runs when an endpoint misses, or when hold is shorter than this (ps).
+set eco_hold_trigger 0.0
 
 # hand-off views: the timing abstract is made with scan_en free, so that it serves both modes
 set model_sdc [env_or MODEL_SDC constraints/flow.sdc]
@@ -210,6 +212,13 @@ set cfg_chain 15
 set scan_exclude_patterns {*u_core_reset_sync* *u_cfg_reset_sync*}
 set scan_bands_per_chain 4
 set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# A derivative layout takes its own settings over these, from flow/VARIANT.tcl, ahead of
+# the router's options, which take some of them.
+set layout_variant [env_or LAYOUT_VARIANT ""]
+if {$layout_variant ne ""} {
+  source [file join [file dirname [info script]] $layout_variant.tcl]
+}
 
 # Options of the router beyond OpenROAD's come from tools/, by command.
 set router_options {}
@@ -442,10 +451,4 @@ proc check_constraints {} {
     puts [join $kept "\n"]
     error "check_setup finds gaps in the constraints"
   }
-}
-
-# A derivative layout takes its own settings over these, from flow/VARIANT.tcl.
-set layout_variant [env_or LAYOUT_VARIANT ""]
-if {$layout_variant ne ""} {
-  source [file join [file dirname [info script]] $layout_variant.tcl]
 }
