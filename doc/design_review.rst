@@ -414,3 +414,189 @@ both and reopens the input. ``prim_ready`` falls after E2 and, after a clear,
 rises in the clock after the flag clears. A read of ``L2_ERROR_INFO`` returns
 the value before or after an update, never a mixture, because the record and
 the flag change in one clock and the read takes them as held values.
+
+Review of the compact derivative
+--------------------------------
+
+Release 3.0 puts release 2.2's netlist on a die for a slot of at most
+36,000 um2. This review read the section Compact derivative of *Moth-PBC design
+plan* with the sections it builds on, the derivative's settings over the
+full-size ones, the floorplan, power grid, spare and clock tree stages and the
+floorplan and utilization checks as they stand at fb37d06, and runs 07, 19 and
+27 in runs/. The first placement of the derivative was read from its DEF (die
+233.28 by 146.88 um) and its picture. While it was read, the stage logs in its
+folder were being rewritten by a later run of the derivative at 62% (die 238.68
+by 150.12 um), and the figures of D7 come from that run. No tool was run by
+this review. The other figures were computed from the DEF, the LEF sizes and
+the settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - In the pair branch of ``flow/floorplan.tcl`` the loop that draws the
+       bank channels' blockages leaves ``channel_x`` at the last bank channel
+       (187.04 um), and the return buffer channel's blockage is drawn from
+       there. On the first placement it covers 187.04 to 204.32 um, 5.37 um of
+       it over return buffer 1, while the channel runs from 181.67 to
+       198.95 um. The 3.21 um of rows left open at the channel's west side hold
+       818 cells at 46% density, 797 broadcast cells (lane selects) lie in the
+       channel whose tracks the plan gives to the buffers' own 785 nets, and
+       three spare clusters (c16, c27, c28) follow them there. The floorplan
+       check rejects this layout at "placement blockage over the return buffer
+       channel", so the derivative's floorplan check in CI fails.
+     - serious
+     - The pair branch keeps the channel's edge in a variable of its own and
+       draws the blockage between the facing edges of the two placed macros.
+     - ``make VARIANT=compact floorplan-check`` (in CI): attempt 2's placed
+       DEF fails it at that line, attempt 3 passes (runs 30 and 31 in runs/),
+       and the bad input ``shifted_return_blockage.def`` of
+       ``floorplan-check-bad`` fails it. The channel density was not
+       measured
+   * - D2
+     - The plan sizes the derivative from 5,648.9 um2 of cells in the Liberty
+       views, but the floorplan measures LEF sizes, 6,000.3 um2, so the die is
+       233.28 by 146.88 um (34,264 um2) and not 231.12 by 145.26 um. Every
+       figure computed from the outline moves. A lane gets 14.58 um, each bank
+       gap 16.56 um, the return buffers stand at (148.42, 89.256) um, and the
+       strip under them is 4.10 um tall and holds six rows (534 cells at 39%)
+       where the plan has an empty 2.47 um strip for routes only. Bank channel
+       3 lies wholly under the return buffer channel, and the bump rows stand
+       22.36 um from the core edges, which makes the step at the bank rows'
+       bottom edge 2.70 mV. The fallback is one point off: at *U* = 61% the
+       flow's own area gives a core of 238.68 by 149.58 um and a die of 240.84
+       by 151.74 um (36,545 um2), over the slot. The outline that the plan
+       quotes for 61% needs *U* = 62%.
+     - serious
+     - The derivative's figures are derived again from the LEF area and the
+       first floorplan's core of 231.12 by 144.72 um, the bump sites (x =
+       16.64 + 25\ *k* um, y = 23.44, 73.44 and 123.44 um), the IR model and
+       the routing demand included. The fallback becomes *U* = 62%, with the
+       lane band's height chosen for that outline.
+     - Run 28 in runs/ (the plan against the first floorplan), run 29 (the
+       fallback taken at 62%), sign-off ``ir`` on the routed layout (run 32).
+       The plan's section keeps its estimates and points to these runs
+   * - D3
+     - ``flow/compact.tcl`` leaves ``frozen_core_size`` empty, so every build
+       derives the outline again, although the plan's settings table says it
+       is frozen at the first floorplan. With 100 um2 more of cells
+       (6,100.3 um2) the core becomes 231.66 by 145.26 um, and the bump sites,
+       the M9 straps, the feed points and the LEF handed to the shader core
+       move with it. The floorplan check would not notice. It holds the
+       floorplan's utilization within 5 points of the plan and the aspect
+       between 1.5 and 1.7, and compares the outline with neither the frozen
+       size nor the slot. A frozen core of 239.22 by 149.58 um reads 60.5% and
+       passes, with a die of 241.38 by 151.74 um (36,627 um2) that does not
+       fit the slot. The feed points that the derivative's sign-off
+       configuration includes (``signoff/power-compact.toml``) are not yet
+       committed.
+     - serious
+     - The derivative is frozen at ``frozen_core_size {231.12 144.72}``. The
+       floorplan check compares the core with the frozen size exactly and the
+       die with a slot setting of 36,000 um2 in ``flow/compact.tcl``. The feed
+       points are written from the frozen outline (112 on VDD, 104 on VSS) and
+       committed.
+     - Frozen at attempt 2's outline, 236.52 by 147.96 um. The bad inputs
+       ``floorplan_bad_outline.tcl`` (the 239.22 by 149.58 um core) and
+       ``floorplan_bad_slot.tcl`` of the derivative's ``floorplan-check-bad``
+       fail on the outline and the slot, and ``make signoff`` runs
+       ``power-sources-check`` on ``signoff/power-compact.toml``
+   * - D4
+     - The pair branch of the floorplan check tests flush right, pin sides, a
+       common lower edge at or above the bank rows and the channel width. Its
+       halo test reads rows that the floorplan stage cut around every macro
+       with that same halo, so a pair placed flush with the core top (the lane
+       band's height set to 0, for example) passes every line, although the
+       output registers of lanes 10 to 15 then have no rows under their pins.
+       None of the derivative's lines has been run on a bad input, because the
+       bad inputs are made only from the full-size layout.
+     - serious
+     - The check requires ``lane_band_height`` of rows between the pair's top
+       halo and the core top across the full width. The derivative gets bad
+       inputs of its own: the pair moved up by 8.64 um, the channel blockage
+       of D1 and the outline of D3.
+     - The check's line "lane band clear of macros" and the bad input
+       ``raised_return.def`` (the pair 10 um higher), in
+       ``make VARIANT=compact floorplan-check-bad``, a step of CI
+   * - D5
+     - The spare stage moves each cluster centre to the nearest bin with cells
+       and adds reach clusters at the farthest bin, blockages or not. On the
+       first placement 7 of the 29 clusters stand in channels: c02, c07, c08
+       and c04 in bank channels 0 to 3, and c16, c27 and c28 in the return
+       buffer channel, c27 and c28 at its top beside the buffers' clock and
+       enable pins, where the memory clock buffer is placed. Their 133 cells
+       take room that the channels keep for hold buffers. The stage also added
+       5 clusters for reach against the plan's 3 or 4 (551 spare and tie cells
+       against 513 or 532), one under the cap of 6.
+     - minor
+     - Bins inside a placement blockage are left out when centres move and
+       when clusters are added for reach, while their cells still count for
+       reach. The plan takes the first placement's cluster count.
+     - The spare stage's report on the derivative, with no centre inside a
+       blockage and the count within the cap (proposed)
+   * - D6
+     - The 50 um bound is applied to the centres of 2.16 um bins before
+       legalization. The spare check prints the farthest logic cell from each
+       master on the final layout but fails on no distance, and release 2.1
+       passed with 63.3 um (``AOI21x1``) against its 60 um bound. The plan's
+       claim that no logic lies farther than 50 um from a spare is therefore
+       held by nothing. The first placement reads 46.3 to 48.5 um.
+     - minor
+     - The spare check fails when a master's reach on the final layout exceeds
+       ``spare_reach`` by more than the legalization allows (the bin's 2.16 um
+       and half the 3.24 um cluster row, 3.8 um).
+     - ``check_spares`` on the derivative's final layout, and a bad input with
+       one cluster removed (proposed)
+   * - D7
+     - The plan estimates about 275 ps of core_clk insertion from the 47 um of
+       shorter trunk alone. The tree has 7 to 8 levels over 10,665 sinks with
+       the clock gates at its branch roots, and the later run at 62% reads
+       262.9 to 320.5 ps at SS after the tree, on placement estimates and with
+       the memories joined. That is above release 2.2's routed 302.8 ps, not
+       below it, and leaves about 30 ps to the limit of 350 ps before
+       extraction. The memory clock lead held in that run (tags and return
+       buffers at 262.9 to 266.4 ps against targets of 261.2 and 264.0 ps).
+     - minor
+     - The plan's clock table takes the first tree's figures, and the latest
+       arrival is read at every stage after the tree.
+     - ``check_clock_tree`` on the derivative's final layout, and the arrival
+       line of each stage summary (proposed)
+   * - D8
+     - The plan puts about 600 um2 of logic in the gap right of the bank rows.
+       On the first placement the gap's 14.36 um of rows hold 833.6 um2 of
+       cells at 67%, above the placement density of 0.60, and the left gap
+       holds 692.4 um2, also at 67%. The hold buffers behind ``l2_rdata``,
+       which repair adds there after global routing (901 in release 2.0,
+       run 22 in runs/), come on top.
+     - minor
+     - The plan's region estimates are replaced by the first placement's, and
+       the density of both gaps is reported after the hold repair. If the right
+       gap passes about 80%, the fallback outline of D2 is taken.
+     - The density of the two gaps on the derivative's global-route database
+       (proposed)
+
+Cases that held: each lane gets 466 pin places in 14.58 um for its 134 pins, and
+the side interfaces fit on M4 in their ranges (``prim_`` 12.5 um in 18.3 um,
+``csr_`` 10.2 um in 13.8 um, ``l2_`` 31.1 um in 86.2 um). The die holds 27 bump
+sites, 14 on VDD and 13 on VSS, each over two M9 straps of its net. The return
+buffers' lower edge lies on an M4 pin track at 89.256 um with their top halo
+0.024 um under the lane band. Without the pair the core would leave 33.12 um
+beside the bank rows, 0.13 um short of one return buffer, so the pair
+arrangement is still needed. The first placement's utilization is 68.7%, under
+the check's 75%, and the plan's arithmetic on its own inputs (outline, bump
+currents, channel tracks, spare reach scaling) was found correct.
+
+Every serious finding was fixed before the release layout. D1, D3 and D4 are
+covered by the derivative's floorplan check and its bad inputs, which CI runs
+on the derivative's placement. D2 was met by taking the plan's fallback at 62%,
+the figure that gives the quoted outline with the floorplan's own cell area.
+The minor findings were not acted on and stay open: spare clusters may stand in
+channels (D5), the spare check reports reach but fails on no distance (D6), the
+plan's clock and gap estimates are replaced by the runs' figures (D7, D8), and
+the gaps' density after hold repair was not measured.

@@ -10,6 +10,50 @@ die edge. The port protocols are specified in *Moth-PBC interface*, and the
 layout in *Moth-PBC design plan*. These notes cover what the shader core must
 provide around the block.
 
+Compact derivative
+------------------
+
+Release 3.0 is the same block on a smaller outline, for a slot of at most
+36,000 um2, and release 2.2 stays the full-size product. Both are built from
+the same RTL and netlist, so the ports, the function, the register map
+(``ID`` reads ``0x4D50_0210`` in both), the clocks, resets, port budgets and
+scan chains are the same, and everything below that does not name the
+derivative holds for both. What changes for an integrator is the layout.
+
+================================ =============================== ===============================
+Item                             Release 2.2                     Release 3.0
+================================ =============================== ===============================
+die                              264.06 x 166.32 um, 43,918 um2  238.68 x 150.12 um, 35,831 um2
+core                             261.90 x 164.16 um              236.52 x 147.96 um
+lane segment of the top edge     16.50 um                        14.92 um
+``prim_`` on the left edge       above the memory stack          112.8 to 132.8 um from the bottom
+``csr_`` on the left edge        upper part of the edge          132.9 to 148.0 um
+``l2_`` on the right edge        above the return buffers        2.1 to 86.3 um, below the
+                                                                 return buffers
+bump sites, VDD / VSS            40, 20 / 20                     27, 14 / 13
+LEF                              ``views/moth_pbc.lef``          ``views/compact/moth_pbc.lef``
+timing abstracts                 ``views/moth_pbc*_ss.lib``,     ``views/compact/moth_pbc*_ss.lib``,
+                                 ``_ff.lib``                     ``_ff.lib``
+spare list                       ``views/moth_pbc_spares.csv``   ``views/compact/moth_pbc_spares.csv``
+================================ =============================== ===============================
+
+The pins keep their edges, layers and the lane order, and the clocks, resets
+and scan pins stay at the middle of the bottom edge. Pin positions within each
+group come from the pin placer, so the derivative's LEF is the only source for
+them. The return buffers stand above the bank rows at the top right, which
+moves the ``l2_`` pins into the lower part of the right edge. The same power
+(about 121 mW at 1.0 GHz and 129 mW at 1.1 GHz, estimates) is drawn over 18%
+less area, so the block's mean power density rises from about 2.8 to
+3.4 W/mm2, and each bump carries about half as much current again. The
+derivative's own IR analysis uses its 27 bump sites (``signoff/power-compact.toml``);
+a different bump plan needs that analysis rerun. The timing abstracts of the
+derivative differ from release 2.2's, since the layout is new, and the
+derivative's clock insertion and port timing are given in the README's target
+table of release 3.0. The derivative is built with ``make VARIANT=compact``
+into ``build/compact`` (``make VARIANT=compact handoff`` for its hand-off
+views), and a later metal-only change of it starts from the commit and final
+DEF checksum in ``eco/base-3.0.txt``.
+
 Clocks
 ------
 

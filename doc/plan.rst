@@ -866,6 +866,15 @@ pitches of the technology LEF, the flow's settings and release 2.2's measured
 figures (run 27 in runs/), and the IR figures also from a resistive model of the
 grid. Every one of them is an estimate until the first layout.
 
+The layouts that followed replace them (runs 28 to 32 in runs/). The floorplan
+measures 6,000.3 um2 of cells from the LEF sizes, not the 5,648.9 um2 used
+below, so the outline at 65% came out at a die of 233.28 by 146.88 um, and its
+global route overflowed at the cut that `Routing demand`_ names (run 29). The
+derivative is built on the fallback outline of that section, which the
+floorplan's own cell area gives at 62%: a core of 236.52 by 147.96 um and a die
+of 238.68 by 150.12 um (35,831 um2), with the return buffers just over the bank
+rows. The settings table at the end of the section gives the settings as built.
+
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1250,11 +1259,14 @@ Settings of the derivative
 =============================== =================================================
 Setting                         Release 3.0
 =============================== =================================================
-target utilization              65%, the outline frozen at the first floorplan
-return buffers                  mirrored pair above the banks, flush right
+target utilization              62%, the outline frozen at 236.52 x 147.96 um
+die area bound                  36,000 um2, held by the floorplan check
+return buffers                  mirrored pair above the banks, flush right,
+                                2.16 um over the bank rows
 return buffer channel           17.28 um, with a soft blockage
-return buffer lower edge        rounded down to an M4 pin track
 spare reach                     50 um, at most 6 clusters added
+ECO hold repair                 to 6 ps, also when no endpoint misses but one
+                                is under 6 ps
 sign-off's IR feed points       112 VDD and 104 VSS, from the new die
 =============================== =================================================
 
