@@ -38,12 +38,15 @@ SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
 # A derivative is a set of settings over the full-size flow, chosen with VARIANT (flow/VARIANT.tcl).
 # It builds in build/VARIANT and keeps its views in views/VARIANT. VARIANT=compact is release 3.0.
 VARIANT ?=
+# A parent make exports the full-size folders, so a variant's own replace them unless they
+# are given on the command line.
+variant_folder = $(if $(filter undefined environment,$(origin $(1))),$(eval $(1) := $(VARIANT_BUILD)/$(2)))
 ifneq ($(VARIANT),)
 VARIANT_BUILD := $(BUILD)/$(VARIANT)
-LAYOUT_DIR ?= $(VARIANT_BUILD)/layout
-STAMP_DIR ?= $(VARIANT_BUILD)/stamps
-HANDOFF_DIR ?= $(VARIANT_BUILD)/handoff
-CHECK_BUILD ?= $(VARIANT_BUILD)/checks
+$(call variant_folder,LAYOUT_DIR,layout)
+$(call variant_folder,STAMP_DIR,stamps)
+$(call variant_folder,HANDOFF_DIR,handoff)
+$(call variant_folder,CHECK_BUILD,checks)
 endif
 VIEWS_DIR := views$(VARIANT:%=/%)
 LAYOUT_VARIANT := $(VARIANT)
