@@ -40,9 +40,13 @@ registers::
 The port's minimum delay of 0 counts from the clock of the register nearest
 the mean (159.9 ps at FF), while the slice's beat register is clocked at
 216.5 ps, behind the slice's own clock gate, a second gate from synthesis and
-two buffers. The ECO had repaired the path to +2.3 ps on the router's timer,
-against its margin of 3 ps, and sign-off read 2.7 ps less. The derivative's
-ECO now repairs hold to 6 ps (``eco_hold_margin``).
+two buffers. The ECO stage left the path at +2.3 ps on the router's timer,
+because it repairs only when an endpoint misses, and sign-off read 2.7 ps
+less. In 3477462 the ECO also repairs when hold is under ``eco_hold_trigger``
+(0 ps in the full size, so its layouts do not move), and the derivative repairs
+to 6 ps (``eco_hold_margin`` and ``eco_hold_trigger``). The rebuilt layout
+reads +6.6 ps on the router's timer and +3.8 ps in sign-off's ``slack`` group
+(run with ``--only slack`` on the same DEF), and is the release layout (run 32).
 
 The abstracts miss for the same reason. Their clock insertion runs from the
 earliest sink to the latest, and the outside registers' late arrival follows
@@ -62,3 +66,8 @@ for the seven candidates, all later than its own feed, and was not kept. The
 lateness is inside the slice's gated subtree, in the right gap beside the bank
 rows, not in the tap. Release 2.2 has the same structure (306.5 ps against
 292.3 ps) on a die where it stays under the mean register's late arrival.
+
+The abstracts were not fixed. A tighter skew bound for the tree (40 ps, in a
+copy of the tree) left the final DEF unchanged, since the tree before the
+gates and memories are joined already has 22.6 ps of skew. The abstracts'
+tolerance stays open for release 3.0 (README, Status).

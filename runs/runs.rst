@@ -7,7 +7,9 @@ slack at the slow corner (SS), hold the worst slack at the slow and the fast cor
 through the clock tree, global routes at global route, extraction from detailed
 route on. Overflow counts gcell edges over the adjusted capacity of global
 routing, and DRC the markers the router leaves. Cells are standard cells without
-taps and fillers. The core is 261.90 by 164.16 um (42,994 um2) in every run.
+taps and fillers. The core is 261.90 by 164.16 um (42,994 um2) in every run up
+to 27. Runs 28 to 32 are the compact derivative (release 3.0), on the cores that
+their Core column gives.
 Runs 00 to 05 lay out the synthesized netlist of the RTL of dc74845, and later
 runs that of their own commit. From run 14 on, setup is at 909 ps, the 1.1 GHz
 grade's period, on the router's timer with a gate's inputs timed one by one, and
@@ -50,6 +52,11 @@ Run                                  Commit    Stage reached    Setup    TNS    
 25 2.2 change, mapping (`25`_)       c67f6e9   metal ECO        +17.8    0        +29.5 / +6.5                 0       42,994   43,960
 26 ECO rehearsal again (`26`_)       af5d911   metal ECO        +20.7    0        +34.0 / +8.2                 0       42,994   43,960
 27 release 2.2 (`27`_)               ef1ce91   sign-off         +19.0    0        +28.7 / +5.9                 0       42,994   43,960
+28 compact, first placement (`28`_) fb37d06   6_detail_place   -6.8              not timed                            33,448
+29 compact at 65% (`29`_)            fb37d06   8_grt            -86.9             -75.9 / -113.9    7,559              33,448
+30 compact at 62% (`30`_)            fb37d06+  final views      +11.4    0        +38.5 / +11.7     1,675      0       34,995
+31 compact, channel clear (`31`_)    512d696   sign-off         +14.1             +20.3 / -0.4      2,161      0       34,995   44,595
+32 release 3.0 (`32`_)               0c0a1a5   sign-off         +14.5    0        +20.5 / +3.8      2,161      0       34,995   44,598
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -79,3 +86,8 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _25: 25-eco-2.2-estimate-mapping.rst
 .. _26: 26-eco-rehearsal-rerun.rst
 .. _27: 27-release-2.2.rst
+.. _28: 28-compact-plan-vs-placement.rst
+.. _29: 29-compact-attempt-1.rst
+.. _30: 30-compact-attempt-2.rst
+.. _31: 31-compact-attempt-3.rst
+.. _32: 32-release-3.0.rst

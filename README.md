@@ -7,20 +7,81 @@ entries from the tiling engine's list reader, looks up each primitive's
 compressed attribute record in a 32 KB cache, fetches missing lines from the GPU
 L2 over AXI4, expands the record to sixteen FP32 components and sends them to
 sixteen fragment lanes over credit links. It is built in ASAP7 as one flat
-level, `moth_pbc`, with 22 SRAM macros. One layout is signed off in two clock
+level, `moth_pbc`, with 22 SRAM macros. Each layout is signed off in two clock
 grades: 1.0 GHz, the specification's, and 1.1 GHz (core_clk at 909 ps).
 
-![Routed layout](doc/layout.png)
+There are two products of the same RTL. Release 2.2 is the full-size block
+(264.06 by 166.32 um), and release 3.0 is the compact derivative for a slot of
+at most 36,000 um2 (238.68 by 150.12 um, 35,831 um2), a new layout of the same
+netlist with the same ports, memories and function.
 
-The routed layout: data banks in two rows at the bottom, tag and pending-queue
-memories at the left, return buffer at the right, lane outputs along the top
-edge.
+![Routed layout, release 2.1 and 2.2](doc/layout.png)
+
+The full-size layout (releases 2.1 and 2.2): data banks in two rows at the
+bottom, tag and pending-queue memories at the left, return buffers at the
+right, lane outputs along the top edge.
+
+![Routed layout, release 3.0](doc/layout-3.0.png)
+
+Release 3.0 at the same scale (`doc/layout-3.0.png`, drawn by `flow/picture.tcl`
+from the final DEF): the return buffers stand side by side above the bank rows
+at the top right, around a channel of their own, and the AXI4 pins take the
+right edge below them.
 
 ![Release 2.2, changed in metal](doc/layout-2.2.png)
 
 Release 2.2 (`doc/layout-2.2.png`, drawn by `flow/eco_picture.py`): the spare
 clusters (green), the 96 spares that the change uses (red) and the nets that
 it routed (blue), on release 2.1's base layers.
+
+Release 3.0
+-----------
+
+Release 3.0 is the compact derivative: release 2.2's RTL on main, unchanged,
+with the same ports on the same edges in the same order, the same memories and
+kit set-up and both clock grades, laid out anew on a die of 238.68 by 150.12 um
+(35,831 um2, aspect 1.59, on the 0.54 um grid), 18% under release 2.2's
+43,918 um2. It is a configuration of the same flow, chosen with
+`VARIANT=compact` (`flow/compact.tcl` over `flow/settings.tcl`), and its
+sign-off configurations are `moth_pbc-compact` and `moth_pbc-compact-1100`
+(`signoff/moth_pbc.toml` with `-D variant=-compact`, and `-D grade=-1100`,
+whose differences from release 2.2's stand in `signoff/layout-compact.toml`
+and `signoff/layout-compact-1100.toml`: no `[frozen]`, the derivative's files
+and views, and a goal of `die_area_um2` at most 36,000).
+
+`make signoff` on a clean checkout of 0c0a1a5, beside the lock, built release
+3.0 and ran its whole sign-off in both grades: SIGNOFF PASS for
+`moth_pbc-compact` and `moth_pbc-compact-1100` (29 checks passed each). It then
+ran the project's checks, which all passed, and the hand-off checks, of which
+the abstracts' port timing misses the project's 10 ps (15.9 ps at SS and 25.0 ps at FF, see
+Status), and rebuilt release 2.2 to its checksum. Its exit status was 1,
+because of the hand-off checks (run 32). The release runs of both
+configurations on that build are recorded in run 32.
+
+Release note 3.0:
+
+- Outline: die 238.68 x 150.12 um (core 236.52 x 147.96 um), from the plan's
+  Outline formula at 62% of the synthesized cells and macros; 61.8% at the
+  floorplan and 66.7% placed (the utilization check's bound for the derivative
+  is 72%, its plan's 62% and 10 points). The plan's first outline at 65%
+  overflowed global routing west of the return buffers (run 29).
+- Macros: the lookup stack and the bank rows as in release 2.2; the two return
+  buffers as a mirrored pair above the bank rows at the top right, around a
+  17.28 um channel with a placement blockage (*Moth-PBC design plan*, Compact
+  derivative).
+- Pins: the same edges, layers and order. A lane has 14.92 um of the top edge
+  (16.50 um in release 2.2); `l2_` now stands on the lower right edge, below the
+  return buffers. New LEF `views/compact/moth_pbc.lef`, timing abstracts
+  `views/compact/moth_pbc*_{ss,ff}.lib` and spare list
+  `views/compact/moth_pbc_spares.csv`; see doc/integration.rst, Compact
+  derivative.
+- Power grid and bumps: release 2.2's strap plan and bump rule on the new die,
+  27 bump sites (14 VDD, 13 VSS); the worst static drop is 2.30% (VSS, 1.1 GHz).
+- Spares: 28 clusters (24 by cell count, 4 for reach within 50 um), 532 spare
+  and tie cells; the base of later metal-only changes is `eco/base-3.0.txt`
+  (commit 0c0a1a5, final DEF MD5 `177a24470dde0fa3e2dba5f3b09e49a8`).
+- Function, register map (`ID` `0x4D50_0210`), clocks, resets, port budgets and
+  scan chains are release 2.2's.
 
 Release 2.2
 -----------
@@ -126,7 +187,40 @@ is in `runs/signoff/b01ecb7-release.txt`.
 Targets and results
 -------------------
 
-Figures come from `make signoff` on a clean checkout of commit ef1ce91 (run 27,
+### Release 3.0, the compact derivative
+
+Figures come from `make signoff` on a clean checkout of commit 0c0a1a5 (run 32,
+console excerpt in `runs/signoff/0c0a1a5-clean.txt`): the sign-off command's
+runs of `moth_pbc-compact` and `moth_pbc-compact-1100`, the project's own
+checks and the hand-off checks on the derivative. Memory power and every path
+through a memory rest on the kit's typical-only memory views, so those figures
+are estimates.
+
+| Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Source (run 32, 0c0a1a5) |
+|---|---|---|---|---|
+| die | at most 36,000 um2, aspect 1.5 to 1.7 | 238.68 x 150.12 um, 35,831 um2, 1.59 | the same | sign-off goals, floorplan check |
+| setup, SS with 5% OCV, both modes | 0 ps | +105.5 ps | +14.5 ps | sign-off slack |
+| hold, SS and FF, both modes | 0 ps | +3.8 ps (FF), +20.5 ps (SS) | the same | sign-off slack |
+| abstracts' port timing against flat | 10 ps, the project's tolerance | 15.9 (SS) / 25.0 (FF) ps, missed | the same | `checks/handoff_timing.py` |
+| hit latency | 9 clocks | 8 clocks | 8 clocks | `+test=workload` |
+| hit rate / decompressor width | 1,000 per 1,000 clocks / 12 to 16 | 1,000 / 16 | the same | `+test=workload` |
+| SLVT share of cells | 35% | 10.81% | the same | `checks/slvt_share.py` |
+| static IR drop, VDD / VSS | 3% | 1.56% / 2.11% | 1.67% / 2.30% | sign-off ir, at 122.3 and 130.2 mW (estimates) |
+| idle standard-cell power | 15% of full load | 9.90% | 9.86% | `checks/idle_power.py` |
+| core_clk insertion / skew | 350 / 80 ps | 325.1 / 67.1 ps | the same | `checks/clock_tree.tcl` |
+| cfg_clk insertion / skew | 420 / 80 ps | 182.3 / 4.4 ps | the same | `checks/clock_tree.tcl` |
+| withdrawn 256x128 macro | none | none in netlist, DEF, GDS, kit copy and views | the same | `checks/withdrawn_macro.py`, `checks/handoff_views.py` |
+| router DRC, DRC and LVS decks | 0 | 0 | 0 | sign-off routing, drc, lvs |
+| coverage, lines / branches | 90% | 100% / 100% | the same | sign-off coverage |
+| mutants caught | 85% / 70% | 28 of 30, control all | the same | sign-off mutants |
+| scan shift | 16 chains | 16 chains | the same | `checks/scan_shift.py` |
+| clock gating throughout | the specification's | as in release 2.2 (same netlist) | the same | sign-off structure |
+| cells | about 50,000 | 38,030 synthesized, 44,598 placed (532 spare and tie cells) | the same | sign-off size |
+| utilization | 72%, the derivative's plan of 62% and 10 points | 66.7% | the same | `checks/utilization.tcl` |
+
+### Release 2.2, the full-size block
+
+Figures come from `make signoff` (now `make signoff-2.2`) on a clean checkout of commit ef1ce91 (run 27,
 release 2.2, console output in `runs/signoff/ef1ce91-clean.txt`): the sign-off
 command's runs of both grades, the project's own checks and the testbench's
 workload run in those runs. Both grades are timed on the same layout, so every
@@ -166,6 +260,26 @@ slice of release 2.0 adds about 1,400.
 
 Status
 ------
+
+Release 3.0 (the compact derivative, run 32): both sign-off configurations end
+with SIGNOFF PASS from a clean checkout of 0c0a1a5, with every project check
+passing and release 2.2 rebuilt to its checksum in the same `make signoff`.
+Open for release 3.0:
+
+- The timing abstracts of both grades differ from flat timing by 15.9 ps at SS
+  and 25.0 ps at FF, over the project's tolerance of 10 ps, so `make signoff`
+  exits non-zero. The L2 read slice's 260 beat registers, behind two clock
+  gates in the right gap beside the bank rows, are the latest core_clk sinks,
+  and the abstracts' outside registers follow the latest sink. Two attempts did
+  not move it (an earlier tap for the slice's clock gate, and a tighter skew
+  bound, run 31). The abstracts are pessimistic on inputs and optimistic on
+  outputs by up to that much; integrate with flat timing or the figures of
+  run 32 until this is closed.
+- The ECO flow does not yet take release 3.0's base (`eco/base-3.0.txt`), see
+  eco/README.rst.
+- Minor review findings D5 and D6 (spare clusters in channels, no check of the
+  spare reach bound) stay open (doc/design_review.rst).
+
 
 Release 2.2 is signed off by the sign-off command in both grades on one
 layout, a metal-only change of release 2.1: `make signoff` from a clean
@@ -210,6 +324,21 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
+CI also places release 3.0's floorplan (`make VARIANT=compact layout`) and runs
+its floorplan check and that check's bad inputs (`compact-layout`,
+`compact-floorplan-check`, `compact-floorplan-check-bad`), beside the
+full-size one.
+
+Release 3.0 is built with `make VARIANT=compact TARGET` for any layout, hand-off
+or check target below, into `build/compact` and `views/compact`. `make signoff`
+builds release 3.0 and runs its whole sign-off in both grades (`moth_pbc-compact`,
+`moth_pbc-compact-1100`), the project's checks and hand-off checks for it, and
+then rebuilds release 2.2 (`make eco`) and holds its final DEF to
+`ccd7c6ba68e77ba714a538e3a6b9833a`. `make signoff-2.2` is release 2.2's own
+whole sign-off of both grades (`moth_pbc`, `moth_pbc-1100`), with its checks,
+run once from a clean checkout of 680f5da for this release (SIGNOFF PASS for
+both, exit status 0, `runs/signoff/680f5da-release-2.2.txt`).
+
 It runs the sign-off command's lock, design, bench, coverage and mutant checks,
 the testbench's assertion cases and random-start runs, the kit set-up with its
 bad inputs, synthesis, the layout flow through
@@ -240,7 +369,8 @@ sign-off and the project's own checks.
 | `make eco-endpoints`, `make eco-picture` | the slack at every pin that the change touches, before and after, and the picture of the changed layout |
 | `make eco-rehearsal` | the flow with the scratch change `tests/cases/eco_rehearsal.patch` on release 2.1's base, in `build/eco-rehearsal`, with the function, logic and timing groups of sign-off |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `make signoff` | release 2.2's layout (`make eco`), the hand-off views of both grades, the whole sign-off run of each grade (`moth_pbc` at 1.0 GHz and `moth_pbc-1100` at 1.1 GHz, side by side), the project's checks and the hand-off checks; `SIGNOFF_FLAGS=--record` or `--release` passes to both runs |
+| `make signoff` | release 3.0: its layout and views, the whole sign-off run of each grade (`moth_pbc-compact`, `moth_pbc-compact-1100`, side by side), the project's checks and the hand-off checks, then release 2.2 rebuilt and checked (`make eco`); `SIGNOFF_FLAGS=--record` or `--release` passes to both runs |
+| `make signoff-2.2` | release 2.2's layout (`make eco`), its hand-off views, the whole sign-off run of each grade (`moth_pbc`, `moth_pbc-1100`), the project's checks and the hand-off checks |
 
 The project needs these installed tools: the sign-off command `signoff`
 (only its SIGNOFF PASS counts as signed off), OpenROAD and KLayout (pictures,
