@@ -26,6 +26,11 @@ The final DEF of release 3.0 has the MD5 checksum
    base bfc8e9c...: final DEF equals the release (053e73138b3b5a21be1e4caa67700973)
    release 2.2: final DEF equals the release (ccd7c6ba68e77ba714a538e3a6b9833a)
 
+The release runs followed on the same build, each configuration with its own
+``--out``, and ended with SIGNOFF PASS with the release flag set
+(``moth_pbc-compact`` and ``moth_pbc-compact-1100``, 30 passed each; console
+output in ``runs/signoff/0c0a1a5-release.txt``).
+
 Release 2.2's own whole sign-off (``make signoff-2.2 THREADS=8``) ran once on a
 clean checkout of 680f5da in ``/work/rel22``, from 18:54 to 20:00, and ended
 with SIGNOFF PASS for ``moth_pbc`` and ``moth_pbc-1100`` (31 passed each), every

@@ -56,7 +56,11 @@ ran the project's checks, which all passed, and the hand-off checks, of which
 the abstracts' port timing misses the project's 10 ps (15.9 ps at SS and 25.0 ps at FF, see
 Status), and rebuilt release 2.2 to its checksum. Its exit status was 1,
 because of the hand-off checks (run 32). The release runs of both
-configurations on that build are recorded in run 32.
+configurations on that build (`--release`, each with its own `--out`) ended
+with SIGNOFF PASS with the release flag set (`moth_pbc-compact` and
+`moth_pbc-compact-1100`, 30 checks passed each; console output in
+`runs/signoff/0c0a1a5-release.txt`). CI (`.ci/run` with an empty HOME on a
+clean clone of 0c0a1a5) passed its 14 steps.
 
 Release note 3.0:
 
