@@ -17,6 +17,12 @@ set return_arrangement pair
 set return_channel 17.28
 set return_bank_gap 2.16
 
+# clock trees
+# The L2 read slice's latest registers hung on a gate that synthesis had filled in bit order
+# with a data bit at the right edge and four control bits near the middle, and the
+# abstracts' clock insertion followed them (run 33).
+set clock_late_repair 1
+
 # timing repair after the tree
 # Sign-off read the slice's input hold 2.7 ps below the router's timer, which the ECO had
 # left at +2.3 ps without a repair, since no endpoint missed (run 31).

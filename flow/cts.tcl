@@ -436,6 +436,14 @@ dict for {gate_name names} $port_gates {
 detailed_placement
 estimate_parasitics -placement
 
+# late registers moved to equal clock gates near them (flow/gate_groups.tcl), where settings ask
+if {$clock_late_repair} {
+  source [file join [file dirname [info script]] gate_groups.tcl]
+  repair_late_registers $clock_late_bound_ss $clock_late_bound_ff $clock_late_reach
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 foreach group $groups {
   lassign $group root_name clock gx gy members
   foreach iterm $members {

@@ -89,7 +89,7 @@ $(LAYOUT_DIR)/placed.png: $(call stamps,flow/picture.tcl $(LAYOUT_DIR)/placed.de
 	$(call picture,$(LAYOUT_DIR)/placed.def,$@)
 
 # clock trees and timing repair at both corners
-$(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/7_cts.def &: $(call stamps,flow/cts.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) \
+$(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/7_cts.def &: $(call stamps,flow/cts.tcl flow/gate_groups.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) \
   $(LAYOUT_OPTIONS) $(LAYOUT_DIR)/6_detail_place.odb)
 	$(call layout_stage,flow/cts.tcl,7_cts)
 

@@ -161,6 +161,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_sink_cluster 24
 set clock_cluster_diameter 20
 set clock_skew_bound 60
+# Registers later than the mean by more than these bounds (ps, SS and FF) move to an equal
+# clock gate's leaf within reach (um) once the tree stands (flow/gate_groups.tcl). Off in the
+# full-size layouts, which stay as released.
+set clock_late_repair 0
+set clock_late_bound_ss 15.0
+set clock_late_bound_ff 12.0
+set clock_late_reach 25.0
 set memory_clock_buffer BUFx16f_ASAP7_75t_L
 set memory_repeater BUFx6f_ASAP7_75t_L
 set memory_repeater_span 50.0
