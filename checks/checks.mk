@@ -120,7 +120,8 @@ check_spares:
 # Copies of the final DEF with one fault each must fail the spare check, each with its own message,
 # and so must a copy of the list that calls a used spare free.
 SPARE_BAD := $(CHECK_BUILD)/spares_bad
-SPARE_BAD_CASES := moved_spare:"not at its location" untied_input:"inputs tied" chained_flop:"on no scan chain"
+SPARE_BAD_CASES := moved_spare:"not at its location" untied_input:"inputs tied" chained_flop:"on no scan chain" \
+  gathered_nand2:"NAND2x1_ASAP7_75t_R: a logic cell lies"
 checks_spares_bad:
 	$(PYTHON) tests/cases/checks/spare_bad_inputs.py $(CHECK_FINAL_DEF) $(SPARE_BAD)
 	@for case in $(SPARE_BAD_CASES); do \

@@ -127,7 +127,8 @@ def read_plan(paths):
     plan = {}
     for path in paths:
         text = open(path).read()
-        for name in ("spare_clusters", "spare_reach_clusters", "spare_tie"):
+        for name in ("spare_clusters", "spare_reach_clusters", "spare_tie", "spare_reach", "spare_bin_size",
+                     "spare_row_width"):
             match = re.search(rf"^set {name} (\S+)", text, re.M)
             if match:
                 plan[name] = match.group(1)
@@ -137,7 +138,8 @@ def read_plan(paths):
             if not words or len(words) % 3:
                 raise Failed(f"{path}: spare_cells is not a list of kind, master and count")
             plan["cells"] = {words[i]: (words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)}
-    for name in ("spare_clusters", "spare_reach_clusters", "spare_tie", "cells"):
+    for name in ("spare_clusters", "spare_reach_clusters", "spare_tie", "spare_reach", "spare_bin_size",
+                 "spare_row_width", "cells"):
         if name not in plan:
             setting = "spare_cells" if name == "cells" else name
             raise Failed(f"{' '.join(paths)}: no setting {setting}")
@@ -277,6 +279,16 @@ def main():
     print(f"spares: {len(in_layout)} spare and tie cells in {len(clusters)} clusters, {area:.2f} um2")
     logic_x = numpy.array([x for x, _ in logic]).reshape(-1, 1)
     logic_y = numpy.array([y for _, y in logic]).reshape(-1, 1)
+    # The plan's reach holds between bin centres before legalization, which may move a cluster
+    # by a bin and half its row, so the bound on the final layout is the reach and that much.
+    allowance = float(plan["spare_bin_size"]) + float(plan["spare_row_width"]) / 2
+    bound = float(plan["spare_reach"]) + allowance
+    print(f"spares: reach bound {bound:.2f} um, the plan's {float(plan['spare_reach']):g} um and "
+          f"{allowance:.2f} um for legalization")
+    if not logic:
+        faults.append("no logic cell to measure the reach from")
+    for master in sorted({cell for _, (cell, _) in plan["cells"].items()} - set(by_master)):
+        faults.append(f"no {master} among the spares, so its reach cannot be measured")
     for master, places in sorted(by_master.items()):
         place_x = numpy.array([x for x, _ in places]).reshape(1, -1)
         place_y = numpy.array([y for _, y in places]).reshape(1, -1)
@@ -284,6 +296,9 @@ def main():
         free_count = sum(1 for name in in_layout if components[name][0] == master and use.get(name, ("free",))[0] == "free")
         print(f"spares: {master:24s} {by_master_count[master]:4d} cells, {free_count:4d} free, farthest logic cell "
               f"{farthest:6.1f} um (Manhattan) of {len(logic)}")
+        if master != tie_master and farthest > bound:
+            faults.append(f"{master}: a logic cell lies {farthest:.1f} um from the nearest spare, over the reach "
+                          f"bound of {bound:.2f} um")
 
     for fault in faults:
         print(f"spares: {fault}")

@@ -27,7 +27,8 @@ Check                     Figure                                           Limit
 ``scan_shift``            chains that shift exactly their length           16                 Scan and cells
 ``utilization``           placed utilization (%)                           60                 Outline
 ``spares``                spares missing, moved, untied, driving or        0                  Spare cells
-                          chained, and clusters off the planned mix
+                          chained, clusters off the planned mix, and
+                          logic out of the spares' reach
 ========================= ================================================ ================== ===================================
 
 Every limit except the utilization's and the spares' is the specification's. The
@@ -185,12 +186,18 @@ in the layout with its master at its listed place, and every spare in the
 layout must be listed. Every input of a spare must be on its cluster's tie net,
 which the cluster's ``TIELOx1`` drives and which reaches no cell outside the
 cluster, every output must be open, and no scan pin of a spare flop may be on a
-chain. Each cluster must hold the planned mix, and there must be between 24 and
-28 clusters. The farthest logic cell from the nearest spare of each master is
-printed. The DEF does not carry the do-not-touch marks, so the check cannot see
-them. ``make checks_spares_bad`` damages copies of the routed DEF (a spare flop
-moved by one site, a spare input untied, a spare flop's scan input put on a
-chain), and each must fail with its own message.
+chain. Each cluster must hold the planned mix, and there must be the plan's
+``spare_clusters`` (24) and up to ``spare_reach_clusters`` more (4 in the
+full-size layouts, 6 in the derivative). The farthest logic cell from the nearest spare of each master is
+printed, and the check fails where it lies further than the plan's
+``spare_reach`` and 3.78 um, the most that legalization moves a cluster from its
+bin centre (a 2.16 um bin and half the 3.24 um cluster row), since the spare
+stage holds the reach between bin centres (design review of the compact
+derivative, D6). The DEF does not carry the do-not-touch marks, so the check
+cannot see them. ``make checks_spares_bad`` damages copies of the routed DEF (a
+spare flop moved by one site, a spare input untied, a spare flop's scan input
+put on a chain, every spare NAND gate moved onto the first), and each must fail
+with its own message.
 
 Hand-off views
 --------------

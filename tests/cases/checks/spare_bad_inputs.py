@@ -54,10 +54,26 @@ def chained_flop(lines):
     raise SystemExit("no scan chain net in the DEF")
 
 
+def gathered_nand2(lines):
+    """Every spare NAND gate moved onto the first one, so that most logic is out of their reach."""
+    pattern = re.compile(r"(\s*- spare_c\d+_nand2_\d+ \S+ .*\+ PLACED \( )(-?\d+ -?\d+)( \).*)")
+    place = None
+    for index, line in enumerate(lines):
+        match = pattern.match(line)
+        if match:
+            if place is None:
+                place = match.group(2)
+            lines[index] = f"{match.group(1)}{place}{match.group(3)}\n"
+    if place is None:
+        raise SystemExit("no placed spare NAND gate in the DEF")
+    return lines
+
+
 CASES = {
     "moved_spare": moved_spare,
     "untied_input": untied_input,
     "chained_flop": chained_flop,
+    "gathered_nand2": gathered_nand2,
 }
 
 
