@@ -551,8 +551,11 @@ the settings.
      - The spare check fails when a master's reach on the final layout exceeds
        ``spare_reach`` by more than the legalization allows (the bin's 2.16 um
        and half the 3.24 um cluster row, 3.8 um).
-     - ``check_spares`` on the derivative's final layout, and a bad input with
-       one cluster removed (proposed)
+     - ``check_spares`` holds the bound since 2ca701e, with the bad input
+       ``gathered_nand2`` (every spare NAND gate moved onto the first). On
+       release 3.0's final layout it fails: 55.8 to 58.1 um against 53.78 um,
+       from repair buffers in the bank channel at x = 108 um and reach clusters
+       that legalization moved up to 20 um from their centres (run 33). Open.
    * - D7
      - The plan estimates about 275 ps of core_clk insertion from the 47 um of
        shorter trunk alone. The tree has 7 to 8 levels over 10,665 sinks with
@@ -596,7 +599,9 @@ Every serious finding was fixed before the release layout. D1, D3 and D4 are
 covered by the derivative's floorplan check and its bad inputs, which CI runs
 on the derivative's placement. D2 was met by taking the plan's fallback at 62%,
 the figure that gives the quoted outline with the floorplan's own cell area.
-The minor findings were not acted on and stay open: spare clusters may stand in
-channels (D5), the spare check reports reach but fails on no distance (D6), the
-plan's clock and gap estimates are replaced by the runs' figures (D7, D8), and
-the gaps' density after hold repair was not measured.
+The minor findings were not acted on at release 3.0's first layout and stay
+open: spare clusters may stand in channels (D5), the plan's clock and gap
+estimates are replaced by the runs' figures (D7, D8), and the gaps' density
+after hold repair was not measured. For D6 the spare check now fails on a
+master's reach over the bound (2ca701e), and release 3.0's final layout misses
+it (58.1 um against 53.78 um, run 33), so D6 stays open as a listed miss.

@@ -49,7 +49,11 @@ derivative's own IR analysis uses its 27 bump sites (``signoff/power-compact.tom
 a different bump plan needs that analysis rerun. The timing abstracts of the
 derivative differ from release 2.2's, since the layout is new, and the
 derivative's clock insertion and port timing are given in the README's target
-table of release 3.0. The derivative is built with ``make VARIANT=compact``
+table of release 3.0. They match flat timing within 7.2 ps at SS and 7.7 ps at
+FF on every port (run 34), within the project's 10 ps, so the shader core may
+balance its registers that face the block to their clock insertion as for
+release 2.2. The views of release 3.0's first layout (0c0a1a5, run 32) missed
+that by up to 25.0 ps and are replaced. The derivative is built with ``make VARIANT=compact``
 into ``build/compact`` (``make VARIANT=compact handoff`` for its hand-off
 views), and a later metal-only change of it starts from the commit and final
 DEF checksum in ``eco/base-3.0.txt``.

@@ -284,10 +284,12 @@ current tree. ``make eco`` stops at its first step when ``eco/base.txt`` names
 no commit or the rebuilt DEF differs from its checksum.
 
 Release 3.0, the compact derivative, is a new layout of the same RTL, built
-with ``make VARIANT=compact``. ``eco/base-3.0.txt`` names its commit (0c0a1a5)
-and the checksum of its ``final.def`` (``177a24470dde0fa3e2dba5f3b09e49a8``,
-rebuilt from a clean checkout in run 32), in the same form, as the base of its
-later metal-only changes. The ECO flow does not take that base yet:
+with ``make VARIANT=compact``. ``eco/base-3.0.txt`` names its commit (2ca701e)
+and the checksum of its ``final.def`` (``e89fd4e0a220b42241cb2e4402c5c09e``,
+rebuilt from a clean checkout in run 34), in the same form, as the base of its
+later metal-only changes. It replaced the first layout of release 3.0 (0c0a1a5,
+``177a24470dde0fa3e2dba5f3b09e49a8``, run 32), whose abstracts missed their
+tolerance. The ECO flow does not take that base yet:
 ``ECO_BASE_FILE`` is fixed to ``eco/base.txt``, and the base is rebuilt without
 the variant. A change on release 3.0 needs both first.
 

@@ -1,3 +1,3 @@
 # release 3.0, the compact derivative: the commit whose layout was released (make VARIANT=compact) and the MD5 checksum of its final.def, the base of its later metal-only changes
-commit 0c0a1a5ee366f34c22133817e0424b1190327468
-final_def_md5 177a24470dde0fa3e2dba5f3b09e49a8
+commit 2ca701e8d32c14e60d02369ed3edb1e319f9495b
+final_def_md5 e89fd4e0a220b42241cb2e4402c5c09e

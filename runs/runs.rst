@@ -8,7 +8,7 @@ through the clock tree, global routes at global route, extraction from detailed
 route on. Overflow counts gcell edges over the adjusted capacity of global
 routing, and DRC the markers the router leaves. Cells are standard cells without
 taps and fillers. The core is 261.90 by 164.16 um (42,994 um2) in every run up
-to 27. Runs 28 to 32 are the compact derivative (release 3.0), on the cores that
+to 27. Runs 28 to 34 are the compact derivative (release 3.0), on the cores that
 their Core column gives.
 Runs 00 to 05 lay out the synthesized netlist of the RTL of dc74845, and later
 runs that of their own commit. From run 14 on, setup is at 909 ps, the 1.1 GHz
@@ -57,6 +57,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 30 compact at 62% (`30`_)            fb37d06+  final views      +11.4    0        +38.5 / +11.7     1,675      0       34,995
 31 compact, channel clear (`31`_)    512d696   sign-off         +14.1             +20.3 / -0.4      2,161      0       34,995   44,595
 32 release 3.0 (`32`_)               0c0a1a5   sign-off         +14.5    0        +20.5 / +3.8      2,161      0       34,995   44,598
+33 compact, late registers (`33`_)   ba074c4   sign-off, slack  +17.9    0        +23.4 / +6.1      2,424      0       34,995
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -91,3 +92,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _30: 30-compact-attempt-2.rst
 .. _31: 31-compact-attempt-3.rst
 .. _32: 32-release-3.0.rst
+.. _33: 33-compact-late-registers.rst
