@@ -58,6 +58,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 31 compact, channel clear (`31`_)    512d696   sign-off         +14.1             +20.3 / -0.4      2,161      0       34,995   44,595
 32 release 3.0 (`32`_)               0c0a1a5   sign-off         +14.5    0        +20.5 / +3.8      2,161      0       34,995   44,598
 33 compact, late registers (`33`_)   ba074c4   sign-off, slack  +17.9    0        +23.4 / +6.1      2,424      0       34,995
+34 release 3.0 (`34`_)               2ca701e   sign-off         +17.9    0        +23.4 / +6.1      2,424      0       34,995   44,787
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -93,3 +94,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _31: 31-compact-attempt-3.rst
 .. _32: 32-release-3.0.rst
 .. _33: 33-compact-late-registers.rst
+.. _34: 34-release-3.0-late-registers.rst

@@ -49,24 +49,33 @@ whose differences from release 2.2's stand in `signoff/layout-compact.toml`
 and `signoff/layout-compact-1100.toml`: no `[frozen]`, the derivative's files
 and views, and a goal of `die_area_um2` at most 36,000).
 
-`make signoff` on a clean checkout of 0c0a1a5, beside the lock, built release
+`make signoff` on a clean checkout of 2ca701e, beside the lock, built release
 3.0 and ran its whole sign-off in both grades: SIGNOFF PASS for
 `moth_pbc-compact` and `moth_pbc-compact-1100` (29 checks passed each). It then
-ran the project's checks, which all passed, and the hand-off checks, of which
-the abstracts' port timing misses the project's 10 ps (15.9 ps at SS and 25.0 ps at FF, see
-Status), and rebuilt release 2.2 to its checksum. Its exit status was 1,
-because of the hand-off checks (run 32). The release runs of both
-configurations on that build (`--release`, each with its own `--out`) ended
-with SIGNOFF PASS with the release flag set (`moth_pbc-compact` and
-`moth_pbc-compact-1100`, 30 checks passed each; console output in
-`runs/signoff/0c0a1a5-release.txt`). CI (`.ci/run` with an empty HOME on a
-clean clone of 0c0a1a5) passed its 14 steps.
+ran the project's checks, of which the spare check fails on the spares' reach
+(58.1 um against its bound of 53.78 um, see Status) and the others pass, and the
+hand-off checks, which all pass: the abstracts match flat timing within
+7.2 ps at SS and 7.7 ps at FF (the project's tolerance is 10 ps). It rebuilt release 2.2 to its
+checksum. Its exit status was 2 (make's), because of the spare check (run 34). The
+release runs of both configurations on that build (`--release`, each with its
+own `--out`) ended with SIGNOFF PASS with the release flag set for both (`moth_pbc-compact` and `moth_pbc-compact-1100`, 30 checks passed each, exit status 0; console output in
+`runs/signoff/2ca701e-release.txt`). CI (`.ci/run` with an empty HOME on a
+clean clone of 91734e0, whose later commits change documents and records only) passed its 14 steps.
+
+Release 3.0's first layout (0c0a1a5, run 32) missed the abstracts' tolerance
+(15.9 ps at SS and 25.0 ps at FF): a few registers of the L2 read slice, on a
+clock gate that synthesis had filled in bit order with bits at both ends of the
+die, were the latest core_clk sinks, and the abstracts' clock insertion
+follows the latest sink. The clock tree stage now moves such registers to an
+equal clock gate near them once the tree stands (`flow/gate_groups.tcl`, run
+33), which makes a new layout of the same netlist, outline, pins and macro
+places, and is the release layout.
 
 Release note 3.0:
 
 - Outline: die 238.68 x 150.12 um (core 236.52 x 147.96 um), from the plan's
   Outline formula at 62% of the synthesized cells and macros; 61.8% at the
-  floorplan and 66.7% placed (the utilization check's bound for the derivative
+  floorplan and 66.5% placed in run 34 (the utilization check's bound for the derivative
   is 72%, its plan's 62% and 10 points). The plan's first outline at 65%
   overflowed global routing west of the return buffers (run 29).
 - Macros: the lookup stack and the bank rows as in release 2.2; the two return
@@ -81,9 +90,14 @@ Release note 3.0:
   derivative.
 - Power grid and bumps: release 2.2's strap plan and bump rule on the new die,
   27 bump sites (14 VDD, 13 VSS); the worst static drop is 2.30% (VSS, 1.1 GHz).
-- Spares: 28 clusters (24 by cell count, 4 for reach within 50 um), 532 spare
-  and tie cells; the base of later metal-only changes is `eco/base-3.0.txt`
-  (commit 0c0a1a5, final DEF MD5 `177a24470dde0fa3e2dba5f3b09e49a8`).
+- Clock trees: registers later than the mean, or far from their clock driver,
+  move to an equal clock gate near them after the tree (13 registers and 5
+  gates); core_clk insertion 310.7 ps with 54.8 ps of skew.
+- Spares: 28 clusters (24 by cell count, 4 for reach), 532 spare and tie cells.
+  The plan's reach of 50 um holds at the spare stage but not on the final
+  layout (58.1 um, see Status). The base of later metal-only changes is
+  `eco/base-3.0.txt` (commit 2ca701e, final DEF MD5
+  `e89fd4e0a220b42241cb2e4402c5c09e`).
 - Function, register map (`ID` `0x4D50_0210`), clocks, resets, port budgets and
   scan chains are release 2.2's.
 
@@ -193,34 +207,35 @@ Targets and results
 
 ### Release 3.0, the compact derivative
 
-Figures come from `make signoff` on a clean checkout of commit 0c0a1a5 (run 32,
-console excerpt in `runs/signoff/0c0a1a5-clean.txt`): the sign-off command's
+Figures come from `make signoff` on a clean checkout of commit 2ca701e (run 34,
+console excerpt in `runs/signoff/2ca701e-clean.txt`): the sign-off command's
 runs of `moth_pbc-compact` and `moth_pbc-compact-1100`, the project's own
 checks and the hand-off checks on the derivative. Memory power and every path
 through a memory rest on the kit's typical-only memory views, so those figures
 are estimates.
 
-| Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Source (run 32, 0c0a1a5) |
+| Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Source (run 34, 2ca701e) |
 |---|---|---|---|---|
 | die | at most 36,000 um2, aspect 1.5 to 1.7 | 238.68 x 150.12 um, 35,831 um2, 1.59 | the same | sign-off goals, floorplan check |
-| setup, SS with 5% OCV, both modes | 0 ps | +105.5 ps | +14.5 ps | sign-off slack |
-| hold, SS and FF, both modes | 0 ps | +3.8 ps (FF), +20.5 ps (SS) | the same | sign-off slack |
-| abstracts' port timing against flat | 10 ps, the project's tolerance | 15.9 (SS) / 25.0 (FF) ps, missed | the same | `checks/handoff_timing.py` |
+| setup, SS with 5% OCV, both modes | 0 ps | +108.9 ps | +17.9 ps | sign-off slack |
+| hold, SS and FF, both modes | 0 ps | +6.1 ps (FF), +23.4 ps (SS) | the same | sign-off slack |
+| abstracts' port timing against flat | 10 ps, the project's tolerance | 7.2 (SS) / 7.7 (FF) ps | the same | `checks/handoff_timing.py` |
 | hit latency | 9 clocks | 8 clocks | 8 clocks | `+test=workload` |
 | hit rate / decompressor width | 1,000 per 1,000 clocks / 12 to 16 | 1,000 / 16 | the same | `+test=workload` |
-| SLVT share of cells | 35% | 10.81% | the same | `checks/slvt_share.py` |
-| static IR drop, VDD / VSS | 3% | 1.56% / 2.11% | 1.67% / 2.30% | sign-off ir, at 122.3 and 130.2 mW (estimates) |
-| idle standard-cell power | 15% of full load | 9.90% | 9.86% | `checks/idle_power.py` |
-| core_clk insertion / skew | 350 / 80 ps | 325.1 / 67.1 ps | the same | `checks/clock_tree.tcl` |
-| cfg_clk insertion / skew | 420 / 80 ps | 182.3 / 4.4 ps | the same | `checks/clock_tree.tcl` |
+| SLVT share of cells | 35% | 7.36% | the same | `checks/slvt_share.py` |
+| static IR drop, VDD / VSS | 3% | 1.56% / 2.11% | 1.67% / 2.30% | sign-off ir, at 121.7 and 129.5 mW (estimates) |
+| idle standard-cell power | 15% of full load | 10.23% | 10.21% | `checks/idle_power.py` |
+| core_clk insertion / skew | 350 / 80 ps | 310.7 / 54.8 ps | the same | `checks/clock_tree.tcl` |
+| cfg_clk insertion / skew | 420 / 80 ps | 181.6 / 4.1 ps | the same | `checks/clock_tree.tcl` |
 | withdrawn 256x128 macro | none | none in netlist, DEF, GDS, kit copy and views | the same | `checks/withdrawn_macro.py`, `checks/handoff_views.py` |
 | router DRC, DRC and LVS decks | 0 | 0 | 0 | sign-off routing, drc, lvs |
 | coverage, lines / branches | 90% | 100% / 100% | the same | sign-off coverage |
 | mutants caught | 85% / 70% | 28 of 30, control all | the same | sign-off mutants |
 | scan shift | 16 chains | 16 chains | the same | `checks/scan_shift.py` |
 | clock gating throughout | the specification's | as in release 2.2 (same netlist) | the same | sign-off structure |
-| cells | about 50,000 | 38,030 synthesized, 44,598 placed (532 spare and tie cells) | the same | sign-off size |
-| utilization | 72%, the derivative's plan of 62% and 10 points | 66.7% | the same | `checks/utilization.tcl` |
+| cells | about 50,000 | 38,030 synthesized, 44,787 standard cells in the final DEF without taps and fillers (532 spare and tie cells) | the same | sign-off size, final DEF |
+| utilization | 72%, the derivative's plan of 62% and 10 points | 66.5% | the same | `checks/utilization.tcl` |
+| spare reach | the plan's 50 um, and 3.78 um for legalization | 58.1 um, missed | the same | `checks/spares.py` |
 
 ### Release 2.2, the full-size block
 
@@ -265,25 +280,25 @@ slice of release 2.0 adds about 1,400.
 Status
 ------
 
-Release 3.0 (the compact derivative, run 32): both sign-off configurations end
-with SIGNOFF PASS from a clean checkout of 0c0a1a5, with every project check
-passing and release 2.2 rebuilt to its checksum in the same `make signoff`.
+Release 3.0 (the compact derivative, run 34): both sign-off configurations end
+with SIGNOFF PASS from a clean checkout of 2ca701e, the hand-off checks all
+pass, and release 2.2 was rebuilt to its checksum in the same `make signoff`.
 Open for release 3.0:
 
-- The timing abstracts of both grades differ from flat timing by 15.9 ps at SS
-  and 25.0 ps at FF, over the project's tolerance of 10 ps, so `make signoff`
-  exits non-zero. The L2 read slice's 260 beat registers, behind two clock
-  gates in the right gap beside the bank rows, are the latest core_clk sinks,
-  and the abstracts' outside registers follow the latest sink. Two attempts did
-  not move it (an earlier tap for the slice's clock gate, and a tighter skew
-  bound, run 31). The abstracts are pessimistic on inputs and optimistic on
-  outputs by up to that much; integrate with flat timing or the figures of
-  run 32 until this is closed.
+- The spares' reach: on the final layout, the farthest logic cell lies 55.8 to
+  58.1 um from the nearest spare of each master, against the plan's 50 um and
+  3.78 um for legalization, so the spare check fails and `make signoff` exits
+  non-zero. The farthest cells are repair buffers in a bank channel, placed
+  after the spare stage, and legalization moved reach clusters up to 20 um
+  from their centres (run 33; design review of the compact derivative, D6). A
+  metal-only change there has longer wires to its spares than the plan allows.
 - The ECO flow does not yet take release 3.0's base (`eco/base-3.0.txt`), see
   eco/README.rst.
-- Minor review findings D5 and D6 (spare clusters in channels, no check of the
-  spare reach bound) stay open (doc/design_review.rst).
+- Minor review finding D5 (spare clusters in channels) stays open
+  (doc/design_review.rst).
 
+The abstracts' tolerance, open at release 3.0's first layout (run 32), was
+closed in its third attempt (run 33): 7.2 ps at SS and 7.7 ps at FF against 10 ps.
 
 Release 2.2 is signed off by the sign-off command in both grades on one
 layout, a metal-only change of release 2.1: `make signoff` from a clean
@@ -341,7 +356,10 @@ then rebuilds release 2.2 (`make eco`) and holds its final DEF to
 `ccd7c6ba68e77ba714a538e3a6b9833a`. `make signoff-2.2` is release 2.2's own
 whole sign-off of both grades (`moth_pbc`, `moth_pbc-1100`), with its checks,
 run once from a clean checkout of 680f5da for this release (SIGNOFF PASS for
-both, exit status 0, `runs/signoff/680f5da-release-2.2.txt`).
+both, exit status 0, `runs/signoff/680f5da-release-2.2.txt`). The spare check
+has since gained its reach bound (2ca701e); on release 2.2's rebuilt layout it
+passes (63.3 um against 63.78 um, run 34), but `make signoff-2.2` was not run
+again.
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks,
 the testbench's assertion cases and random-start runs, the kit set-up with its
