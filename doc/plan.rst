@@ -1198,6 +1198,13 @@ cell area                       65.3 or 67.8 um2, 0.2% of the core
 The spare stage stops when it needs more added clusters than its cap of four, so
 the derivative raises the cap to six.
 
+The stage holds the bound over the logic that it sees after global placement.
+On release 3.0's final layout the farthest logic cell lies 58.1 um from a
+spare (run 33): repair buffers land later in a bank channel, and legalization
+moved reach clusters up to 20 um from their centres. The spare check holds the
+final layout to 50 um and 3.78 um for legalization and fails there; this part
+of the plan is not met (README, Status).
+
 Routing demand
 ~~~~~~~~~~~~~~
 
@@ -1265,6 +1272,8 @@ return buffers                  mirrored pair above the banks, flush right,
                                 2.16 um over the bank rows
 return buffer channel           17.28 um, with a soft blockage
 spare reach                     50 um, at most 6 clusters added
+clock tree                      late registers moved to equal clock gates near
+                                them once the tree stands (run 33)
 ECO hold repair                 to 6 ps, also when no endpoint misses but one
                                 is under 6 ps
 sign-off's IR feed points       112 VDD and 104 VSS, from the new die
