@@ -56,6 +56,35 @@ eco-base-check: $(ECO_BASE_TREE)/.built
 	fi; \
 	echo "base $(ECO_BASE_COMMIT): final DEF equals the release ($$sum)"
 
+# Release 3.0's base (eco/base-3.0.txt), the compact derivative: rebuilt from its commit with
+# VARIANT=compact in a worktree of its own and held to its checksum, as a later metal-only
+# change of release 3.0 would start. The steps after the base take release 2.1's base only.
+ECO_BASE_30_FILE := eco/base-3.0.txt
+ECO_BASE_30_COMMIT = $(shell sed -n 's/^commit *//p' $(ECO_BASE_30_FILE) 2>/dev/null)
+ECO_BASE_30_DEF_MD5 = $(shell sed -n 's/^final_def_md5 *//p' $(ECO_BASE_30_FILE) 2>/dev/null)
+ECO_BASE_30_TREE ?= $(BUILD)/eco-base-3.0/$(or $(ECO_BASE_30_COMMIT),unreleased)
+ECO_BASE_30_LAYOUT = $(ECO_BASE_30_TREE)/build/compact/layout
+
+.PHONY: eco-base-3.0 eco-base-3.0-check
+eco-base-3.0: $(ECO_BASE_30_TREE)/.built
+
+$(ECO_BASE_30_TREE)/.built:
+	@test -n "$(ECO_BASE_30_COMMIT)" || { echo "$(ECO_BASE_30_FILE) names no release commit"; exit 1; }
+	rm -rf $(ECO_BASE_30_TREE)
+	git worktree prune
+	git worktree add --detach $(ECO_BASE_30_TREE) $(ECO_BASE_30_COMMIT)
+	$(MAKE) -C $(ECO_BASE_30_TREE) VARIANT=compact layout-final
+	touch $@
+
+# A wrong checksum must fail it: make eco-base-3.0-check ECO_BASE_30_DEF_MD5=0
+eco-base-3.0-check: $(ECO_BASE_30_TREE)/.built
+	@test -n "$(ECO_BASE_30_DEF_MD5)" || { echo "$(ECO_BASE_30_FILE) gives no checksum of the final DEF"; exit 1; }
+	@sum=$$(md5sum < $(ECO_BASE_30_LAYOUT)/final.def | cut -d ' ' -f 1); \
+	if [ "$$sum" != "$(ECO_BASE_30_DEF_MD5)" ]; then \
+	  echo "rebuilt base $(ECO_BASE_30_LAYOUT)/final.def has checksum $$sum, released $(ECO_BASE_30_DEF_MD5)"; exit 1; \
+	fi; \
+	echo "base $(ECO_BASE_30_COMMIT): final DEF equals release 3.0's ($$sum)"
+
 # the patched copy: the source tree's files, the ECO scripts of this tree, then the patches
 eco-tree: $(ECO_TREE)/.patched
 $(ECO_TREE)/.patched: $(ECO_PATCHES) $(ECO_CONFIG)

@@ -33,6 +33,11 @@ set eco_hold_trigger 6.0
 # The logic is the same, so the cluster count stays. The reach bound shrinks with the outline.
 set spare_reach 50
 set spare_reach_clusters 6
+# Repair buffers land in a bank channel after the spare stage, and legalization moved reach
+# clusters, so the routed layout missed the reach (58.1 um against 50 and 3.78 um, run 34).
+# Clusters placed anew before the tree fixed the reach but drew another tree, whose latest
+# registers broke the abstracts' 10 ps (run 35), so the routed layout gets its clusters.
+set spare_reach_final 1
 
 # pictures
 # at the scale of release 2.2's final picture, 264.06 um over 1,000 pixels

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 read_libraries
-read_db $layout_dir/10_eco.odb
+read_db $layout_dir/10_spare_reach.odb
 
 # Fillers close every gap in the rows. Taps stay, and the fillers' rails join the supplies.
 filler_placement $fill_cells

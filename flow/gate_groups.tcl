@@ -15,6 +15,7 @@
 #     earlier at FF and less than 2 ps later at SS;
 #  2. buffers left without loads are removed, up to the gate;
 #  3. each gate that lost a register stands again between its clock driver and its loads.
+# A gate keeps its last register.
 # The clock, enable and test enable of every register are unchanged in function.
 
 # the net that a net is buffered from, through buffers and inverters, and the inversions
@@ -93,6 +94,21 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# registers below a gate, through clock buffers
+proc gate_registers {gate} {
+  set count 0
+  foreach net [leaf_nets [[$gate findITerm GCLK] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 proc driver_pin {net} {
   set driver [$net getFirstOutput]
   get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
@@ -156,6 +172,13 @@ proc repair_late_registers {bound_ss bound_ff reach} {
     if {$gate eq "" || ![dict exists $signatures [$gate getName]]} {
       puts [format "late registers: %s (%.1f ps at SS, %.1f ps at FF) below no gate that can be matched" \
         [get_full_name $pin] $ss $ff]
+      continue
+    }
+    # The last register of a gate stays, so that no gate is left to clock nothing (six
+    # were, on a layout of release 3.0 with its spares placed anew, run 35).
+    if {[gate_registers $gate] <= 1} {
+      puts [format "late registers: %s (%.1f ps at SS, %.1f ps at FF) kept as the last register of %s" \
+        [get_full_name $pin] $ss $ff [$gate getName]]
       continue
     }
     lassign [inst_center $inst] x y

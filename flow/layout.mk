@@ -21,7 +21,7 @@ LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SD
   KIT_DIR=$(KIT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_ROUTE_THREADS=$(LAYOUT_ROUTE_THREADS) \
   LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) LAYOUT_VARIANT=$(LAYOUT_VARIANT)
 LAYOUT_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 5_spares 6_detail_place \
-  7_cts 8_grt 9_route 10_eco 11_fill
+  7_cts 8_grt 9_route 10_eco 10_spare_reach 11_fill
 FINAL_VIEWS = $(addprefix $(LAYOUT_DIR)/final,.odb .def .v .lef .spef .gds .png _ss.lib _tt.lib _ff.lib \
   _func.sdc _scan.sdc _1100_ss.lib _1100_ff.lib _1100_func.sdc _1100_scan.sdc)
 
@@ -107,7 +107,10 @@ $(LAYOUT_DIR)/9_route.odb: $(call stamps,flow/route.tcl $(LAYOUT_SETTINGS) $(LAY
 $(LAYOUT_DIR)/10_eco.odb: $(call stamps,flow/eco.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(LAYOUT_DIR)/9_route.odb)
 	$(call layout_stage,flow/eco.tcl,10_eco)
 
-$(LAYOUT_DIR)/11_fill.odb: $(call stamps,flow/fill.tcl $(LAYOUT_SETTINGS) $(LAYOUT_DIR)/10_eco.odb)
+$(LAYOUT_DIR)/10_spare_reach.odb: $(call stamps,flow/spare_reach.tcl $(LAYOUT_SETTINGS) $(LAYOUT_DIR)/10_eco.odb)
+	$(call layout_stage,flow/spare_reach.tcl,10_spare_reach)
+
+$(LAYOUT_DIR)/11_fill.odb: $(call stamps,flow/fill.tcl $(LAYOUT_SETTINGS) $(LAYOUT_DIR)/10_spare_reach.odb)
 	$(call layout_stage,flow/fill.tcl,11_fill)
 
 # hand-off views
