@@ -553,9 +553,12 @@ the settings.
        and half the 3.24 um cluster row, 3.8 um).
      - ``check_spares`` holds the bound since 2ca701e, with the bad input
        ``gathered_nand2`` (every spare NAND gate moved onto the first). On
-       release 3.0's final layout it fails: 55.8 to 58.1 um against 53.78 um,
-       from repair buffers in the bank channel at x = 108 um and reach clusters
-       that legalization moved up to 20 um from their centres (run 33). Open.
+       release 3.0's final layout of run 34 it failed: 55.8 to 58.1 um against
+       53.78 um, from repair buffers in the bank channel at x = 108 um and
+       reach clusters that legalization moved up to 20 um from their centres
+       (run 33). A stage after routing now adds clusters where the routed
+       logic lies beyond the reach (``flow/spare_reach.tcl``, run 35): one
+       cluster in that channel, and the check passes at 46.4 to 48.8 um.
    * - D7
      - The plan estimates about 275 ps of core_clk insertion from the 47 um of
        shorter trunk alone. The tree has 7 to 8 levels over 10,665 sinks with
@@ -602,6 +605,12 @@ the figure that gives the quoted outline with the floorplan's own cell area.
 The minor findings were not acted on at release 3.0's first layout and stay
 open: spare clusters may stand in channels (D5), the plan's clock and gap
 estimates are replaced by the runs' figures (D7, D8), and the gaps' density
-after hold repair was not measured. For D6 the spare check now fails on a
-master's reach over the bound (2ca701e), and release 3.0's final layout misses
-it (58.1 um against 53.78 um, run 33), so D6 stays open as a listed miss.
+after hold repair was not measured. For D6 the spare check fails on a master's
+reach over the bound since 2ca701e, and release 3.0's final layout of run 34
+missed it (58.1 um against 53.78 um, run 33). The stage that adds clusters after
+routing (run 35) brings the reach to 48.8 um, so D6 is met on the layout of
+run 36. D5 stays open, and its proposed fix would now work against D6: the
+logic that the reach missed lies in a bank channel, over 70 um from the rows
+above the banks, so only a cluster in a channel reaches it, and the cluster
+that run 35 adds stands in the channel at x = 105 um (19 cells, 2.4 um2 of
+its 980 um2).

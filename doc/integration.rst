@@ -50,13 +50,18 @@ a different bump plan needs that analysis rerun. The timing abstracts of the
 derivative differ from release 2.2's, since the layout is new, and the
 derivative's clock insertion and port timing are given in the README's target
 table of release 3.0. They match flat timing within 7.2 ps at SS and 7.7 ps at
-FF on every port (run 34), within the project's 10 ps, so the shader core may
+FF on every port (runs 34 and 36), within the project's 10 ps, so the shader core may
 balance its registers that face the block to their clock insertion as for
 release 2.2. The views of release 3.0's first layout (0c0a1a5, run 32) missed
-that by up to 25.0 ps and are replaced. The derivative is built with ``make VARIANT=compact``
+that by up to 25.0 ps and are replaced. The derivative holds 29 clusters of
+spare cells (551 spare and tie cells), one of them added after routing in the
+bank channel at x = 105 um, so that no logic cell lies more than 48.8 um
+(Manhattan) from a spare of each kind (run 35); its spare list replaces that
+of run 34's layout, whose reach missed the plan. The derivative is built with ``make VARIANT=compact``
 into ``build/compact`` (``make VARIANT=compact handoff`` for its hand-off
 views), and a later metal-only change of it starts from the commit and final
-DEF checksum in ``eco/base-3.0.txt``.
+DEF checksum in ``eco/base-3.0.txt`` (``make eco-base-3.0-check`` rebuilds that
+layout in a worktree and compares the checksum).
 
 Clocks
 ------

@@ -1199,11 +1199,28 @@ The spare stage stops when it needs more added clusters than its cap of four, so
 the derivative raises the cap to six.
 
 The stage holds the bound over the logic that it sees after global placement.
-On release 3.0's final layout the farthest logic cell lies 58.1 um from a
+On release 3.0's layout of run 34 the farthest logic cell lay 58.1 um from a
 spare (run 33): repair buffers land later in a bank channel, and legalization
 moved reach clusters up to 20 um from their centres. The spare check holds the
-final layout to 50 um and 3.78 um for legalization and fails there; this part
-of the plan is not met (README, Status).
+final layout to 50 um and 3.78 um for legalization. So the derivative takes a
+second spare step after routing (``spare_reach_final``, stage
+``10_spare_reach``), which measures the reach from the routed logic to the
+farthest member of each cluster and adds a cluster among the logic beyond
+50 um, in free sites, with every other cell and wire kept, within the same cap
+of six added clusters. Placing the clusters anew before the tree met the reach
+too, but drew another clock tree, whose abstracts missed their 10 ps (run 35).
+
+=============================== ==========================================
+Figure                          Release 3.0 (run 35)
+=============================== ==========================================
+clusters                        29 (24 by cell count, 4 for reach before the
+                                tree, 1 after routing, in the bank channel at
+                                x = 105 um)
+spare and tie cells             551
+cell area                       70.2 um2, 0.2% of the core
+farthest logic cell             46.4 to 48.8 um from the nearest spare of
+                                each master (bound 53.78 um)
+=============================== ==========================================
 
 Routing demand
 ~~~~~~~~~~~~~~
@@ -1271,7 +1288,8 @@ die area bound                  36,000 um2, held by the floorplan check
 return buffers                  mirrored pair above the banks, flush right,
                                 2.16 um over the bank rows
 return buffer channel           17.28 um, with a soft blockage
-spare reach                     50 um, at most 6 clusters added
+spare reach                     50 um, at most 6 clusters added, and
+                                clusters added after routing
 clock tree                      late registers moved to equal clock gates near
                                 them once the tree stands (run 33)
 ECO hold repair                 to 6 ps, also when no endpoint misses but one

@@ -284,14 +284,19 @@ current tree. ``make eco`` stops at its first step when ``eco/base.txt`` names
 no commit or the rebuilt DEF differs from its checksum.
 
 Release 3.0, the compact derivative, is a new layout of the same RTL, built
-with ``make VARIANT=compact``. ``eco/base-3.0.txt`` names its commit (2ca701e)
-and the checksum of its ``final.def`` (``e89fd4e0a220b42241cb2e4402c5c09e``,
-rebuilt from a clean checkout in run 34), in the same form, as the base of its
-later metal-only changes. It replaced the first layout of release 3.0 (0c0a1a5,
-``177a24470dde0fa3e2dba5f3b09e49a8``, run 32), whose abstracts missed their
-tolerance. The ECO flow does not take that base yet:
-``ECO_BASE_FILE`` is fixed to ``eco/base.txt``, and the base is rebuilt without
-the variant. A change on release 3.0 needs both first.
+with ``make VARIANT=compact``. ``eco/base-3.0.txt`` names its commit (4a8a3eb)
+and the checksum of its ``final.def`` (``8a1a25e44ec87f29dbb2e199c88c446f``,
+rebuilt from a clean checkout in run 36), in the same form, as the base of its
+later metal-only changes. It replaced the layouts of 0c0a1a5 (run 32), whose
+abstracts missed their tolerance, and of 2ca701e
+(``e89fd4e0a220b42241cb2e4402c5c09e``, run 34), whose spares missed their
+reach. ``make eco-base-3.0-check`` rebuilds that base in a worktree of its own
+(``build/eco-base-3.0/COMMIT``, with ``VARIANT=compact``) and fails unless its
+``final.def`` has the released checksum. The steps after the base (the patched
+copy, the wiring on the spares, the views and ``signoff/moth_pbc_eco.toml``)
+still take release 2.1's base only: ``ECO_BASE_FILE`` is fixed to
+``eco/base.txt`` and the ECO's layout uses the full-size settings, so a change
+on release 3.0 needs those steps to take the variant first.
 
 Sign-off
 --------

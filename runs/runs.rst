@@ -8,7 +8,7 @@ through the clock tree, global routes at global route, extraction from detailed
 route on. Overflow counts gcell edges over the adjusted capacity of global
 routing, and DRC the markers the router leaves. Cells are standard cells without
 taps and fillers. The core is 261.90 by 164.16 um (42,994 um2) in every run up
-to 27. Runs 28 to 34 are the compact derivative (release 3.0), on the cores that
+to 27. Runs 28 to 36 are the compact derivative (release 3.0), on the cores that
 their Core column gives.
 Runs 00 to 05 lay out the synthesized netlist of the RTL of dc74845, and later
 runs that of their own commit. From run 14 on, setup is at 909 ps, the 1.1 GHz
@@ -52,13 +52,16 @@ Run                                  Commit    Stage reached    Setup    TNS    
 25 2.2 change, mapping (`25`_)       c67f6e9   metal ECO        +17.8    0        +29.5 / +6.5                 0       42,994   43,960
 26 ECO rehearsal again (`26`_)       af5d911   metal ECO        +20.7    0        +34.0 / +8.2                 0       42,994   43,960
 27 release 2.2 (`27`_)               ef1ce91   sign-off         +19.0    0        +28.7 / +5.9                 0       42,994   43,960
-28 compact, first placement (`28`_) fb37d06   6_detail_place   -6.8              not timed                            33,448
+28 compact, first placement (`28`_)  fb37d06   6_detail_place   -6.8              not timed                            33,448
 29 compact at 65% (`29`_)            fb37d06   8_grt            -86.9             -75.9 / -113.9    7,559              33,448
 30 compact at 62% (`30`_)            fb37d06+  final views      +11.4    0        +38.5 / +11.7     1,675      0       34,995
 31 compact, channel clear (`31`_)    512d696   sign-off         +14.1             +20.3 / -0.4      2,161      0       34,995   44,595
 32 release 3.0 (`32`_)               0c0a1a5   sign-off         +14.5    0        +20.5 / +3.8      2,161      0       34,995   44,598
 33 compact, late registers (`33`_)   ba074c4   sign-off, slack  +17.9    0        +23.4 / +6.1      2,424      0       34,995
 34 release 3.0 (`34`_)               2ca701e   sign-off         +17.9    0        +23.4 / +6.1      2,424      0       34,995   44,787
+35 spares placed anew (`35`_)        7d11a26+  final views                                                             34,995
+35 spares after routing (`35`_)      4a8a3eb   final views                                          2,424      0       34,995   44,806
+36 release 3.0 (`36`_)               4a8a3eb   sign-off         +17.9    0        +23.4 / +6.1      2,424      0       34,995   44,806
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -95,3 +98,5 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _32: 32-release-3.0.rst
 .. _33: 33-compact-late-registers.rst
 .. _34: 34-release-3.0-late-registers.rst
+.. _35: 35-compact-spare-reach.rst
+.. _36: 36-release-3.0-spare-reach.rst

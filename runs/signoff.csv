@@ -48,7 +48,7 @@ moth_pbc-compact,bench_idle_end_ns,6804
 moth_pbc-compact,bench_idle_start_ns,4304
 moth_pbc-compact,bench_load_end_ns,4020
 moth_pbc-compact,bench_load_start_ns,1420
-moth_pbc-compact,cell_area_um2,7481.11
+moth_pbc-compact,cell_area_um2,7483.53
 moth_pbc-compact,core_area_um2,34995.5
 moth_pbc-compact,die_area_um2,35830.6
 moth_pbc-compact,excepted_endpoints,16
@@ -61,7 +61,7 @@ moth_pbc-compact,power_mw,121.727
 moth_pbc-compact,setup_slack_ns,0.108859
 moth_pbc-compact,synth_cells,38030
 moth_pbc-compact,timed_endpoints,64081
-moth_pbc-compact,wire_length_um,762661
+moth_pbc-compact,wire_length_um,762669
 moth_pbc-compact-1100,bench_decomp_width,16
 moth_pbc-compact-1100,bench_hit_latency_cycles,8
 moth_pbc-compact-1100,bench_hit_prims_per_kcycle,1000
@@ -69,7 +69,7 @@ moth_pbc-compact-1100,bench_idle_end_ns,6804
 moth_pbc-compact-1100,bench_idle_start_ns,4304
 moth_pbc-compact-1100,bench_load_end_ns,4020
 moth_pbc-compact-1100,bench_load_start_ns,1420
-moth_pbc-compact-1100,cell_area_um2,7481.11
+moth_pbc-compact-1100,cell_area_um2,7483.53
 moth_pbc-compact-1100,core_area_um2,34995.5
 moth_pbc-compact-1100,die_area_um2,35830.6
 moth_pbc-compact-1100,excepted_endpoints,16
@@ -82,4 +82,4 @@ moth_pbc-compact-1100,power_mw,129.523
 moth_pbc-compact-1100,setup_slack_ns,0.017859
 moth_pbc-compact-1100,synth_cells,38030
 moth_pbc-compact-1100,timed_endpoints,64081
-moth_pbc-compact-1100,wire_length_um,762661
+moth_pbc-compact-1100,wire_length_um,762669

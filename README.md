@@ -49,18 +49,19 @@ whose differences from release 2.2's stand in `signoff/layout-compact.toml`
 and `signoff/layout-compact-1100.toml`: no `[frozen]`, the derivative's files
 and views, and a goal of `die_area_um2` at most 36,000).
 
-`make signoff` on a clean checkout of 2ca701e, beside the lock, built release
+`make signoff` on a clean checkout of 4a8a3eb, beside the lock, built release
 3.0 and ran its whole sign-off in both grades: SIGNOFF PASS for
 `moth_pbc-compact` and `moth_pbc-compact-1100` (29 checks passed each). It then
-ran the project's checks, of which the spare check fails on the spares' reach
-(58.1 um against its bound of 53.78 um, see Status) and the others pass, and the
-hand-off checks, which all pass: the abstracts match flat timing within
-7.2 ps at SS and 7.7 ps at FF (the project's tolerance is 10 ps). It rebuilt release 2.2 to its
-checksum. Its exit status was 2 (make's), because of the spare check (run 34). The
-release runs of both configurations on that build (`--release`, each with its
-own `--out`) ended with SIGNOFF PASS with the release flag set for both (`moth_pbc-compact` and `moth_pbc-compact-1100`, 30 checks passed each, exit status 0; console output in
-`runs/signoff/2ca701e-release.txt`). CI (`.ci/run` with an empty HOME on a
-clean clone of 91734e0, whose later commits change documents and records only) passed its 14 steps.
+ran the project's checks and the hand-off checks, which all pass: the spares lie
+within 48.8 um of every logic cell (the bound is 53.78 um), and the abstracts
+match flat timing within 7.2 ps at SS and 7.7 ps at FF (the project's tolerance
+is 10 ps). It rebuilt release 2.2 to its checksum, and its exit status was 0
+(run 36; console excerpt in `runs/signoff/4a8a3eb-clean.txt`). The release runs
+of both configurations on that build (`--release`, each with its own `--out`)
+ended with SIGNOFF PASS with the release flag set for both (`moth_pbc-compact`
+and `moth_pbc-compact-1100`, 30 checks passed each, exit status 0; console
+output in `runs/signoff/4a8a3eb-release.txt`). CI was last run on a clean clone
+of 91734e0 (14 steps passed), before the change of run 35; see Status.
 
 Release 3.0's first layout (0c0a1a5, run 32) missed the abstracts' tolerance
 (15.9 ps at SS and 25.0 ps at FF): a few registers of the L2 read slice, on a
@@ -68,14 +69,19 @@ clock gate that synthesis had filled in bit order with bits at both ends of the
 die, were the latest core_clk sinks, and the abstracts' clock insertion
 follows the latest sink. The clock tree stage now moves such registers to an
 equal clock gate near them once the tree stands (`flow/gate_groups.tcl`, run
-33), which makes a new layout of the same netlist, outline, pins and macro
-places, and is the release layout.
+33), which made a new layout of the same netlist, outline, pins and macro
+places (2ca701e, run 34). That layout missed the spares' reach (58.1 um against
+53.78 um): repair buffers land in a bank channel after the spare stage. A stage
+after routing now adds a spare cluster where the routed logic lies beyond the
+reach (`flow/spare_reach.tcl`, run 35), one cluster of 19 cells in that
+channel, with every other cell and wire of run 34's layout kept; that is the
+release layout (4a8a3eb, run 36).
 
 Release note 3.0:
 
 - Outline: die 238.68 x 150.12 um (core 236.52 x 147.96 um), from the plan's
   Outline formula at 62% of the synthesized cells and macros; 61.8% at the
-  floorplan and 66.5% placed in run 34 (the utilization check's bound for the derivative
+  floorplan and 66.5% placed in run 36 (the utilization check's bound for the derivative
   is 72%, its plan's 62% and 10 points). The plan's first outline at 65%
   overflowed global routing west of the return buffers (run 29).
 - Macros: the lookup stack and the bank rows as in release 2.2; the two return
@@ -93,11 +99,11 @@ Release note 3.0:
 - Clock trees: registers later than the mean, or far from their clock driver,
   move to an equal clock gate near them after the tree (13 registers and 5
   gates); core_clk insertion 310.7 ps with 54.8 ps of skew.
-- Spares: 28 clusters (24 by cell count, 4 for reach), 532 spare and tie cells.
-  The plan's reach of 50 um holds at the spare stage but not on the final
-  layout (58.1 um, see Status). The base of later metal-only changes is
-  `eco/base-3.0.txt` (commit 2ca701e, final DEF MD5
-  `e89fd4e0a220b42241cb2e4402c5c09e`).
+- Spares: 29 clusters (24 by cell count, 4 for reach at the spare stage and 1
+  added after routing), 551 spare and tie cells; no logic cell lies more than
+  48.8 um from a spare of each kind. The base of later metal-only changes is
+  `eco/base-3.0.txt` (commit 4a8a3eb, final DEF MD5
+  `8a1a25e44ec87f29dbb2e199c88c446f`); `make eco-base-3.0-check` rebuilds it.
 - Function, register map (`ID` `0x4D50_0210`), clocks, resets, port budgets and
   scan chains are release 2.2's.
 
@@ -207,14 +213,14 @@ Targets and results
 
 ### Release 3.0, the compact derivative
 
-Figures come from `make signoff` on a clean checkout of commit 2ca701e (run 34,
-console excerpt in `runs/signoff/2ca701e-clean.txt`): the sign-off command's
+Figures come from `make signoff` on a clean checkout of commit 4a8a3eb (run 36,
+console excerpt in `runs/signoff/4a8a3eb-clean.txt`): the sign-off command's
 runs of `moth_pbc-compact` and `moth_pbc-compact-1100`, the project's own
 checks and the hand-off checks on the derivative. Memory power and every path
 through a memory rest on the kit's typical-only memory views, so those figures
 are estimates.
 
-| Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Source (run 34, 2ca701e) |
+| Target | Limit | 1.0 GHz grade | 1.1 GHz grade | Source (run 36, 4a8a3eb) |
 |---|---|---|---|---|
 | die | at most 36,000 um2, aspect 1.5 to 1.7 | 238.68 x 150.12 um, 35,831 um2, 1.59 | the same | sign-off goals, floorplan check |
 | setup, SS with 5% OCV, both modes | 0 ps | +108.9 ps | +17.9 ps | sign-off slack |
@@ -222,7 +228,7 @@ are estimates.
 | abstracts' port timing against flat | 10 ps, the project's tolerance | 7.2 (SS) / 7.7 (FF) ps | the same | `checks/handoff_timing.py` |
 | hit latency | 9 clocks | 8 clocks | 8 clocks | `+test=workload` |
 | hit rate / decompressor width | 1,000 per 1,000 clocks / 12 to 16 | 1,000 / 16 | the same | `+test=workload` |
-| SLVT share of cells | 35% | 7.36% | the same | `checks/slvt_share.py` |
+| SLVT share of cells | 35% | 7.35% | the same | `checks/slvt_share.py` |
 | static IR drop, VDD / VSS | 3% | 1.56% / 2.11% | 1.67% / 2.30% | sign-off ir, at 121.7 and 129.5 mW (estimates) |
 | idle standard-cell power | 15% of full load | 10.23% | 10.21% | `checks/idle_power.py` |
 | core_clk insertion / skew | 350 / 80 ps | 310.7 / 54.8 ps | the same | `checks/clock_tree.tcl` |
@@ -233,9 +239,9 @@ are estimates.
 | mutants caught | 85% / 70% | 28 of 30, control all | the same | sign-off mutants |
 | scan shift | 16 chains | 16 chains | the same | `checks/scan_shift.py` |
 | clock gating throughout | the specification's | as in release 2.2 (same netlist) | the same | sign-off structure |
-| cells | about 50,000 | 38,030 synthesized, 44,787 standard cells in the final DEF without taps and fillers (532 spare and tie cells) | the same | sign-off size, final DEF |
+| cells | about 50,000 | 38,030 synthesized, 44,806 standard cells in the final DEF without taps and fillers (551 spare and tie cells) | the same | sign-off size, final DEF |
 | utilization | 72%, the derivative's plan of 62% and 10 points | 66.5% | the same | `checks/utilization.tcl` |
-| spare reach | the plan's 50 um, and 3.78 um for legalization | 58.1 um, missed | the same | `checks/spares.py` |
+| spare reach | the plan's 50 um, and 3.78 um for legalization | 48.8 um (29 clusters) | the same | `checks/spares.py` |
 
 ### Release 2.2, the full-size block
 
@@ -280,25 +286,28 @@ slice of release 2.0 adds about 1,400.
 Status
 ------
 
-Release 3.0 (the compact derivative, run 34): both sign-off configurations end
-with SIGNOFF PASS from a clean checkout of 2ca701e, the hand-off checks all
-pass, and release 2.2 was rebuilt to its checksum in the same `make signoff`.
+Release 3.0 (the compact derivative, run 36): both sign-off configurations end
+with SIGNOFF PASS from a clean checkout of 4a8a3eb, with and without the release
+flag, every project check and hand-off check passes, and release 2.2 was
+rebuilt to its checksum in the same `make signoff`, whose exit status was 0.
 Open for release 3.0:
 
-- The spares' reach: on the final layout, the farthest logic cell lies 55.8 to
-  58.1 um from the nearest spare of each master, against the plan's 50 um and
-  3.78 um for legalization, so the spare check fails and `make signoff` exits
-  non-zero. The farthest cells are repair buffers in a bank channel, placed
-  after the spare stage, and legalization moved reach clusters up to 20 um
-  from their centres (run 33; design review of the compact derivative, D6). A
-  metal-only change there has longer wires to its spares than the plan allows.
-- The ECO flow does not yet take release 3.0's base (`eco/base-3.0.txt`), see
-  eco/README.rst.
-- Minor review finding D5 (spare clusters in channels) stays open
-  (doc/design_review.rst).
+- The ECO flow's steps after the base (patched copy, wiring on the spares,
+  views, `signoff/moth_pbc_eco.toml`) take release 2.1's base only; `make
+  eco-base-3.0-check` rebuilds release 3.0's base and holds it to its checksum,
+  but a metal-only change of release 3.0 has not been rehearsed
+  (eco/README.rst).
+- Minor review finding D5 (spare clusters in channels) stays open, and the
+  cluster that run 35 adds stands in a bank channel, since only a cluster there
+  reaches the channel's logic (doc/design_review.rst).
+- Placement before the clock tree decides the tree: a trial that placed the
+  spare clusters anew drew a tree whose latest registers put the abstracts
+  16.8 ps from flat timing (run 35). The abstracts' margin is 2.3 ps on this
+  layout, and a later full layout may miss it again.
 
 The abstracts' tolerance, open at release 3.0's first layout (run 32), was
 closed in its third attempt (run 33): 7.2 ps at SS and 7.7 ps at FF against 10 ps.
+The spares' reach, open at run 34 (58.1 um), was closed in run 35 (48.8 um).
 
 Release 2.2 is signed off by the sign-off command in both grades on one
 layout, a metal-only change of release 2.1: `make signoff` from a clean
@@ -383,10 +392,11 @@ sign-off and the project's own checks.
 | `make bench` | the testbench's runs in Verilator, as sign-off runs them; `make sim` runs them in the four-state simulator |
 | `make tb-assert-cases` | each RTL assertion forced to fire once after reset; `make tb-random-start` runs every test from random starts |
 | `make checks` | the project's own checks (see doc/checks.rst) |
-| `make checks_spares_bad` | the spare check failing on three damaged copies of the final DEF |
+| `make checks_spares_bad` | the spare check failing on four damaged copies of the final DEF, and on a damaged spare list where the list has a used spare (release 2.2's) |
 | `make layout-hold-buffers` | the final layout's hold buffers by the cause of their repair, with their leakage (`CLASS_CORNER=ff` or `tt`) |
 | `make handoff-release` | the hand-off views and the spare list copied into `views/` after a layout change |
 | `make eco-base-check` | release 2.1's layout, rebuilt from the commit in `eco/base.txt` in a worktree, its final DEF checked against the released checksum |
+| `make eco-base-3.0-check` | release 3.0's layout, rebuilt with `VARIANT=compact` from the commit in `eco/base-3.0.txt` in a worktree, its final DEF checked against the released checksum |
 | `make eco` | release 2.2: the base, `eco/*.patch` applied to a copy of its tree and wired in metal on its spares, the views in `build/eco/src/build/eco`, and the flow's checks on bad inputs (see [eco/README.rst](eco/README.rst)) |
 | `make eco-endpoints`, `make eco-picture` | the slack at every pin that the change touches, before and after, and the picture of the changed layout |
 | `make eco-rehearsal` | the flow with the scratch change `tests/cases/eco_rehearsal.patch` on release 2.1's base, in `build/eco-rehearsal`, with the function, logic and timing groups of sign-off |
