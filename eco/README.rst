@@ -292,7 +292,11 @@ abstracts missed their tolerance, and of 2ca701e
 (``e89fd4e0a220b42241cb2e4402c5c09e``, run 34), whose spares missed their
 reach. ``make eco-base-3.0-check`` rebuilds that base in a worktree of its own
 (``build/eco-base-3.0/COMMIT``, with ``VARIANT=compact``) and fails unless its
-``final.def`` has the released checksum. The steps after the base (the patched
+``final.def`` has the released checksum. Run in ``/work/main`` after run 36
+(09:22 to 09:50, beside ``make signoff-2.2``), it rebuilt 4a8a3eb's layout
+through synthesis and found that checksum, and with a wrong checksum given
+(``ECO_BASE_30_DEF_MD5=0``) it failed with the rebuilt one in its message. The
+steps after the base (the patched
 copy, the wiring on the spares, the views and ``signoff/moth_pbc_eco.toml``)
 still take release 2.1's base only: ``ECO_BASE_FILE`` is fixed to
 ``eco/base.txt`` and the ECO's layout uses the full-size settings, so a change

@@ -59,8 +59,13 @@ Release 2.2's own whole sign-off
 4a8a3eb (``/work/rel36b``) beside ``make signoff``. Twenty minutes in, with
 four sign-off runs at once, the machine ran out of memory (47 GB) and the
 kernel stopped its 1.0 GHz sign-off run; the rest of that try was stopped by
-hand and its results were not used. It ran again on an emptied build folder
-once the release runs had ended: see the section below.
+hand and its results were not used. It ran again alone on an emptied build
+folder once the release runs had ended, from 09:21:48 to 11:19:52: release 2.1's
+base and release 2.2's final DEF equal to their checksums, SIGNOFF PASS for
+``moth_pbc`` and ``moth_pbc-1100`` (31 passed each, the recorded figures
+compared and equal), every project check and hand-off check passing (abstracts
+6.8 ps at SS and 7.3 ps at FF; spare reach within its bound), exit status 0
+(``runs/signoff/4a8a3eb-release-2.2.txt``).
 
 Release 2.2 against release 3.0
 -------------------------------

@@ -60,8 +60,9 @@ is 10 ps). It rebuilt release 2.2 to its checksum, and its exit status was 0
 of both configurations on that build (`--release`, each with its own `--out`)
 ended with SIGNOFF PASS with the release flag set for both (`moth_pbc-compact`
 and `moth_pbc-compact-1100`, 30 checks passed each, exit status 0; console
-output in `runs/signoff/4a8a3eb-release.txt`). CI was last run on a clean clone
-of 91734e0 (14 steps passed), before the change of run 35; see Status.
+output in `runs/signoff/4a8a3eb-release.txt`). CI (`.ci/run` with an empty HOME
+on a clean clone of e49ea7c, whose later commits change documents and records
+only) passed its 14 steps.
 
 Release 3.0's first layout (0c0a1a5, run 32) missed the abstracts' tolerance
 (15.9 ps at SS and 25.0 ps at FF): a few registers of the L2 read slice, on a
@@ -294,8 +295,8 @@ Open for release 3.0:
 
 - The ECO flow's steps after the base (patched copy, wiring on the spares,
   views, `signoff/moth_pbc_eco.toml`) take release 2.1's base only; `make
-  eco-base-3.0-check` rebuilds release 3.0's base and holds it to its checksum,
-  but a metal-only change of release 3.0 has not been rehearsed
+  eco-base-3.0-check` rebuilt release 3.0's base in a worktree to its checksum
+  after run 36, but a metal-only change of release 3.0 has not been rehearsed
   (eco/README.rst).
 - Minor review finding D5 (spare clusters in channels) stays open, and the
   cluster that run 35 adds stands in a bank channel, since only a cluster there
@@ -364,11 +365,9 @@ builds release 3.0 and runs its whole sign-off in both grades (`moth_pbc-compact
 then rebuilds release 2.2 (`make eco`) and holds its final DEF to
 `ccd7c6ba68e77ba714a538e3a6b9833a`. `make signoff-2.2` is release 2.2's own
 whole sign-off of both grades (`moth_pbc`, `moth_pbc-1100`), with its checks,
-run once from a clean checkout of 680f5da for this release (SIGNOFF PASS for
-both, exit status 0, `runs/signoff/680f5da-release-2.2.txt`). The spare check
-has since gained its reach bound (2ca701e); on release 2.2's rebuilt layout it
-passes (63.3 um against 63.78 um, run 34), but `make signoff-2.2` was not run
-again.
+run from a clean checkout of 4a8a3eb for this release, after the spare check
+gained its reach bound (SIGNOFF PASS for both, every check passing, exit status
+0, run 36, `runs/signoff/4a8a3eb-release-2.2.txt`).
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks,
 the testbench's assertion cases and random-start runs, the kit set-up with its
