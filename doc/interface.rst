@@ -48,19 +48,24 @@ Every primitive in the block is dropped, every outstanding L2 request is
 forgotten (the L2 is reset with it), each lane link returns to eight credits,
 the counters, ``STATUS.L2_ERROR`` and ``L2_ERROR_INFO`` clear, and all 128 sets
 of the tag array are cleared by a sweep of 128 clocks after the reset ends.
-``prim_ready`` first rises after the sweep. The register port keeps working: ``CTRL`` keeps its value,
-``STATUS.BUSY`` and ``STATUS.CORE_RESET`` read 1, counters read 0, and a ``CMD``
-write made while the core is in reset or sweeping has no effect.
+``prim_ready`` first rises after the sweep. The register port keeps working:
+``CTRL`` and ``LANE_ENABLE`` keep their values, ``STATUS.BUSY`` and
+``STATUS.CORE_RESET`` read 1, counters read 0, and a ``CMD`` write made while
+the core is in reset or sweeping has no effect. Lanes that were off stay off,
+and their links return to eight credits like the others.
 
 Reset of cfg_rst_n alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register port and ``CTRL`` return to their reset values, and a register
-transaction in progress is abandoned (its master is reset too). The core keeps
-running: primitives in flight complete, no invalidate starts, and no counter
-clears. ``STATUS.L2_ERROR`` and ``L2_ERROR_INFO`` keep their values. Because
-``CTRL.RUN`` resets to 1 and ``CTRL.STOP_ON_ERROR`` to 0, a core that had been
-stopped by either resumes accepting primitives.
+The register port, ``CTRL`` and ``LANE_ENABLE`` return to their reset values,
+and a register transaction in progress is abandoned (its master is reset too).
+The core keeps running: primitives in flight complete, no invalidate starts, and
+no counter clears. ``STATUS.L2_ERROR`` and ``L2_ERROR_INFO`` keep their values.
+Because ``CTRL.RUN`` resets to 1 and ``CTRL.STOP_ON_ERROR`` to 0, a core that had
+been stopped by either resumes accepting primitives. Because ``LANE_ENABLE``
+resets to 0xFFFF, every primitive accepted after the register domain enters
+reset is sent to every lane of its mask, including lanes that the shader core
+has switched off (see Lanes switched off).
 
 Primitive stream
 ----------------
@@ -188,8 +193,9 @@ the same clock both count, and leave the number of credits unchanged. A credit
 sampled at a rising edge can be spent on a beat that the lane samples three
 edges later.
 
-Each primitive is sent to exactly the lanes in its mask, as four beats on each,
-one for each quarter. A primitive with an empty mask is looked up, and a
+Each primitive is sent to the lanes of its mask that were enabled in
+``LANE_ENABLE`` when it was accepted, as four beats on each, one for each
+quarter. A primitive with an empty mask is looked up, and a
 miss fetches its line, but it is then dropped: it takes no release token and
 sends nothing. On one lane the four beats of a primitive come in
 consecutive beats, with no beat of another primitive between them, but the
@@ -215,7 +221,53 @@ by each lane of its mask at E8. The hit latency is therefore 8 clocks.
 With hits, the block accepts one primitive per clock (``DECOMP_WIDTH``/16, with
 ``DECOMP_WIDTH`` = 16) as long as no lane is in the masks of two of any four
 consecutive primitives and each lane returns every credit within four clocks of
-its beat.
+its beat. Lanes that were off at a primitive's acceptance do not count in its
+mask for this rule.
+
+With every lane enabled, which is the reset value of ``LANE_ENABLE``, the block
+behaves exactly as release 2.2, hit latency and rate included.
+
+Lanes switched off
+~~~~~~~~~~~~~~~~~~
+
+The shader core switches fragment lanes off in its low-power states, and
+``LANE_ENABLE`` stops the block from sending to them. A primitive takes the lane
+enables at its acceptance (see Registers for when a write takes effect), and
+primitives accepted before a write keep their lanes, including those still
+waiting in the input register when the write lands. A lane whose bit is cleared
+therefore still receives every primitive accepted before the write, and a lane
+whose bit is newly set receives none of them. A primitive left with no lane is
+treated as one with an empty mask. It is looked up, a miss fetches its line,
+and it is then dropped, so it takes no release token and sends nothing. It is
+counted in ``PRIM_COUNT`` and in one of ``HIT_COUNT``, ``MISS_COUNT`` and
+``MERGE_COUNT`` like any other primitive.
+
+The block treats ``lane<n>_credit`` of a lane that is off exactly as that of a
+lane that is on, and every credit pulse counts. A lane that is off receives no
+beat of a primitive accepted after the write, and its link keeps its credit
+count. Its ``lane<n>_data``, ``lane<n>_quarter`` and ``lane<n>_tile`` keep the
+values of its last beat.
+
+Before it removes the power of lane *n*, the shader core must clear bit *n* of
+``LANE_ENABLE`` and then wait for both of these:
+
+* ``STATUS.IDLE`` reads 1 in a read made after the write's response, which shows
+  that every primitive accepted before the write has been sent
+* the lane has returned the credit of every beat it received, so its link holds
+  eight credits again
+
+While the lane is off, ``lane<n>_credit`` must be held at 0, because a credit
+with no beat outstanding would return more credits than the lane received
+beats. After power is restored, ``lane<n>_credit`` is held at 0 until the lane
+is ready, and then bit *n* is set. The link starts again with its eight
+credits.
+
+A reset of cfg_rst_n enables every lane again, whether or not core_rst_n is
+reset with it. While a lane is off, the list reader must therefore offer no
+primitive from the fall of cfg_rst_n until software has cleared the lane's bit
+again. Otherwise the block sends that lane beats that it never answers with
+credits, and once the link's eight credits are spent the broadcast waits for
+the lane.
 
 Register port
 -------------
@@ -246,10 +298,13 @@ The port is an AXI4-Lite slave on cfg_clk. It serves one transaction at a time.
 A write is accepted when ``csr_awvalid`` and ``csr_wvalid`` are both 1, and
 ``csr_awready`` and ``csr_wready`` rise together for one clock. Where a write
 and a read are both offered in one clock, the write is served first. Address
-bits [1:0] are not read. A write lands only where ``csr_wstrb[0]`` is 1, because
-every writable field lies in byte 0. Writes to read-only registers are ignored
-and answered OKAY. Offsets from 0x030 upward are unmapped. Reads and writes of
-unmapped addresses are answered SLVERR, and reads then return 0.
+bits [1:0] are not read. Each byte of a write lands only where its strobe is 1.
+The fields of ``CTRL`` and ``CMD`` lie in byte 0 and are written with
+``csr_wstrb[0]``, and ``LANE_ENABLE`` bits [7:0] are written with
+``csr_wstrb[0]`` and bits [15:8] with ``csr_wstrb[1]``. Writes to read-only
+registers are ignored and answered OKAY. Offsets from 0x034 upward are
+unmapped. Reads and writes of unmapped addresses are answered SLVERR, and reads
+then return 0.
 
 Registers
 ~~~~~~~~~
@@ -270,7 +325,7 @@ Offset Name              Access Reset   Description
                                         every fill written; bit 2
                                         L2_ERROR: a response other than OKAY was
                                         seen; bit 3 CORE_RESET: core in reset
-0x00C  ID                RO     see     0x4D50_0210: bits [7:0] are
+0x00C  ID                RO     see     0x4D50_0310: bits [7:0] are
                                 right   ``DECOMP_WIDTH``, bits [15:8] the version
 0x010  PRIM_COUNT        RO     0       primitives accepted
 0x014  HIT_COUNT         RO     0       lookups that found their line valid
@@ -288,6 +343,9 @@ Offset Name              Access Reset   Description
                                         core's reset or the last
                                         ``CMD.CLEAR_ERROR``; 0 while
                                         ``STATUS.L2_ERROR`` is 0
+0x030  LANE_ENABLE       RW     0xFFFF  bits [15:0]: bit *n* at 1 enables
+                                        fragment lane *n*, at 0 switches it off
+                                        for primitives accepted later
 ====== ================= ====== ======= ============================================
 
 Fills of returned lines are written while no release read needs their banks, so
@@ -308,6 +366,12 @@ lookup was replayed. Once the block is idle, MISS_COUNT equals L2_REQ_COUNT.
 A ``CTRL`` write reaches the core within three core clocks of the write's
 acceptance. With RUN at 0, ``prim_ready`` stays low, and entries already taken
 complete.
+
+A ``LANE_ENABLE`` write reaches the core at the edge of its acceptance, the
+cfg_clk rising edge at which ``csr_awvalid``, ``csr_wvalid``, ``csr_awready`` and
+``csr_wready`` are all 1, which is also a core_clk edge. A primitive accepted at
+that core_clk edge keeps the old enables, and every primitive accepted at a
+later core_clk edge uses the new ones.
 
 L2 errors
 ~~~~~~~~~
@@ -392,6 +456,29 @@ beat                                             one at which both the flag and 
 ``CMD.CLEAR_ERROR`` against an error beat with   where the clear and the set meet in one clock, the
 STOP_ON_ERROR at 1                               flag stays 1 and the input is stopped from E2 after
                                                  the beat, whether or not it was stopped before
+a ``LANE_ENABLE`` write against a primitive      the primitive accepted at the core_clk edge of the
+accepted in the same clock                       write's acceptance keeps the old enables, and one
+                                                 accepted at the next core_clk edge uses the new ones
+a ``LANE_ENABLE`` write against primitives       they keep the lanes enabled at their acceptance and
+waiting in the input register                    are sent to them, a lane just switched off included
+a lane's bit cleared while a primitive of that   the primitive keeps the lane, and its remaining
+lane is partly sent                              quarters are sent as the lane returns credits
+a lane's bit set while primitives accepted       none of them is sent to the lane, and its first beat
+before the write are in flight                   belongs to a primitive accepted after the write
+a primitive whose mask holds only lanes that are handled as one with an empty mask. It is looked
+off                                              up, a miss fetches its line, and it is then dropped
+                                                 with no release token and no beat. It is counted
+                                                 like any other primitive.
+a credit on a lane that is off                   it counts as on a lane that is on. A credit with no
+                                                 beat outstanding breaks the link rule, so the input
+                                                 is held at 0 while the lane is off
+a reset of cfg_rst_n alone while lanes are off   ``LANE_ENABLE`` reads 0xFFFF, and primitives accepted
+                                                 after the register domain enters reset are sent to
+                                                 every lane of their mask, lanes that are off
+                                                 included, so the list reader must offer none until
+                                                 the lanes' bits are cleared again
+a reset of core_rst_n alone while lanes are off  ``LANE_ENABLE`` keeps its value and the lanes stay
+                                                 off, and every link returns to eight credits
 a register write and a read offered together     the write first
 ================================================ =====================================================
 

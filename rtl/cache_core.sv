@@ -28,6 +28,7 @@ module cache_core
   input  logic                   ctrl_stop_on_error,
   input  logic                   cmd_invalidate,
   input  logic                   cmd_clear_error,
+  input  logic [LANES-1:0]       lane_enable,
   input  logic [BCAST_SLOTS-1:0] slot_freed,
 
   output logic                   rec_valid,
@@ -125,6 +126,7 @@ module cache_core
     .open           (open),
     .stopped        (input_stopped),
     .take           (take),
+    .lane_enable    (lane_enable),
     .entry_valid    (entry_valid),
     .entry_addr     (entry_addr),
     .entry_tile     (entry_tile),

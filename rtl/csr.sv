@@ -29,6 +29,7 @@ module csr
   output logic                  cmd_invalidate,
   output logic                  cmd_clear_counters,
   output logic                  cmd_clear_error,
+  output logic [LANES-1:0]      lane_enable,
 
   input  logic                  status_busy,
   input  logic                  status_idle,
@@ -61,6 +62,10 @@ module csr
   logic                  info_selected;
   logic                  control_selected;
   logic                  id_selected;
+  logic                  lane_selected;
+  logic                  lane_write;
+  logic [LANES-1:0]      lane_off;
+  (* keep *) logic [CSR_DATA_W-1:0] read_word;
   logic [CSR_DATA_W-1:0] info_value;
   (* keep *) logic [CSR_DATA_W-1:0] read_value;
   logic [2:0]            control;
@@ -114,7 +119,7 @@ module csr
   assign csr_rvalid = read_respond;
 
   // writes
-  assign write_mapped = csr_awaddr[CSR_ADDR_W-1:2] <= REG_L2_ERROR_INFO[CSR_ADDR_W-1:2];
+  assign write_mapped = csr_awaddr[CSR_ADDR_W-1:2] <= REG_LANE_ENABLE[CSR_ADDR_W-1:2];
   assign write_lands = write_accept && csr_wstrb[0];
 
   always_ff @(posedge port_clk) begin
@@ -132,6 +137,27 @@ module csr
       end
     end
   end
+
+  // LANE_ENABLE came after the layout was frozen. It is kept as the lanes switched off, so
+  // that its reset value is 0 in each flip-flop, and the core reads it directly, since the
+  // clocks are synchronous: a primitive accepted at the core_clk edge at which a write lands
+  // still sees the old value, and one accepted at any later edge sees the new value.
+  assign lane_write = write_accept && csr_awaddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2];
+
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      lane_off <= '0;
+    end else begin
+      if (lane_write && csr_wstrb[0]) begin
+        lane_off[7:0] <= ~csr_wdata[7:0];
+      end
+      if (lane_write && csr_wstrb[1]) begin
+        lane_off[15:8] <= ~csr_wdata[15:8];
+      end
+    end
+  end
+
+  assign lane_enable = ~lane_off;
 
   always_ff @(posedge port_clk) begin
     if (write_accept) begin
@@ -176,13 +202,18 @@ module csr
   assign info_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_L2_ERROR_INFO[CSR_ADDR_W-1:2];
   assign control_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_CTRL[CSR_ADDR_W-1:2];
   assign id_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_ID[CSR_ADDR_W-1:2];
+  assign lane_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2];
   assign info_value = {26'b0, info_selected && status_l2_error ? status_l2_error_info : 6'b0}
                     | {29'b0, control_selected & control[2], 2'b0};
 
+  // LANE_ENABLE joins the read data after the kept word too.
+  assign read_word = read_value | info_value;
+
   always_ff @(posedge clk) begin
     if (read_accept) begin
-      csr_rdata <= (read_value | info_value) ^ (id_selected ? ID_VALUE ^ ID_LAYOUT : '0);
-      csr_rresp <= (read_mapped || info_selected) ? RESP_OKAY : RESP_SLVERR;
+      csr_rdata <= (read_word | {{(CSR_DATA_W-LANES){1'b0}}, lane_selected ? lane_enable : '0})
+                 ^ (id_selected ? ID_VALUE ^ ID_LAYOUT : '0);
+      csr_rresp <= (read_mapped || info_selected || lane_selected) ? RESP_OKAY : RESP_SLVERR;
     end
   end
 

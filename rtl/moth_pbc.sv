@@ -168,6 +168,7 @@ module moth_pbc
   logic                         command_clear_error;
   logic                         cmd_invalidate;
   logic                         cmd_clear_error;
+  logic [LANES-1:0]             lane_enable;
 
   logic                         status_busy;
   logic                         status_idle;
@@ -254,6 +255,7 @@ module moth_pbc
     .ctrl_stop_on_error (ctrl_stop_on_error),
     .cmd_invalidate  (cmd_invalidate),
     .cmd_clear_error (cmd_clear_error),
+    .lane_enable     (lane_enable),
     .slot_freed      (slot_freed),
     .rec_valid       (rec_valid),
     .rec_data        (rec_data),
@@ -338,6 +340,7 @@ module moth_pbc
     .cmd_invalidate     (command_invalidate),
     .cmd_clear_counters (command_clear_counters),
     .cmd_clear_error    (command_clear_error),
+    .lane_enable        (lane_enable),
     .status_busy        (status_busy),
     .status_idle        (status_idle),
     .decomp_idle        (decomp_idle),

@@ -51,8 +51,9 @@ package moth_pbc_pkg;
   localparam logic [11:0] REG_INPUT_STALL_COUNT = 12'h024;
   localparam logic [11:0] REG_LANE_STALL_COUNT = 12'h028;
   localparam logic [11:0] REG_L2_ERROR_INFO = 12'h02C;
+  localparam logic [11:0] REG_LANE_ENABLE = 12'h030;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D50_0210;
+  localparam logic [31:0] ID_VALUE = 32'h4D50_0310;
   // the ID that the register mux of the frozen layout returns
   localparam logic [31:0] ID_LAYOUT = 32'h4D50_0110;
 

@@ -11,6 +11,7 @@ module prim_in
   input  logic               open,
   input  logic               stopped,
   input  logic               take,
+  input  logic [LANES-1:0]   lane_enable,
   output logic               entry_valid,
   output logic [ADDR_W-1:5]  entry_addr,
   output logic [1:0]         entry_tile,
@@ -32,6 +33,9 @@ module prim_in
   logic [ENTRY_W-1:0] spare_entry;
   logic [ENTRY_W-1:0] entry;
   (* keep *) logic    ready_next;
+  (* keep *) logic [ENTRY_W-1:0] entry_next;
+  logic [ENTRY_W-1:0] entry_lanes;
+  logic [ENTRY_W-1:0] spare_lanes;
 
   // fields read from the stream entry
   assign port_entry = {prim_data[PRIM_FORMAT_BIT],
@@ -64,12 +68,20 @@ module prim_in
     prim_ready <= ready_next & ~stopped;
   end
 
+  // LANE_ENABLE came after the layout was frozen. An entry takes the lane enables of the
+  // clock in which it is accepted: one that goes straight to the input register is masked
+  // after the register's kept input mux, and one that waits in the spare register is masked
+  // on its way in and passes unchanged later, so that a change in metal finds the mux.
+  assign entry_next = spare_valid ? spare_entry : port_entry;
+  assign entry_lanes = {1'b1, {LANES{spare_valid}} | lane_enable, {(ADDR_W - 3){1'b1}}};
+  assign spare_lanes = {1'b1, lane_enable, {(ADDR_W - 3){1'b1}}};
+
   always_ff @(posedge clk) begin
     if (entry_free && (spare_valid || accept)) begin
-      entry <= spare_valid ? spare_entry : port_entry;
+      entry <= entry_next & entry_lanes;
     end
     if (accept && !(entry_free && !spare_valid)) begin
-      spare_entry <= port_entry;
+      spare_entry <= port_entry & spare_lanes;
     end
   end
 
