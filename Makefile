@@ -116,37 +116,34 @@ define signoff_grades
 	exit $$status
 endef
 
-# Release 3.0, the compact derivative: its layout and views built from this tree, the whole
-# sign-off of each grade, the project's checks and the hand-off checks, and then release
-# 2.2 rebuilt and held to its checksum (make eco). A failed step does not stop the later ones.
-COMPACT_MAKE = $(MAKE) --no-print-directory VARIANT=compact
+# Release 3.1, the compact derivative: release 3.0's layout rebuilt from its commit and held to
+# its checksum, the change wired in metal, its views, the whole sign-off of each grade, the
+# project's checks and the hand-off checks, and then release 2.3 rebuilt (release 2.1, then
+# 2.2, then 2.3, each held to its checksum). A failed step does not stop the later ones.
 signoff:
 	@status=0; \
-	$(COMPACT_MAKE) handoff || status=1; \
-	$(COMPACT_MAKE) power-sources-check POWER_DEF=$(BUILD)/compact/layout/final.def || status=1; \
-	$(COMPACT_MAKE) signoff-grades || status=1; \
-	$(COMPACT_MAKE) checks || status=1; \
-	$(COMPACT_MAKE) handoff-check || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory release-signoff RELEASE=3.1 || status=1; \
+	$(MAKE) --no-print-directory eco-release RELEASE=2.3 || status=1; \
 	exit $$status
 
-.PHONY: signoff-grades signoff-2.2
+# Release 2.3's own whole sign-off of each grade, with its checks.
+signoff-2.3:
+	$(MAKE) --no-print-directory release-signoff RELEASE=2.3
+
+.PHONY: signoff-grades signoff-2.3 release-signoff
 signoff-grades:
 	$(call signoff_grades,$(VARIANT:%=-D variant=-%),$(TOP)$(VARIANT:%=-%))
 
-# The whole sign-off of each grade on release 2.2's layout: release 2.1's base rebuilt from
-# its commit and checked against its checksum, with the change wired in metal (make eco),
-# whose final DEF is held to release 2.2's checksum. Views, power sources and the project's
-# checks are taken from that layout.
-RELEASE_LAYOUT_DIR = $(ECO_LAYOUT_DIR)
-RELEASE_MAKE = $(MAKE) --no-print-directory -o $(RELEASE_LAYOUT_DIR)/11_fill.odb LAYOUT_DIR=$(RELEASE_LAYOUT_DIR) \
-  STAMP_DIR=$(ECO_DIR)/stamps CHECK_SYNTH_NETLIST=$(ECO_NETLIST)
-signoff-2.2:
-	$(MAKE) eco
+# A metal-only release (RELEASE, eco/releases.txt): its base rebuilt and checked, the change
+# wired (make eco), and views, power sources and the project's checks taken from its layout.
+RELEASE_MAKE = $(MAKE) --no-print-directory RELEASE=$(RELEASE) $(ECO_VARIANT_MAKE) -o $(ECO_LAYOUT_DIR)/11_fill.odb \
+  LAYOUT_DIR=$(ECO_LAYOUT_DIR) STAMP_DIR=$(ECO_DIR)/stamps CHECK_SYNTH_NETLIST=$(ECO_NETLIST)
+release-signoff:
+	$(MAKE) --no-print-directory eco
 	$(RELEASE_MAKE) handoff
-	$(RELEASE_MAKE) power-sources-check POWER_DEF=$(RELEASE_LAYOUT_DIR)/final.def
+	$(RELEASE_MAKE) power-sources-check POWER_DEF=$(ECO_LAYOUT_DIR)/final.def
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-grades || status=1; \
+	$(RELEASE_MAKE) signoff-grades || status=1; \
 	$(RELEASE_MAKE) checks || status=1; \
 	$(RELEASE_MAKE) handoff-check || status=1; \
 	exit $$status

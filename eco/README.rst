@@ -14,9 +14,9 @@ included.
 Flow
 ----
 
-``make eco`` runs the steps below from ``eco-base-check`` to ``eco-views`` in
-``build/eco``, then the checks of the flow on bad inputs. Each step is also a
-target of its own.
+``make eco RELEASE=R`` runs the steps below from ``eco-base-check`` to
+``eco-views`` in ``build/eco-R``, then the checks of the flow on bad inputs.
+Each step is also a target of its own.
 
 ======================== ========================================================
 Target                   Step
@@ -52,8 +52,8 @@ File                                Content
 ``eco/eco.mk``                      the make rules above
 ``eco/patch.py``                    netlist comparison, spare choice and the check
                                     of the patched netlist
-``eco/base.txt``                    release commit and checksum of its final DEF,
-                                    written at the release
+``eco/releases.txt``                every release, its base, commit, variant,
+                                    patches and final DEF checksum
 ``eco/*.patch``                     the change itself, for ``patch -p1``
 ``flow/eco_metal.tcl``              the wiring and routing on the routed base
 ``flow/eco_slack.tcl``              setup slack and clock arrivals of the base, which
@@ -61,65 +61,68 @@ File                                Content
 ``flow/eco_picture.py``             the picture of the changed layout
 ``tests/cases/eco_bad_*.py``        the damaged inputs of the flow's bad checks
 ``signoff/moth_pbc_eco.toml``       sign-off of the rehearsal, from its patched copy
-``signoff/moth_pbc.toml``           sign-off of release 2.2 (``make signoff``)
+``signoff/moth_pbc.toml``           sign-off of releases 2.3 and 3.1
 ``tools/eco.mk``, ``eco_map.tcl``   synthesis of the patch onto the spare masters
 ``tests/cases/eco_rehearsal.patch`` the rehearsal change
 =================================== ===============================================
 
-Releases and their targets
---------------------------
+Releases and their bases
+------------------------
 
-================= ============================================================ =====================================
-Release           What builds it                                               Layout
-================= ============================================================ =====================================
-2.1 (base)        ``make eco-base`` (``make eco-base-check`` compares its      ``build/eco-base/bfc8e9c.../build/
-                  ``final.def`` with the checksum in ``eco/base.txt``)         layout``
-2.2               ``make eco`` (the base, then ``eco/01_l2_error.patch`` wired ``build/eco/src/build/eco``
-                  in metal); ``make signoff`` runs it and signs it off
-================= ============================================================ =====================================
+``eco/releases.txt`` lists every release of the block, one a line. A layout
+release names its commit and its ``VARIANT``; a metal-only change names its
+base release and the patches that, applied in order to the first layout
+release's tree, give its RTL. Each line carries the MD5 checksum of the
+release's ``final.def``, which later changes start from; a release without one
+is not released yet. ``RELEASE`` chooses the change that the targets build
+(2.3 by default), in ``build/eco-RELEASE``.
 
-The tree's ``rtl/``, ``tb/`` and documents carry release 2.2's function. Release
-2.1's RTL and layout scripts are those of its commit, which ``make eco-base``
-checks out; nothing of the main line enters the base. ``make eco-tree-check``
-requires the patched copy's RTL to equal this tree's, so that the sign-off of
-this tree judges the RTL that was wired, and ``make eco-tree-check-bad`` shows
-it failing on a copy patched with the rehearsal's change.
+======= ====== ======== ======= ============================= ======================================
+Release Base   Commit   Variant Patches                       Layout
+======= ====== ======== ======= ============================= ======================================
+2.1     --     bfc8e9c  --      --                            ``build/eco-base/bfc8e9c.../build/layout``
+2.2     2.1    --       --      ``01_l2_error``               ``build/eco-2.2/src/build/eco``
+2.3     2.2    --       --      ``01_l2_error``,              ``build/eco-2.3/src/build/eco``
+                                ``02_lane_enable``
+3.0     --     4a8a3eb  compact --                            ``build/eco-base/4a8a3eb.../build/compact/layout``
+3.1     3.0    --       compact ``02_lane_enable``            ``build/eco-3.1/src/build/eco``
+======= ====== ======== ======= ============================= ======================================
 
-A second metal-only change
---------------------------
+``make eco RELEASE=R`` first builds R's base and holds it to the base's
+checksum (``eco-base-check``). A layout release is rebuilt from its commit in a
+worktree (``make layout-final``, with its variant). A base that is itself a
+metal-only change is built by this flow in its own folder (``make eco-release
+RELEASE=BASE``, which rebuilds its own base in turn) and held to its checksum,
+so release 2.3 rebuilds 2.1, then 2.2, then itself, each checked. Then it
+copies the first layout release's tree, applies the patches
+(``eco-tree``), requires the copy's RTL to equal this tree's (``eco-tree-check``),
+wires the change (``eco-patch``, ``eco-layout``), writes the views
+(``eco-views``), compares the final DEF with R's checksum where it has one
+(``eco-final-check``) and runs the checks on bad inputs. ``make eco-release
+RELEASE=R`` does the same without the tree check and the bad inputs, for a
+release whose RTL is no longer this tree's (2.2 and 3.0 stay buildable as bases
+this way). The layout stages of a change on the compact derivative run with its
+settings (``flow/compact.tcl``).
 
-A second change starts from release 2.2's layout and from its RTL:
+The tree's ``rtl/``, ``tb/`` and documents carry the function of releases 2.3
+and 3.1. The patched copy of 2.3 holds 2.1's tree with both patches, and that
+of 3.1 holds 3.0's tree with the second patch; both give this tree's RTL.
 
-1. Its patch is written by ``git diff`` from 2.2's RTL to the new RTL and
-   added as ``eco/02_NAME.patch``. The patches apply in the order of their
-   names, so that the copy holds 2.1's tree, then 2.2's change, then the new
-   one, and ``make eco-tree-check`` still compares the copy with this tree.
-2. The base of the wiring is 2.2's routed layout, which ``make eco`` builds:
-   ``ECO_BASE_LAYOUT=build/eco/src/build/eco`` with ``ECO_DIR`` set to a folder
-   of its own, so that 2.2's layout is not overwritten. ``eco/base.txt``
-   carries the MD5 checksum of 2.2's ``final.def`` as
-   ``release_2_2_final_def_md5`` (from the release build, run 27), against
-   which a rebuilt 2.2 is to be checked before use; no target reads it yet.
-3. The spares that 2.2 uses drive loads and are not free; the mapping takes
-   only those that 2.2 left.
+A base that is a metal-only change
+----------------------------------
 
-Not written yet: the extraction matches registers by name, and in 2.2's routed
-netlist the 14 registers that 2.2 added are named after their spare flops
-(``spare_c08_flop_0`` and so on). A second change would find them new again
-and wire them a second time. The fix is a renaming of those flops from 2.2's
-``spare_use.csv`` before the comparison; until it is written, a second change
-has to be made on 2.1's base with both patches, which gives a different
-release 2.3 layout than an ECO on 2.2 would.
-
-Release 2.2 leaves 372 of the 494 spare and tie cells free (the ``function``
-column of ``views/moth_pbc_spares.csv`` reads ``free``): 25 ``AO22x1``, 25
-``AOI21x1``, 25 ``AOI22x1``, 12 ``BUFx2``, 22 ``ICGx1``, 39 ``INVx1``, 45
-``NAND2x1``, 22 ``NOR2x1``, 21 ``OAI21x1``, 22 ``OAI22x1``, 38 ``SDFHx1``, 26
-``TIEHIx1``, 26 ``TIELOx1`` and 24 ``XOR2x1``. Clusters c06, c08, c15 and c16,
-beside the register file and the cache core's miss tracking at the left, and c12
-to c14 beside the L2 read slice are the most used; a change there finds its
-buffers and inverters first taken (``no free spare buffer or inverter pair
-within 30 um`` in the mapping's report).
+In the routed netlist of a change, the registers that it added are named after
+their spare flops (``spare_c08_flop_0`` and so on), while the synthesis of the
+next change names them by their RTL. The extraction takes the base's
+``spare_use.csv`` (``--base-renames``), in which each such flop is listed as
+``register NAME``, and gives those registers of the new netlist their spares'
+names, so that both sides simulate them from one state. A spare counts as free
+only while no output of it drives a load: used spares, their nets and the clock
+gates among them are logic of the base. The numbered nets of the change follow
+those of the base's changes, and the changed layout's ``spare_use.csv`` carries
+the base's uses after its own, so that the spare list of release 2.3 marks the
+spares of both changes. ``make eco-extract-bad`` shows the extraction failing
+on release 2.2's base with the renaming left out (``register names differ``).
 
 Finding the change
 ------------------
@@ -256,58 +259,34 @@ free spares and routing: the mapping's own buffers, hold inverters and clock
 choice (above) are that repair, and neither the rehearsal nor release 2.2
 needed a further round.
 
-The released base
------------------
+The released bases
+------------------
 
-The base is rebuilt, not kept, because a routed database is not committed.
-``eco/base.txt`` names the release commit and the MD5 checksum of its
-``final.def``, one ``name value`` pair a line::
+A base is rebuilt, not kept, because a routed database is not committed. ``make
+eco-base`` checks out the commit of the first layout release as a git worktree
+in ``build/eco-base/COMMIT`` and runs ``make layout-final`` there (with
+``VARIANT=compact`` for release 3.0), at the layout's pinned eight threads,
+with its own synthesis and kit copy. ``make eco-base-check`` fails unless the
+rebuilt ``final.def`` has the base's checksum (``make eco-base-check
+ECO_BASE_DEF_MD5=0`` shows it failing). Release 2.1 (bfc8e9c,
+``053e73138b3b5a21be1e4caa67700973``) was rebuilt to its checksum in runs 24
+and 36, release 2.2 (``ccd7c6ba68e77ba714a538e3a6b9833a``) in runs 27 and 36
+and again by ``make eco-release RELEASE=2.2`` with this flow, and release 3.0
+(4a8a3eb, ``8a1a25e44ec87f29dbb2e199c88c446f``) in run 36.
 
-   commit 0123456789abcdef0123456789abcdef01234567
-   final_def_md5 0123456789abcdef0123456789abcdef
-
-``make eco-base`` checks out that commit as a git worktree in
-``build/eco-base/COMMIT`` and runs ``make layout-final`` there, at the layout's
-pinned eight threads, with its own synthesis and kit copy. ``make
-eco-base-check`` fails unless the rebuilt ``final.def`` has the released
-checksum. ``eco/base.txt`` names release 2.1, bfc8e9c, whose ``final.def`` has
-the checksum ``053e73138b3b5a21be1e4caa67700973``. ``make eco-base-check``
-rebuilt it in a worktree and found that checksum, as did the release's clean
-run and ``make layout-final`` in another checkout, all on one machine (run
-24). An earlier worktree build of c01cd9a (release 2.0, without spares), on
-another machine, also gave its ``build/layout`` DEF byte for byte.
-
-The patched copy is made from the files of the base's worktree, not from the
-current tree, so that later changes on the main line never enter the ECO. Only
-the ECO's own scripts (``ECO_FLOW_FILES`` in ``eco/eco.mk``) are taken from the
-current tree. ``make eco`` stops at its first step when ``eco/base.txt`` names
-no commit or the rebuilt DEF differs from its checksum.
-
-Release 3.0, the compact derivative, is a new layout of the same RTL, built
-with ``make VARIANT=compact``. ``eco/base-3.0.txt`` names its commit (4a8a3eb)
-and the checksum of its ``final.def`` (``8a1a25e44ec87f29dbb2e199c88c446f``,
-rebuilt from a clean checkout in run 36), in the same form, as the base of its
-later metal-only changes. It replaced the layouts of 0c0a1a5 (run 32), whose
-abstracts missed their tolerance, and of 2ca701e
-(``e89fd4e0a220b42241cb2e4402c5c09e``, run 34), whose spares missed their
-reach. ``make eco-base-3.0-check`` rebuilds that base in a worktree of its own
-(``build/eco-base-3.0/COMMIT``, with ``VARIANT=compact``) and fails unless its
-``final.def`` has the released checksum. Run in ``/work/main`` after run 36
-(09:22 to 09:50, beside ``make signoff-2.2``), it rebuilt 4a8a3eb's layout
-through synthesis and found that checksum, and with a wrong checksum given
-(``ECO_BASE_30_DEF_MD5=0``) it failed with the rebuilt one in its message. The
-steps after the base (the patched
-copy, the wiring on the spares, the views and ``signoff/moth_pbc_eco.toml``)
-still take release 2.1's base only: ``ECO_BASE_FILE`` is fixed to
-``eco/base.txt`` and the ECO's layout uses the full-size settings, so a change
-on release 3.0 needs those steps to take the variant first.
+The patched copy is made from the files of the first layout release's worktree,
+not from the current tree, so that later changes on the main line never enter
+the ECO. Only the ECO's own scripts (``ECO_FLOW_FILES`` in ``eco/eco.mk``) are
+taken from the current tree.
 
 Sign-off
 --------
 
-Release 2.2 is signed off by ``make signoff`` with ``signoff/moth_pbc.toml``,
-from this tree, whose RTL and testbench are 2.2's. Its netlist is the synthesis
-of the patched copy, and its layout the ECO's ``final.def`` and ``final.gds``.
+Release 3.1 is signed off by ``make signoff`` and release 2.3 by ``make
+signoff-2.3``, both with ``signoff/moth_pbc.toml`` (release 3.1 with ``-D
+variant=-compact``), from this tree, whose RTL and testbench are theirs. Each
+netlist is the synthesis of its patched copy, and each layout the ECO's
+``final.def`` and ``final.gds``.
 Its ``[frozen]`` table starts from the base's ``final.def`` (copied to
 ``base.def`` in the ECO's layout folder) and keeps the base layers, pins and
 outline, so that sign-off fails on any cell or filler added, moved, resized or

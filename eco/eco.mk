@@ -1,89 +1,91 @@
 # metal-only ECO on the spare cells of the released layout
 
-ECO_DIR ?= $(BUILD)/eco
+# Releases and their bases, one a line in eco/releases.txt: a layout release names its commit,
+# a metal-only change names its base release and the patches that, applied in order to the
+# first layout release's tree, give its RTL. RELEASE chooses the change that is built.
+ECO_RELEASES := eco/releases.txt
+RELEASE ?= 2.3
+release_field = $(shell awk -v release='$(1)' '$$1 == release { print $$$(2) }' $(ECO_RELEASES) | sed 's/^-$$//')
+release_root = $(shell release='$(1)'; while base=$$(awk -v r="$$release" '$$1 == r { print $$2 }' $(ECO_RELEASES)); \
+  [ -n "$$base" ] && [ "$$base" != - ]; do release=$$base; done; echo $$release)
+
+ECO_BASE_RELEASE := $(call release_field,$(RELEASE),2)
+ECO_ROOT_RELEASE := $(call release_root,$(RELEASE))
+ECO_ROOT_COMMIT := $(call release_field,$(ECO_ROOT_RELEASE),3)
+ECO_VARIANT := $(call release_field,$(RELEASE),4)
+ECO_PATCHES ?= $(foreach name,$(subst $(comma), ,$(call release_field,$(RELEASE),5)),eco/$(name).patch)
+ECO_FINAL_DEF_MD5 ?= $(call release_field,$(RELEASE),6)
+ECO_BASE_DEF_MD5 ?= $(call release_field,$(ECO_BASE_RELEASE),6)
+ECO_BASE_IS_LAYOUT := $(if $(call release_field,$(ECO_BASE_RELEASE),3),1)
+comma := ,
+
+ECO_DIR ?= $(BUILD)/eco-$(RELEASE)
 ECO_TREE = $(ECO_DIR)/src
 ECO_PATCH_DIR = $(ECO_DIR)/patch
 ECO_LAYOUT_DIR = $(ECO_TREE)/build/eco
 ECO_NETLIST = $(ECO_TREE)/build/synth/$(TOP).v
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO_THREADS ?= 4
 
-# the released base: its commit and the checksum of its final DEF, one 'name value' a line
-ECO_BASE_FILE := eco/base.txt
-ECO_BASE_COMMIT = $(shell sed -n 's/^commit *//p' $(ECO_BASE_FILE) 2>/dev/null)
-ECO_BASE_DEF_MD5 = $(shell sed -n 's/^final_def_md5 *//p' $(ECO_BASE_FILE) 2>/dev/null)
-ECO_BASE_TREE ?= $(BUILD)/eco-base/$(or $(ECO_BASE_COMMIT),unreleased)
-ECO_BASE_LAYOUT ?= $(ECO_BASE_TREE)/build/layout
+# The first layout release is rebuilt from its commit in a worktree of its own. A base that
+# is itself a metal-only change is built by this flow, in its own folder, and names its used
+# spares' registers for the next change.
+ECO_BASE_TREE ?= $(BUILD)/eco-base/$(or $(ECO_ROOT_COMMIT),unreleased)
 ECO_SOURCE ?= $(ECO_BASE_TREE)
+ECO_BASE_LAYOUT ?= $(if $(ECO_BASE_IS_LAYOUT),$(ECO_BASE_TREE)/build/$(ECO_VARIANT:%=%/)layout,$(BUILD)/eco-$(ECO_BASE_RELEASE)/src/build/eco)
+ECO_RENAMES ?= $(if $(ECO_BASE_IS_LAYOUT),,$(ECO_BASE_LAYOUT)/spare_use.csv)
+ECO_VARIANT_MAKE = $(if $(ECO_VARIANT),VARIANT=$(ECO_VARIANT))
 
 # the ECO's own scripts, taken from this tree into the copy of the base
 ECO_FLOW_FILES := eco flow/eco_metal.tcl flow/eco_slack.tcl $(ECO_CONFIG) tools/eco.mk tools/eco_map.tcl
 
 ECO_LIBERTY = $(SLOW_LIBS) $(MACRO_LIBS)
 ECO_PATCH_OPTIONS = --base-netlist $(ECO_BASE_LAYOUT)/final.v --base-def $(ECO_BASE_LAYOUT)/final.def \
-  --new-netlist $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --skip-ports 'scan_out*'
+  --new-netlist $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --skip-ports 'scan_out*' \
+  $(if $(ECO_RENAMES),--base-renames $(ECO_RENAMES)) $(ECO_PATCH_EXTRA)
 
 .PHONY: eco eco-final-check eco-final-check-bad eco-base eco-base-check eco-tree eco-tree-check eco-synth eco-patch eco-layout eco-views eco-signoff \
-  eco-rehearsal eco-check-bad eco-extract-bad eco-tree-check-bad eco-picture eco-endpoints eco-endpoint-tables
+  eco-rehearsal eco-check-bad eco-extract-bad eco-tree-check-bad eco-picture eco-endpoints eco-endpoint-tables eco-release \
+  eco-congestion
 
-# Release 2.2: the released base rebuilt and checked, the patched copy checked against this
-# tree's RTL, the change wired in metal and its views written. Sign-off runs from this tree
-# (make signoff), whose RTL and testbench are 2.2's.
+# A metal-only release: its base rebuilt and held to the base's checksum, the patched copy
+# checked against this tree's RTL, the change wired in metal, its views written and held to
+# the release's checksum once it has one, then the flow's checks on bad inputs.
 eco: eco-base-check
 	$(MAKE) eco-tree-check
 	$(MAKE) eco-views
 	$(MAKE) eco-final-check
 	$(MAKE) eco-check-bad eco-extract-bad eco-tree-check-bad eco-final-check-bad
 
-# The base is rebuilt from its release commit in a worktree of its own, at the layout's
-# pinned thread count, and must give the released final DEF byte for byte.
+# a release alone, held to its checksum: make eco-release RELEASE=2.2 rebuilds release 2.2
+eco-release: eco-base-check
+	$(MAKE) eco-views
+	$(MAKE) eco-final-check
+
+ifeq ($(ECO_BASE_IS_LAYOUT),1)
 eco-base: $(ECO_BASE_TREE)/.built
 
 $(ECO_BASE_TREE)/.built:
-	@test -n "$(ECO_BASE_COMMIT)" || { echo "$(ECO_BASE_FILE) names no release commit"; exit 1; }
+	@test -n "$(ECO_ROOT_COMMIT)" || { echo "$(ECO_RELEASES) names no commit for release $(ECO_ROOT_RELEASE)"; exit 1; }
 	rm -rf $(ECO_BASE_TREE)
 	git worktree prune
-	git worktree add --detach $(ECO_BASE_TREE) $(ECO_BASE_COMMIT)
-	$(MAKE) -C $(ECO_BASE_TREE) layout-final
+	git worktree add --detach $(ECO_BASE_TREE) $(ECO_ROOT_COMMIT)
+	$(MAKE) -C $(ECO_BASE_TREE) $(ECO_VARIANT_MAKE) layout-final
 	touch $@
+else
+# a base that is a metal-only change is built by this flow and held to its own checksum
+eco-base:
+	$(MAKE) --no-print-directory eco-release RELEASE=$(ECO_BASE_RELEASE)
+endif
 
-eco-base-check: $(ECO_BASE_TREE)/.built
-	@test -n "$(ECO_BASE_DEF_MD5)" || { echo "$(ECO_BASE_FILE) gives no checksum of the final DEF"; exit 1; }
+# A wrong checksum must fail it: make eco-base-check ECO_BASE_DEF_MD5=0
+eco-base-check: eco-base
+	@test -n "$(ECO_BASE_DEF_MD5)" || { echo "$(ECO_RELEASES) gives no checksum of release $(ECO_BASE_RELEASE)'s final DEF"; exit 1; }
 	@sum=$$(md5sum < $(ECO_BASE_LAYOUT)/final.def | cut -d ' ' -f 1); \
 	if [ "$$sum" != "$(ECO_BASE_DEF_MD5)" ]; then \
-	  echo "rebuilt base $(ECO_BASE_LAYOUT)/final.def has checksum $$sum, released $(ECO_BASE_DEF_MD5)"; exit 1; \
+	  echo "rebuilt base $(ECO_BASE_LAYOUT)/final.def has checksum $$sum, release $(ECO_BASE_RELEASE) $(ECO_BASE_DEF_MD5)"; exit 1; \
 	fi; \
-	echo "base $(ECO_BASE_COMMIT): final DEF equals the release ($$sum)"
-
-# Release 3.0's base (eco/base-3.0.txt), the compact derivative: rebuilt from its commit with
-# VARIANT=compact in a worktree of its own and held to its checksum, as a later metal-only
-# change of release 3.0 would start. The steps after the base take release 2.1's base only.
-ECO_BASE_30_FILE := eco/base-3.0.txt
-ECO_BASE_30_COMMIT = $(shell sed -n 's/^commit *//p' $(ECO_BASE_30_FILE) 2>/dev/null)
-ECO_BASE_30_DEF_MD5 = $(shell sed -n 's/^final_def_md5 *//p' $(ECO_BASE_30_FILE) 2>/dev/null)
-ECO_BASE_30_TREE ?= $(BUILD)/eco-base-3.0/$(or $(ECO_BASE_30_COMMIT),unreleased)
-ECO_BASE_30_LAYOUT = $(ECO_BASE_30_TREE)/build/compact/layout
-
-.PHONY: eco-base-3.0 eco-base-3.0-check
-eco-base-3.0: $(ECO_BASE_30_TREE)/.built
-
-$(ECO_BASE_30_TREE)/.built:
-	@test -n "$(ECO_BASE_30_COMMIT)" || { echo "$(ECO_BASE_30_FILE) names no release commit"; exit 1; }
-	rm -rf $(ECO_BASE_30_TREE)
-	git worktree prune
-	git worktree add --detach $(ECO_BASE_30_TREE) $(ECO_BASE_30_COMMIT)
-	$(MAKE) -C $(ECO_BASE_30_TREE) VARIANT=compact layout-final
-	touch $@
-
-# A wrong checksum must fail it: make eco-base-3.0-check ECO_BASE_30_DEF_MD5=0
-eco-base-3.0-check: $(ECO_BASE_30_TREE)/.built
-	@test -n "$(ECO_BASE_30_DEF_MD5)" || { echo "$(ECO_BASE_30_FILE) gives no checksum of the final DEF"; exit 1; }
-	@sum=$$(md5sum < $(ECO_BASE_30_LAYOUT)/final.def | cut -d ' ' -f 1); \
-	if [ "$$sum" != "$(ECO_BASE_30_DEF_MD5)" ]; then \
-	  echo "rebuilt base $(ECO_BASE_30_LAYOUT)/final.def has checksum $$sum, released $(ECO_BASE_30_DEF_MD5)"; exit 1; \
-	fi; \
-	echo "base $(ECO_BASE_30_COMMIT): final DEF equals release 3.0's ($$sum)"
+	echo "base: release $(ECO_BASE_RELEASE)'s final DEF equals the release ($$sum)"
 
 # the patched copy: the source tree's files, the ECO scripts of this tree, then the patches
 eco-tree: $(ECO_TREE)/.patched
@@ -129,6 +131,7 @@ $(ECO_PATCH_DIR)/patch.v: $(ECO_NETLIST) eco/patch.py $(KIT_DIR)/memories.txt
 
 # setup slack of the base at the rewired pins, so that the most critical cones choose spares first
 $(ECO_PATCH_DIR)/slack.txt: LAYOUT_DIR = $(ECO_PATCH_DIR)
+$(ECO_PATCH_DIR)/slack.txt: LAYOUT_VARIANT = $(ECO_VARIANT)
 $(ECO_PATCH_DIR)/slack.txt: LAYOUT_SDC = $(ECO_TREE)/constraints/flow.sdc
 $(ECO_PATCH_DIR)/slack.txt: $(ECO_PATCH_DIR)/patch.v flow/eco_slack.tcl
 	$(call layout_stage,flow/eco_slack.tcl,eco_slack,ECO_BASE_DB=$(ECO_BASE_LAYOUT)/final.odb \
@@ -156,7 +159,9 @@ eco-check-bad: $(ECO_PATCH_DIR)/edits.tcl
 	done
 
 # The extraction must refuse a new netlist whose changed register moved to another clock gate
-# of the base, and one with a clock gate that matches none of the base.
+# of the base, and one with a clock gate that matches none of the base. On a base that is a
+# metal-only change, it must also refuse the base with its earlier registers left under their
+# spares' names.
 ECO_BAD_NETLISTS := moved_register:"its clock enable changed, but none of its clock gates did" \
   unmatched_gate:"matches no gate of the base"
 eco-extract-bad: $(ECO_NETLIST) $(KIT_DIR)/memories.txt
@@ -172,6 +177,15 @@ eco-extract-bad: $(ECO_NETLIST) $(KIT_DIR)/memories.txt
 	  echo "eco-extract-bad: $$name rejected ($$(tail -n 1 $(ECO_PATCH_DIR)/bad/$$name.log))"; \
 	done
 	@rm -f $(ECO_PATCH_DIR)/bad/*.v
+ifneq ($(ECO_RENAMES),)
+	@if python3 eco/patch.py extract $(subst --base-renames $(ECO_RENAMES),,$(ECO_PATCH_OPTIONS)) \
+	    --out $(ECO_PATCH_DIR)/bad/no_renames > $(ECO_PATCH_DIR)/bad/no_renames.log 2>&1; then \
+	  echo "eco-extract-bad: a base whose earlier registers keep their spares' names passed"; exit 1; \
+	fi
+	@grep -q "register names differ" $(ECO_PATCH_DIR)/bad/no_renames.log || \
+	  { echo "eco-extract-bad: no_renames failed, but not on the register names"; tail -n 3 $(ECO_PATCH_DIR)/bad/no_renames.log; exit 1; }
+	@echo "eco-extract-bad: no_renames rejected ($$(tail -n 1 $(ECO_PATCH_DIR)/bad/no_renames.log))"
+endif
 
 # The wiring on the routed base. The views are written by a second make whose LAYOUT_DIR is
 # the ECO's folder, where the layout flow's own rule for the fill database stands instead.
@@ -179,34 +193,39 @@ eco-layout: $(ECO_LAYOUT_DIR)/11_fill.odb
 ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT_DIR))
 $(ECO_LAYOUT_DIR)/11_fill.odb: LAYOUT_DIR = $(ECO_LAYOUT_DIR)
 $(ECO_LAYOUT_DIR)/11_fill.odb: LAYOUT_SDC = $(ECO_TREE)/constraints/flow.sdc
+$(ECO_LAYOUT_DIR)/11_fill.odb: LAYOUT_VARIANT = $(ECO_VARIANT)
 $(ECO_LAYOUT_DIR)/11_fill.odb: $(ECO_PATCH_DIR)/edits.tcl flow/eco_metal.tcl flow/settings.tcl
 	mkdir -p $(ECO_LAYOUT_DIR)
 	cp $(ECO_BASE_LAYOUT)/final.def $(ECO_LAYOUT_DIR)/base.def
 	$(call layout_stage,flow/eco_metal.tcl,eco_metal,ECO_BASE_DB=$(ECO_BASE_LAYOUT)/final.odb ECO_EDITS=$<)
-	cp $(ECO_PATCH_DIR)/spare_use.csv $(ECO_LAYOUT_DIR)/spare_use.csv
+	{ cat $(ECO_PATCH_DIR)/spare_use.csv; $(if $(ECO_RENAMES),grep -v '^#' $(ECO_RENAMES) | tail -n +2;) } \
+	  > $(ECO_LAYOUT_DIR)/spare_use.csv
 endif
 
 eco-views: $(ECO_LAYOUT_DIR)/11_fill.odb
-	$(MAKE) -o $(ECO_LAYOUT_DIR)/11_fill.odb LAYOUT_DIR=$(ECO_LAYOUT_DIR) STAMP_DIR=$(ECO_DIR)/stamps \
+	$(MAKE) -o $(ECO_LAYOUT_DIR)/11_fill.odb $(ECO_VARIANT_MAKE) LAYOUT_DIR=$(ECO_LAYOUT_DIR) STAMP_DIR=$(ECO_DIR)/stamps \
 	  $(addprefix $(ECO_LAYOUT_DIR)/final,.def .v .spef .gds)
 
-# Release 2.2's final DEF, rebuilt, must equal the released one byte for byte.
+# The release's final DEF, rebuilt, must equal the released one byte for byte. A release that
+# has no checksum yet prints its own, to be written into eco/releases.txt at the release.
 ECO_FINAL_DEF ?= $(ECO_LAYOUT_DIR)/final.def
-ECO_FINAL_DEF_MD5 = $(shell sed -n 's/^release_2_2_final_def_md5 *//p' $(ECO_BASE_FILE) 2>/dev/null)
 eco-final-check:
-	@test -n "$(ECO_FINAL_DEF_MD5)" || { echo "$(ECO_BASE_FILE) gives no checksum of release 2.2's final DEF"; exit 1; }
 	@test -s $(ECO_FINAL_DEF) || { echo "$(ECO_FINAL_DEF) is missing"; exit 1; }
 	@sum=$$(md5sum < $(ECO_FINAL_DEF) | cut -d ' ' -f 1); \
-	if [ "$$sum" != "$(ECO_FINAL_DEF_MD5)" ]; then \
-	  echo "rebuilt release 2.2 $(ECO_FINAL_DEF) has checksum $$sum, released $(ECO_FINAL_DEF_MD5)"; exit 1; \
+	if [ -z "$(ECO_FINAL_DEF_MD5)" ]; then \
+	  echo "release $(RELEASE): final DEF checksum $$sum, not released yet (no checksum in $(ECO_RELEASES))"; exit 0; \
 	fi; \
-	echo "release 2.2: final DEF equals the release ($$sum)"
+	if [ "$$sum" != "$(ECO_FINAL_DEF_MD5)" ]; then \
+	  echo "rebuilt release $(RELEASE) $(ECO_FINAL_DEF) has checksum $$sum, released $(ECO_FINAL_DEF_MD5)"; exit 1; \
+	fi; \
+	echo "release $(RELEASE): final DEF equals the release ($$sum)"
 
 # The checksum check must fail on a copy of the final DEF with one line added.
 eco-final-check-bad:
 	@mkdir -p $(ECO_DIR)/bad-final
 	{ cat $(ECO_FINAL_DEF); echo "# one line more"; } > $(ECO_DIR)/bad-final/final.def
-	@if $(MAKE) --no-print-directory eco-final-check ECO_FINAL_DEF=$(ECO_DIR)/bad-final/final.def > $(ECO_DIR)/bad-final/check.log 2>&1; then \
+	@if $(MAKE) --no-print-directory eco-final-check ECO_FINAL_DEF=$(ECO_DIR)/bad-final/final.def \
+	    ECO_FINAL_DEF_MD5=$$(md5sum < $(ECO_FINAL_DEF) | cut -d ' ' -f 1) > $(ECO_DIR)/bad-final/check.log 2>&1; then \
 	  echo "eco-final-check-bad: a changed DEF passed"; exit 1; \
 	fi
 	@grep -q "has checksum" $(ECO_DIR)/bad-final/check.log || { echo "eco-final-check-bad: the check failed, but not on the checksum"; exit 1; }
@@ -241,6 +260,15 @@ $(ECO_LAYOUT_DIR)/eco.png: flow/eco_picture.py $(ECO_LAYOUT_DIR)/final.gds $(ECO
 	$(or $(PYTHON_EXE),python3) flow/eco_picture.py --gds $(ECO_LAYOUT_DIR)/final.gds --def $(ECO_LAYOUT_DIR)/final.def \
 	  --use $(ECO_LAYOUT_DIR)/spare_use.csv --edits $(ECO_PATCH_DIR)/edits.tcl -o $@
 
+# the change's nets on the base's congestion map, and their routed length against the distance
+# between their pins: overflow brown to red, nets blue, used spares green
+eco-congestion: $(ECO_LAYOUT_DIR)/eco_congestion.png
+$(ECO_LAYOUT_DIR)/eco_congestion.png $(ECO_LAYOUT_DIR)/eco_congestion.tsv &: flow/eco_congestion.py \
+  $(ECO_BASE_LAYOUT)/reports/grt_congestion.rpt $(ECO_LAYOUT_DIR)/final.def $(ECO_PATCH_DIR)/edits.tcl $(ECO_LAYOUT_DIR)/spare_use.csv
+	$(or $(PYTHON_EXE),python3) flow/eco_congestion.py --congestion $(ECO_BASE_LAYOUT)/reports/grt_congestion.rpt \
+	  --def $(ECO_LAYOUT_DIR)/final.def --edits $(ECO_PATCH_DIR)/edits.tcl --use $(ECO_LAYOUT_DIR)/spare_use.csv \
+	  --table $(ECO_LAYOUT_DIR)/eco_congestion.tsv -o $(ECO_LAYOUT_DIR)/eco_congestion.png
+
 # Worst setup and hold slack at every pin that the change touches, before (the base) and after
 # (the ECO), in each grade, mode and corner, one session each, for the change's run record.
 ECO_ENDPOINT_DIR = $(ECO_DIR)/endpoints
@@ -248,7 +276,7 @@ ECO_ENDPOINT_CASES = $(foreach side,base eco,$(foreach grade,_ _1100_,$(foreach 
   $(side)$(grade)$(mode)_$(corner)))))
 ECO_ENDPOINT_FILES = $(ECO_ENDPOINT_CASES:%=$(ECO_ENDPOINT_DIR)/%.tsv)
 eco-endpoints: $(ECO_PATCH_DIR)/endpoint_pins.txt
-	$(MAKE) --no-print-directory -o $(ECO_LAYOUT_DIR)/11_fill.odb LAYOUT_DIR=$(ECO_LAYOUT_DIR) STAMP_DIR=$(ECO_DIR)/stamps \
+	$(MAKE) --no-print-directory -o $(ECO_LAYOUT_DIR)/11_fill.odb $(ECO_VARIANT_MAKE) LAYOUT_DIR=$(ECO_LAYOUT_DIR) STAMP_DIR=$(ECO_DIR)/stamps \
 	  $(addprefix $(ECO_LAYOUT_DIR)/final_,func.sdc scan.sdc 1100_func.sdc 1100_scan.sdc)
 	$(MAKE) --no-print-directory eco-endpoint-tables
 

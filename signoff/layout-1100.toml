@@ -1,14 +1,14 @@
-# release 2.2 at 1.1 GHz: the synthesis of the patched copy, from which the change was wired,
-# and the layout that the change left on release 2.1's base layers
+# release 2.3 at 1.1 GHz: the synthesis of the patched copy, from which the change was wired,
+# and the layout that the change left on release 2.2's layout
 [files]
-synth = "build/eco/src/build/synth/moth_pbc.v"
-def = "build/eco/src/build/eco/final.def"
-gds = "build/eco/src/build/eco/final.gds"
+synth = "build/eco-2.3/src/build/synth/moth_pbc.v"
+def = "build/eco-2.3/src/build/eco/final.def"
+gds = "build/eco-2.3/src/build/eco/final.gds"
 
 [frozen]
-start = "build/eco/src/build/eco/base.def"
+start = "build/eco-2.3/src/build/eco/base.def"
 keep = ["base_layers", "pins", "outline"]
-reason = "release 2.2 is a metal-only change on the spare cells of release 2.1's layout"
+reason = "release 2.3 is a metal-only change on the free spare cells of release 2.2's layout, itself a metal-only change of release 2.1"
 
 # release views, equal to the ones that make handoff builds
 

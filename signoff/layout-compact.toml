@@ -1,9 +1,14 @@
-# release 3.0 at 1.0 GHz: the compact derivative, a full layout of this tree's netlist
-# (make VARIANT=compact). It has no frozen base, since nothing of release 2.2's layout is kept.
+# release 3.1 at 1.0 GHz: the compact derivative, the synthesis of the patched copy from which
+# the change was wired, and the layout that the change left on release 3.0's layout
 [files]
-synth = "build/synth/moth_pbc.v"
-def = "build/compact/layout/final.def"
-gds = "build/compact/layout/final.gds"
+synth = "build/eco-3.1/src/build/synth/moth_pbc.v"
+def = "build/eco-3.1/src/build/eco/final.def"
+gds = "build/eco-3.1/src/build/eco/final.gds"
+
+[frozen]
+start = "build/eco-3.1/src/build/eco/base.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "release 3.1 is a metal-only change on the spare cells of release 3.0's layout"
 
 # the derivative's slot: at most 36,000 um2, 18% under the full-size outline
 [[goal]]

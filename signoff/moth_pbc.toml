@@ -4,10 +4,11 @@ design = "design.json"
 
 # One layout is timed in two clock grades. The 1.0 GHz grade is the default; the
 # 1.1 GHz grade is run with -D grade=-1100. Without a variant the layout is release
-# 2.2 (moth_pbc, moth_pbc-1100): release 2.1's base layers with a metal-only change
-# (eco/eco.mk). With -D variant=-compact it is release 3.0, the compact derivative
-# (moth_pbc-compact, moth_pbc-compact-1100). The layout files name each one's
-# netlist, layout, frozen base, goals and release views.
+# 2.3 (moth_pbc, moth_pbc-1100): release 2.2's layout with a second metal-only change
+# (eco/eco.mk). With -D variant=-compact it is release 3.1 (moth_pbc-compact,
+# moth_pbc-compact-1100): release 3.0's layout, the compact derivative, with the same
+# change. The layout files name each one's netlist, layout, frozen base, goals and
+# release views.
 name = "moth_pbc$variant$grade"
 
 # cfg_clk is core_clk divided by two outside the block, with rising edges aligned
@@ -111,15 +112,13 @@ reason = "the primitive ID, the provoking-vertex index, the address bits below t
 [[allow]]
 what = "unread_input"
 names = [
-    "csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "csr_wdata[3]",
-    "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]",
-    "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]",
-    "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]",
-    "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]",
-    "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]",
-    "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[1]", "csr_wstrb[2]", "csr_wstrb[3]"
+    "csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]",
+    "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]",
+    "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]",
+    "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]",
+    "csr_wdata[31]", "csr_wstrb[2]", "csr_wstrb[3]"
 ]
-reason = "registers are word aligned and every writable field lies in bits 0 to 2 of byte 0"
+reason = "registers are word aligned and every writable field lies in bytes 0 and 1"
 
 [[allow]]
 what = "unread_input"
