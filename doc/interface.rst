@@ -62,10 +62,11 @@ and a register transaction in progress is abandoned (its master is reset too).
 The core keeps running: primitives in flight complete, no invalidate starts, and
 no counter clears. ``STATUS.L2_ERROR`` and ``L2_ERROR_INFO`` keep their values.
 Because ``CTRL.RUN`` resets to 1 and ``CTRL.STOP_ON_ERROR`` to 0, a core that had
-been stopped by either resumes accepting primitives. Because ``LANE_ENABLE``
-resets to 0xFFFF, every primitive accepted after the register domain enters
-reset is sent to every lane of its mask, including lanes that the shader core
-has switched off (see Lanes switched off).
+been stopped by either resumes accepting primitives. ``LANE_ENABLE`` returns to
+0xFFFF at the cfg_clk edge after the one at which the register domain enters
+reset, and every primitive accepted after that edge is sent to every lane of its
+mask, including lanes that the shader core has switched off (see Lanes switched
+off).
 
 Primitive stream
 ----------------
@@ -473,8 +474,9 @@ a credit on a lane that is off                   it counts as on a lane that is 
                                                  beat outstanding breaks the link rule, so the input
                                                  is held at 0 while the lane is off
 a reset of cfg_rst_n alone while lanes are off   ``LANE_ENABLE`` reads 0xFFFF, and primitives accepted
-                                                 after the register domain enters reset are sent to
-                                                 every lane of their mask, lanes that are off
+                                                 from one cfg_clk edge after the register domain
+                                                 enters reset are sent to every lane of their mask,
+                                                 lanes that are off
                                                  included, so the list reader must offer none until
                                                  the lanes' bits are cleared again
 a reset of core_rst_n alone while lanes are off  ``LANE_ENABLE`` keeps its value and the lanes stay

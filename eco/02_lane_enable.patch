@@ -19,7 +19,7 @@ index 844ada2..3e82d4c 100644
      .entry_addr     (entry_addr),
      .entry_tile     (entry_tile),
 diff --git a/rtl/csr.sv b/rtl/csr.sv
-index 517afa9..932dcfc 100644
+index 517afa9..4aca1b1 100644
 --- a/rtl/csr.sv
 +++ b/rtl/csr.sv
 @@ -29,6 +29,7 @@ module csr
@@ -30,18 +30,19 @@ index 517afa9..932dcfc 100644
  
    input  logic                  status_busy,
    input  logic                  status_idle,
-@@ -61,6 +62,10 @@ module csr
+@@ -61,6 +62,11 @@ module csr
    logic                  info_selected;
    logic                  control_selected;
    logic                  id_selected;
-+  logic                  lane_selected;
-+  logic                  lane_write;
++  logic                  lane_read;
++  logic [3:0]            lane_load;
++  logic [3:0]            lane_clear;
 +  logic [LANES-1:0]      lane_off;
 +  (* keep *) logic [CSR_DATA_W-1:0] read_word;
    logic [CSR_DATA_W-1:0] info_value;
    (* keep *) logic [CSR_DATA_W-1:0] read_value;
    logic [2:0]            control;
-@@ -114,7 +119,7 @@ module csr
+@@ -114,7 +120,7 @@ module csr
    assign csr_rvalid = read_respond;
  
    // writes
@@ -50,7 +51,7 @@ index 517afa9..932dcfc 100644
    assign write_lands = write_accept && csr_wstrb[0];
  
    always_ff @(posedge port_clk) begin
-@@ -133,6 +138,27 @@ module csr
+@@ -133,6 +139,32 @@ module csr
      end
    end
  
@@ -58,17 +59,22 @@ index 517afa9..932dcfc 100644
 +  // that its reset value is 0 in each flip-flop, and the core reads it directly, since the
 +  // clocks are synchronous: a primitive accepted at the core_clk edge at which a write lands
 +  // still sees the old value, and one accepted at any later edge sees the new value.
-+  assign lane_write = write_accept && csr_awaddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2];
++  // The write's address and strobes, and the domain's reset, are registered at the edge
++  // that starts the transaction, while they are held valid, so that the spare logic that
++  // loads the register in metal starts from flip-flops and has a whole clock, one load and
++  // one clear a nibble, so that no spare flip-flop drives more than four. The register therefore clears
++  // one edge after the domain enters reset.
++  always_ff @(posedge port_clk) begin
++    lane_read <= csr_araddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2];
++    lane_load <= {4{rst}} | {{2{csr_wstrb[1]}}, {2{csr_wstrb[0]}}}
++               & {4{port_free && write_offered && csr_awaddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2]}};
++    lane_clear <= {4{rst}};
++  end
 +
 +  always_ff @(posedge port_clk) begin
-+    if (rst) begin
-+      lane_off <= '0;
-+    end else begin
-+      if (lane_write && csr_wstrb[0]) begin
-+        lane_off[7:0] <= ~csr_wdata[7:0];
-+      end
-+      if (lane_write && csr_wstrb[1]) begin
-+        lane_off[15:8] <= ~csr_wdata[15:8];
++    for (int nibble = 0; nibble < LANES / 4; nibble++) begin
++      if (lane_load[nibble]) begin
++        lane_off[4*nibble +: 4] <= lane_clear[nibble] ? '0 : ~csr_wdata[4*nibble +: 4];
 +      end
 +    end
 +  end
@@ -78,24 +84,22 @@ index 517afa9..932dcfc 100644
    always_ff @(posedge port_clk) begin
      if (write_accept) begin
        csr_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
-@@ -176,13 +202,18 @@ module csr
-   assign info_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_L2_ERROR_INFO[CSR_ADDR_W-1:2];
-   assign control_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_CTRL[CSR_ADDR_W-1:2];
-   assign id_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_ID[CSR_ADDR_W-1:2];
-+  assign lane_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2];
+@@ -179,10 +211,16 @@ module csr
    assign info_value = {26'b0, info_selected && status_l2_error ? status_l2_error_info : 6'b0}
                      | {29'b0, control_selected & control[2], 2'b0};
  
-+  // LANE_ENABLE joins the read data after the kept word too.
-+  assign read_word = read_value | info_value;
++  // LANE_ENABLE came after the layout was frozen too. The register mux returns 0 at its
++  // offset, so its value takes the place of the low half of the word, chosen by the early
++  // select, and a change in metal can load it apart from the late word.
++  assign read_word = (read_value | info_value) ^ (id_selected ? ID_VALUE ^ ID_LAYOUT : '0);
 +
    always_ff @(posedge clk) begin
      if (read_accept) begin
 -      csr_rdata <= (read_value | info_value) ^ (id_selected ? ID_VALUE ^ ID_LAYOUT : '0);
 -      csr_rresp <= (read_mapped || info_selected) ? RESP_OKAY : RESP_SLVERR;
-+      csr_rdata <= (read_word | {{(CSR_DATA_W-LANES){1'b0}}, lane_selected ? lane_enable : '0})
-+                 ^ (id_selected ? ID_VALUE ^ ID_LAYOUT : '0);
-+      csr_rresp <= (read_mapped || info_selected || lane_selected) ? RESP_OKAY : RESP_SLVERR;
++      csr_rdata[CSR_DATA_W-1:LANES] <= read_word[CSR_DATA_W-1:LANES];
++      csr_rdata[LANES-1:0] <= lane_read ? lane_enable : read_word[LANES-1:0];
++      csr_rresp <= (read_mapped || info_selected || lane_read) ? RESP_OKAY : RESP_SLVERR;
      end
    end
  
@@ -143,7 +147,7 @@ index ea3b5f8..90823a2 100644
    localparam logic [31:0] ID_LAYOUT = 32'h4D50_0110;
  
 diff --git a/rtl/prim_in.sv b/rtl/prim_in.sv
-index 13524e5..1e1f77a 100644
+index 13524e5..7b98cb9 100644
 --- a/rtl/prim_in.sv
 +++ b/rtl/prim_in.sv
 @@ -11,6 +11,7 @@ module prim_in
@@ -154,36 +158,31 @@ index 13524e5..1e1f77a 100644
    output logic               entry_valid,
    output logic [ADDR_W-1:5]  entry_addr,
    output logic [1:0]         entry_tile,
-@@ -32,6 +33,9 @@ module prim_in
+@@ -32,6 +33,7 @@ module prim_in
    logic [ENTRY_W-1:0] spare_entry;
    logic [ENTRY_W-1:0] entry;
    (* keep *) logic    ready_next;
-+  (* keep *) logic [ENTRY_W-1:0] entry_next;
-+  logic [ENTRY_W-1:0] entry_lanes;
-+  logic [ENTRY_W-1:0] spare_lanes;
++  logic [ENTRY_W-1:0] port_lanes;
  
    // fields read from the stream entry
    assign port_entry = {prim_data[PRIM_FORMAT_BIT],
-@@ -64,12 +68,20 @@ module prim_in
+@@ -64,12 +66,17 @@ module prim_in
      prim_ready <= ready_next & ~stopped;
    end
  
 +  // LANE_ENABLE came after the layout was frozen. An entry takes the lane enables of the
-+  // clock in which it is accepted: one that goes straight to the input register is masked
-+  // after the register's kept input mux, and one that waits in the spare register is masked
-+  // on its way in and passes unchanged later, so that a change in metal finds the mux.
-+  assign entry_next = spare_valid ? spare_entry : port_entry;
-+  assign entry_lanes = {1'b1, {LANES{spare_valid}} | lane_enable, {(ADDR_W - 3){1'b1}}};
-+  assign spare_lanes = {1'b1, lane_enable, {(ADDR_W - 3){1'b1}}};
++  // clock in which it is accepted, on its way into either register.
++  assign port_lanes = {port_entry[ENTRY_W-1], port_entry[ADDR_W-3 +: LANES] & lane_enable,
++                       port_entry[ADDR_W-4:0]};
 +
    always_ff @(posedge clk) begin
      if (entry_free && (spare_valid || accept)) begin
 -      entry <= spare_valid ? spare_entry : port_entry;
-+      entry <= entry_next & entry_lanes;
++      entry <= spare_valid ? spare_entry : port_lanes;
      end
      if (accept && !(entry_free && !spare_valid)) begin
 -      spare_entry <= port_entry;
-+      spare_entry <= port_entry & spare_lanes;
++      spare_entry <= port_lanes;
      end
    end
  

@@ -62,8 +62,9 @@ module csr
   logic                  info_selected;
   logic                  control_selected;
   logic                  id_selected;
-  logic                  lane_selected;
-  logic                  lane_write;
+  logic                  lane_read;
+  logic [3:0]            lane_load;
+  logic [3:0]            lane_clear;
   logic [LANES-1:0]      lane_off;
   (* keep *) logic [CSR_DATA_W-1:0] read_word;
   logic [CSR_DATA_W-1:0] info_value;
@@ -142,17 +143,22 @@ module csr
   // that its reset value is 0 in each flip-flop, and the core reads it directly, since the
   // clocks are synchronous: a primitive accepted at the core_clk edge at which a write lands
   // still sees the old value, and one accepted at any later edge sees the new value.
-  assign lane_write = write_accept && csr_awaddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2];
+  // The write's address and strobes, and the domain's reset, are registered at the edge
+  // that starts the transaction, while they are held valid, so that the spare logic that
+  // loads the register in metal starts from flip-flops and has a whole clock, one load and
+  // one clear a nibble, so that no spare flip-flop drives more than four. The register therefore clears
+  // one edge after the domain enters reset.
+  always_ff @(posedge port_clk) begin
+    lane_read <= csr_araddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2];
+    lane_load <= {4{rst}} | {{2{csr_wstrb[1]}}, {2{csr_wstrb[0]}}}
+               & {4{port_free && write_offered && csr_awaddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2]}};
+    lane_clear <= {4{rst}};
+  end
 
   always_ff @(posedge port_clk) begin
-    if (rst) begin
-      lane_off <= '0;
-    end else begin
-      if (lane_write && csr_wstrb[0]) begin
-        lane_off[7:0] <= ~csr_wdata[7:0];
-      end
-      if (lane_write && csr_wstrb[1]) begin
-        lane_off[15:8] <= ~csr_wdata[15:8];
+    for (int nibble = 0; nibble < LANES / 4; nibble++) begin
+      if (lane_load[nibble]) begin
+        lane_off[4*nibble +: 4] <= lane_clear[nibble] ? '0 : ~csr_wdata[4*nibble +: 4];
       end
     end
   end
@@ -202,18 +208,19 @@ module csr
   assign info_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_L2_ERROR_INFO[CSR_ADDR_W-1:2];
   assign control_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_CTRL[CSR_ADDR_W-1:2];
   assign id_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_ID[CSR_ADDR_W-1:2];
-  assign lane_selected = csr_araddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2];
   assign info_value = {26'b0, info_selected && status_l2_error ? status_l2_error_info : 6'b0}
                     | {29'b0, control_selected & control[2], 2'b0};
 
-  // LANE_ENABLE joins the read data after the kept word too.
-  assign read_word = read_value | info_value;
+  // LANE_ENABLE came after the layout was frozen too. The register mux returns 0 at its
+  // offset, so its value takes the place of the low half of the word, chosen by the early
+  // select, and a change in metal can load it apart from the late word.
+  assign read_word = (read_value | info_value) ^ (id_selected ? ID_VALUE ^ ID_LAYOUT : '0);
 
   always_ff @(posedge clk) begin
     if (read_accept) begin
-      csr_rdata <= (read_word | {{(CSR_DATA_W-LANES){1'b0}}, lane_selected ? lane_enable : '0})
-                 ^ (id_selected ? ID_VALUE ^ ID_LAYOUT : '0);
-      csr_rresp <= (read_mapped || info_selected || lane_selected) ? RESP_OKAY : RESP_SLVERR;
+      csr_rdata[CSR_DATA_W-1:LANES] <= read_word[CSR_DATA_W-1:LANES];
+      csr_rdata[LANES-1:0] <= lane_read ? lane_enable : read_word[LANES-1:0];
+      csr_rresp <= (read_mapped || info_selected || lane_read) ? RESP_OKAY : RESP_SLVERR;
     end
   end
 

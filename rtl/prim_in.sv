@@ -33,9 +33,7 @@ module prim_in
   logic [ENTRY_W-1:0] spare_entry;
   logic [ENTRY_W-1:0] entry;
   (* keep *) logic    ready_next;
-  (* keep *) logic [ENTRY_W-1:0] entry_next;
-  logic [ENTRY_W-1:0] entry_lanes;
-  logic [ENTRY_W-1:0] spare_lanes;
+  logic [ENTRY_W-1:0] port_lanes;
 
   // fields read from the stream entry
   assign port_entry = {prim_data[PRIM_FORMAT_BIT],
@@ -69,19 +67,16 @@ module prim_in
   end
 
   // LANE_ENABLE came after the layout was frozen. An entry takes the lane enables of the
-  // clock in which it is accepted: one that goes straight to the input register is masked
-  // after the register's kept input mux, and one that waits in the spare register is masked
-  // on its way in and passes unchanged later, so that a change in metal finds the mux.
-  assign entry_next = spare_valid ? spare_entry : port_entry;
-  assign entry_lanes = {1'b1, {LANES{spare_valid}} | lane_enable, {(ADDR_W - 3){1'b1}}};
-  assign spare_lanes = {1'b1, lane_enable, {(ADDR_W - 3){1'b1}}};
+  // clock in which it is accepted, on its way into either register.
+  assign port_lanes = {port_entry[ENTRY_W-1], port_entry[ADDR_W-3 +: LANES] & lane_enable,
+                       port_entry[ADDR_W-4:0]};
 
   always_ff @(posedge clk) begin
     if (entry_free && (spare_valid || accept)) begin
-      entry <= entry_next & entry_lanes;
+      entry <= spare_valid ? spare_entry : port_lanes;
     end
     if (accept && !(entry_free && !spare_valid)) begin
-      spare_entry <= port_entry & spare_lanes;
+      spare_entry <= port_lanes;
     end
   end
 
