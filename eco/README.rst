@@ -167,6 +167,45 @@ constant nets and the spares' own nets are never reused. The gates passed on
 the way form the patch, which is written as a module of plain assignments
 (``patch.v``).
 
+Moving a pin, and the scan mux
+------------------------------
+
+A change whose new next state leaves the base's gates in the path but needs
+another value at one of their inputs is cheaper, and faster, as a move of that
+input than as a new cone after the last gate. With ``--substitute-pins`` the
+extraction tries, for each changed register whose data net has a single load,
+every input pin of the gate that drives it and of the gates one level further
+back: it forces the pin to 0 and to 1 in the base's simulation, derives the
+value that the pin must take where it matters, and looks for a net of the new
+netlist in the register's new cone that carries it. A move is taken where the
+net needs fewer new gates than the register's own cone, or as many where the pin
+is not the gate's deepest input (the gate's late path then stays as it was).
+The nets behind a moved pin change their function and are no boundary of the
+patch. On the lane enables each bit of the input register takes its mask from
+an AND placed in front of the base's entry mux (``AO32/A1`` moved).
+
+With ``--scan-capture PATTERNS``, a changed register whose new next state
+equals the base's wherever an early select is 0, and a value of few gates where
+the select is 1, takes that value through its scan mux: its scan enable becomes
+``scan_en`` or the select, and its scan input ``scan_en`` AND the chain OR the
+other polarity of ``scan_en`` (from the inverter that drives the flop's scan
+enable) AND the value. Its data path stays as the base has it. The selects are
+outputs of new registers. Registers with one select share one scan-enable gate.
+A register so changed is no scan hop for a new segment. In functional mode
+(``scan_en`` at 0) the flop loads the value when the select is 1; in shift it
+takes the chain as before, which the project's scan check flushes. The lane
+enables take the register read data of bits 0 to 15 this way, selected by the
+registered ``lane_read``.
+
+Further options for a large change: ``--avoid-masters`` leaves a master that
+each cluster has once out of the mapping, ``--more-rewrites`` also builds NOR2,
+NAND2 and inverters from AOI21, AOI22, OAI21 and OAI22 with inputs joined,
+``--rewrite-cost`` sets the um that a built gate costs against a spare of its
+own master, ``--pair-loads`` the loads that an inverter pair drives in a
+buffer's place and ``--buffer-reach`` how far from a driver its buffer may sit.
+``ECO_OPTIONS_R`` in ``eco/eco.mk`` holds the settings of release R's change;
+release 2.2 takes none, so that it rebuilds to its checksum.
+
 Spares
 ------
 

@@ -39,6 +39,16 @@ ECO_VARIANT_MAKE = $(if $(ECO_VARIANT),VARIANT=$(ECO_VARIANT))
 # the ECO's own scripts, taken from this tree into the copy of the base
 ECO_FLOW_FILES := eco flow/eco_metal.tcl flow/eco_slack.tcl $(ECO_CONFIG) tools/eco.mk tools/eco_map.tcl
 
+# settings of each change's mapping onto the spares, from its run record: the lane enables
+# move the input register's mask in front of its mux (substitute-pins), take the read data
+# through the read data register's scan mux (scan-capture), hold the new register on its
+# data path (new-gates hold) and give the registered read select a hold delay
+ECO_OPTIONS_LANES := --substitute-pins --scan-capture 'u_csr.csr_r*' --new-gates hold --avoid-masters AO22x1 \
+  --more-rewrites --rewrite-cost 40 --pair-loads 4 --buffer-reach 50 --hold-registers u_csr.lane_read --port-hold-pairs 2
+ECO_OPTIONS_2.3 := $(ECO_OPTIONS_LANES) --leaf-weight 30
+ECO_OPTIONS_3.1 := $(ECO_OPTIONS_LANES)
+ECO_PATCH_EXTRA ?= $(ECO_OPTIONS_$(RELEASE))
+
 ECO_LIBERTY = $(SLOW_LIBS) $(MACRO_LIBS)
 ECO_PATCH_OPTIONS = --base-netlist $(ECO_BASE_LAYOUT)/final.v --base-def $(ECO_BASE_LAYOUT)/final.def \
   --new-netlist $(ECO_NETLIST) --liberty $(ECO_LIBERTY) --skip-ports 'scan_out*' \
@@ -125,7 +135,7 @@ $(ECO_NETLIST): $(ECO_TREE)/.patched
 
 # the functional difference, mapped onto spare masters and given spares and nets
 eco-patch: $(ECO_PATCH_DIR)/edits.tcl
-$(ECO_PATCH_DIR)/patch.v: $(ECO_NETLIST) eco/patch.py $(KIT_DIR)/memories.txt
+$(ECO_PATCH_DIR)/patch.v: $(ECO_NETLIST) eco/patch.py eco/eco.mk $(KIT_DIR)/memories.txt
 	mkdir -p $(ECO_PATCH_DIR)
 	python3 eco/patch.py extract $(ECO_PATCH_OPTIONS) --out $(ECO_PATCH_DIR)
 

@@ -40,6 +40,10 @@ foreach line [split [read $input] "\n"] {
   set row [list "$inst_name/$pin_name"]
   foreach side {max min} {
     set paths [find_timing_paths -to $pin -path_delay $side]
+    # a rewired gate input is timed through, on its way to the register behind it
+    if {[llength $paths] == 0} {
+      set paths [find_timing_paths -through $pin -path_delay $side]
+    }
     if {[llength $paths] == 0} {
       lappend row untimed -
     } else {

@@ -92,8 +92,8 @@ set endpoints {}
 foreach connection $eco_connections {
   lassign $connection inst_name pin_name
   set inst [$block findInst $inst_name]
-  if {[[$inst getMaster] isSequential] && $pin_name eq "D"} {
-    lappend endpoints [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
+  if {[[$inst getMaster] isSequential] && $pin_name in {D SE SI}} {
+    lappend endpoints [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin_name"]
   }
 }
 foreach side {max min} name {setup hold} {

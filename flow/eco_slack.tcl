@@ -21,6 +21,10 @@ foreach line [split [read $input] "\n"] {
     error "no pin $pin_name on $inst_name in the base"
   }
   set paths [find_timing_paths -to $pin -path_delay max -scenes ss]
+  # a rewired gate input is timed through, on its way to the register behind it
+  if {[llength $paths] == 0} {
+    set paths [find_timing_paths -through $pin -path_delay max -scenes ss]
+  }
   if {[llength $paths] == 0} {
     error "no timed path to $inst_name/$pin_name"
   }
