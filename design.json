@@ -63,7 +63,7 @@
       "+test=fill_race",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=l2_errors"
+      "+test=l2_errors,lanes"
     ]
   },
   "spec": "doc/interface.rst",

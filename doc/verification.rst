@@ -15,7 +15,8 @@ Testbench
 Part                         Function
 ============================ ===================================================
 ``moth_pbc_ref`` (package)   memory image, FP16 and base-plus-delta expansion,
-                             entry packing, register map and port timing figures
+                             entry packing, register map, the byte rule of
+                             ``LANE_ENABLE`` writes and port timing figures
 ``moth_pbc_l2``              AXI4 read slave for ``l2_``: random ``l2_arready``,
                              latency, gaps and interleaving of returns, holds,
                              error responses, request checks
@@ -63,6 +64,20 @@ first time get tags spread over all 27 bits by an odd multiplier, so that every
 tag bit takes both values, and bit 22 of these tags is always set, which no fixed
 tag of the runs has.
 
+An entry is sent to the lanes of its mask whose ``LANE_ENABLE`` bit is 1 just
+before its accept edge. The model decodes ``LANE_ENABLE`` writes at the register
+port, each byte only where its strobe is 1, and applies a write with a
+nonblocking update at the cfg_clk edge that accepts it. An entry accepted at that
+same edge therefore takes the old value, and one accepted at the next core_clk
+edge the new value. A core reset leaves the register alone. A register reset
+returns it to 0xFFFF one cfg_clk edge after the register domain enters reset.
+The testbench never moves a reset pin within a setup time of an edge, so the
+domain enters reset on the third edge after the pin falls, and the model
+returns the register to 0xFFFF on the fourth, exactly. An entry left with no
+lane is handled as one with an empty mask: no beat is expected, and a request for its
+line is allowed. The protocol models in ``model/`` hold neither lane masks nor
+registers, so they did not change with ``LANE_ENABLE``.
+
 The expansion is checked against hand-worked vectors in
 ``tests/cases/decompress_vectors.txt``: 21 FP16 values (signed zeros, normals,
 the largest normal, subnormals down to 2^-24, infinities, quiet and signalling
@@ -88,7 +103,8 @@ Ports               Rules checked in every clock
                     with no other beat between them. Beats in consecutive clocks
                     have consecutive quarters. No pause inside a primitive while
                     the lane holds a credit returned three edges earlier. Never a
-                    beat without a credit. Only lanes in the mask. Between beats,
+                    beat without a credit. Only lanes in the mask that were on
+                    in ``LANE_ENABLE`` at the accept. Between beats,
                     data, quarter and tile equal those of the lane's last beat,
                     from its first beat after a core reset
 ``prim_ready``      Low in core reset and for the 128-clock sweep after it. Low
@@ -110,7 +126,8 @@ Ports               Rules checked in every clock
                     No response without a request. Responses hold until taken.
                     Responses OKAY or SLVERR. A write offered no later than a
                     read goes first. Read data never unknown, reserved bits of
-                    ``CTRL``, ``CMD`` and ``STATUS`` read 0, values as the
+                    ``CTRL``, ``CMD``, ``STATUS``, ``L2_ERROR_INFO`` and
+                    ``LANE_ENABLE`` read 0, values as the
                     register map states
 =================== ===============================================================
 
@@ -216,7 +233,13 @@ Runs
 ----
 
 The runs are listed in ``tb/runs.txt``, one plusargs entry a line, and the same
-list belongs in the bench entry of the design description.
+list belongs in the bench entry of the design description. The sign-off command
+takes at most twelve runs, and release 2.2 had reached twelve. A run may
+therefore name several tests separated by commas (``+test=l2_errors,lanes``).
+They run in that order in one simulation, each from a reset of both domains,
+and the end-of-run checks (quiet block, STATUS, counters) also run between
+them. A test named alone runs exactly as it did before this was added, and
+``l2_errors`` in the shared run gave the same notes and clock count as alone.
 
 ======================= ==============================================================
 Run                     Content
@@ -292,8 +315,9 @@ Run                     Content
                         after
 ``+test=registers``     Reset values. CTRL bits, strobes and address bits [1:0].
                         Writes to read-only registers. A write and a read offered
-                        together. 16 unmapped addresses including every alias of
-                        CTRL and CMD (SLVERR, reads 0, no effect). CMD without
+                        together. 15 unmapped addresses from ``0x034`` up,
+                        including every alias of CTRL and CMD (SLVERR, reads 0,
+                        no effect). CMD without
                         strobe 0. RUN. INPUT_STALL_COUNT. COUNT_EN and
                         CLEAR_COUNTERS in traffic against the three-clock bound.
                         CLEAR_ERROR. CLEAR_ERROR against an error response on 16
@@ -321,9 +345,9 @@ Run                     Content
                         credit stalls. Run with seeds 1 and 2
 ``+test=l2_errors``     Release 2.2's registers. ``L2_ERROR_INFO`` reads 0 after
                         reset and at ``0x02C`` answers OKAY, writes to it are
-                        ignored and answered OKAY, ``0x030`` answers SLVERR.
-                        The first error beat's ``l2_rid`` and ``l2_rresp`` kept
-                        whatever the ID and response, and held over later error
+                        ignored and answered OKAY, ``0x034`` to ``0x037``
+                        answer SLVERR. The first error beat's ``l2_rid`` and
+                        ``l2_rresp`` kept whatever the ID and response, and held over later error
                         beats. RUN and STOP_ON_ERROR in every combination, with
                         the flag at 0 and at 1. An error beat in a stream of hits
                         with STOP_ON_ERROR set: ``prim_ready`` low from the stated
@@ -335,6 +359,42 @@ Run                     Content
                         slice around a CLEAR_ERROR write, the beat first or the
                         write first. The flag and the report kept over a
                         ``cfg_rst_n`` reset alone and cleared by a core reset
+``+test=lanes``         Release 2.3's ``LANE_ENABLE``, run after ``l2_errors`` in
+                        one entry. Reset value 0xFFFF. Each byte written only under
+                        its strobe (strobe 0 alone, 1 alone, both, neither, with and
+                        without strobes 2 and 3), reserved bits and address bits
+                        [1:0]. ``0x034``, ``0x038``, ``0x03C`` and
+                        the aliases of ``0x030`` under a partial decode (SLVERR,
+                        reads 0, no effect). A write offered with a read. Back to
+                        0xFFFF after a register reset alone and kept over a core
+                        reset alone, each read in the first clock after. Six
+                        settings (lane 0 or 15 off, either byte off, alternate
+                        lanes, random) under 150 entries each, with random masks,
+                        credits and misses, and the beats of every lane counted.
+                        Eight writes of one lane's byte alone into a full-rate
+                        stream whose entries all hold that lane, turning it off
+                        or on. Entries must be accepted at the write's edge and at
+                        the next, and the lane must take the beats of exactly the
+                        entries up to the edge, or of those after it. Four writes
+                        while two entries wait in the input register and its spare
+                        behind a lookup stopped by four pending ways: they keep
+                        their lanes. Entries whose lanes are all off: PRIM, HIT,
+                        MISS and MERGE exact (26, 20, 5, 1), lines fetched for them
+                        and later hit, a held miss letting the later entries of its
+                        tile pass as one with an empty mask does, and 300 of them
+                        (one in six with an empty mask) all taken within 400 clocks
+                        while a starved lane holds every release token. Four
+                        rounds of the power rules between tiles: lanes cleared
+                        with eight beats owed, credits returned while off, IDLE,
+                        60 entries with the lanes off and their credits held at 0,
+                        the bit set again with credits still at 0 and exactly
+                        eight beats taken. A lane turned off and on with four
+                        credits left keeps them. A lane cleared in the middle of
+                        an entry takes the rest of it. A register reset in a
+                        full-rate stream whose entries all hold a lane that is
+                        off: the lane takes exactly the entries accepted after the
+                        fourth cfg_clk edge after the pin falls. A core reset in
+                        traffic, and a write while the core is in reset
 ======================= ==============================================================
 
 Review findings and cases
@@ -400,6 +460,90 @@ a miss that waits for a release token.
 
 Results
 -------
+
+Release 2.3 (``LANE_ENABLE``) was checked on 2026-12-24 on the RTL of commit
+2de8a83, which stood in the working tree before it was committed. Against
+3429604 it changes ``rtl/csr.sv`` and ``rtl/prim_in.sv``: the address, strobes
+and reset of ``LANE_ENABLE`` taken into flip-flops at the start of a
+transaction, with one load and one clear for each four bits, its value placed in
+the low half of the read data, and the lane mask applied on the way into either
+input register. The RTL changed several times during the work, and every run
+below was made again on this version. The testbench changed only where the
+specification changed: the ID's version byte (3), ``0x030`` now mapped (the
+first unmapped offset in ``registers`` and ``l2_errors`` is ``0x034``), and the
+lanes of each entry in the model. The eleven runs other than the shared one kept
+their stimulus. With the RTL and testbench of 7be2b31, and with those described
+here, each gave the same clock count and the same number of accepted entries,
+and ``l2_errors`` in the shared run printed the same notes as it did alone.
+Every run below used the build folder ``build/h-tb`` (sign-off:
+``build/h-tb-signoff``).
+
+======================= ======================================================= ==========================================
+Run                     Command                                                 Outcome
+======================= ======================================================= ==========================================
+Verilator               ``make -f tb/bench.mk BUILD=build/h-tb tb-verilator``   12 of 12 runs pass
+four-state simulator    ``make sim BUILD=build/h-tb``                           12 of 12 runs pass
+random starts           ``make -f tb/bench.mk BUILD=build/h-tb                  72 of 72 pass
+                        tb-random-start``
+RTL check cases         ``make -f tb/bench.mk BUILD=build/h-tb                  37 of 37 pass
+                        tb-assert-cases``
+reference model         ``make -f tb/bench.mk BUILD=build/h-tb tb-model``       ``MODEL PASS``
+sign-off, function      ``signoff run signoff/moth_pbc.toml --only              lock, design, bench, coverage and mutants
+                        lock,design,bench,coverage,mutants -j 4 --out           pass, ``SIGNOFF PARTIAL``, exit 0
+                        build/h-tb-signoff``
+======================= ======================================================= ==========================================
+
+============================== ================================================= =========================
+Figure                         Value                                             Source
+============================== ================================================= =========================
+bench                          16 of 16 items, all 12 runs pass                  sign-off bench
+line coverage                  100% (731 of 731)                                 sign-off coverage
+branch coverage                100% (306 of 306)                                 sign-off coverage
+mutants, all modules           28 of 30 (bar 85%), survivors in                  sign-off mutants
+                               ``tile_list.sv`` and ``l2_read_slice.sv``, as
+                               in release 2.2
+mutants, control logic         20 of 20 (bar 70%), 2 others proved equivalent    sign-off mutants
+``hit_latency_cycles``         8 (limit 9)                                       ``+test=workload``
+``hit_prims_per_kcycle``       1000 with ``decomp_width`` 16                     ``+test=workload``
+load and idle windows          1,420 to 4,020 ns and 4,304 to 6,804 ns           ``+test=workload``
+simulation time                7.4 s for all 12 runs                             sign-off bench
+                                                                                 (``rtl_simulation_s``)
+============================== ================================================= =========================
+
+The workload run is unchanged and runs with every lane on, so its figures are
+release 2.2's. One of the mutants drawn falls in the new logic, bit 0 of the
+load enable of ``LANE_ENABLE`` stuck at 1, and it was caught. The sign-off runs
+on earlier versions of the RTL drew two others there (a bit of the upper byte
+inverted, and a byte's load enable stuck at 0), and both were caught. Because a
+draw of 50 can miss the new logic, ten faults were also planted by hand in the
+last version, each in a copy of the RTL under ``build/h-tb/faults``, and
+``+test=lanes`` was run on each. Every one failed the run. With the held-miss
+part cut from a copy of the testbench, ``token`` (on an earlier version of the
+RTL) failed the release-token part on its own: 256 of 300 entries with no lane
+were taken, because the pending queue filled.
+
+================ ========================================================== ====================================================
+Fault            Change                                                     First failure in ``+test=lanes``
+================ ========================================================== ====================================================
+``no_mask``      lane mask not applied on the way into the input            lane 0 beat with no entry expected (1,125 ns)
+                 registers (``prim_in.sv``)
+``late``         enables taken one core clock after the accept              boundary, first write: a beat with no entry
+                                                                            expected (3,591 ns)
+``early``        the written value seen from the clock before the           boundary, first write: two entries never
+                 write's edge (``csr.sv``)                                  delivered (5,019 ns)
+``spare_remask`` an entry leaving the spare register masked again           input register, first round: one entry never
+                 with the present value                                     delivered (6,517 ns)
+``strobe``       upper byte loaded under strobe 0                           0x0000A55A read after a write with strobe 0
+                                                                            alone (204 ns)
+``no_reset``     no clear on a register reset                               0x0000F00F read after a register reset (586 ns)
+``mapped_034``   ``0x034`` decoded as mapped                                ``0x034`` answered OKAY (306 ns)
+``any_address``  write decode without the address                           0 read after writes to unmapped addresses
+                                                                            (502 ns)
+``credit_gate``  credit pulses of lanes that are off ignored                a pause with five credits held (3,522 ns)
+                 (``moth_pbc.sv``)
+``token``        every entry put in the pending queue, empty                a held miss whose lanes are all off holds up
+                 masks too (``lookup.sv``)                                  its tile (8,004 ns)
+================ ========================================================== ====================================================
 
 Release 2.2's figures come from ``make signoff`` on a clean checkout of ef1ce91
 (run 27), whose sign-off runs of both grades ran the bench, gatesim, coverage
@@ -536,6 +680,17 @@ RTL checks and Misses).
 Misses
 ------
 
+No run fails on the RTL of release 2.3 checked here. While the work went on,
+the register reset of ``LANE_ENABLE`` in ``rtl/csr.sv`` moved one cfg_clk edge
+later than in 3429604, and the interface specification (Reset of cfg_rst_n
+alone) was changed with it: the register returns to 0xFFFF at the edge after
+the one at which the register domain enters reset. The model follows that text.
+The register-reset scenario of ``lanes`` tells the two rules apart. With the
+model returning the register at the entry edge itself, the RTL of that time gave
+88 of 96 beats on the lane, two entries short, and with the present model the
+RTL of 3429604 sends the lane beats of those two entries, which no primitive
+expects.
+
 No run fails at 29ebb98. ``+test=fill_race`` failed at 97b6459, before the fill
 age fix in ``rtl/fill_ctrl.sv``. A fill whose bank group release reads kept busy
 was offered every third clock and never went first, so it waited from 4,186 ns
@@ -650,6 +805,15 @@ Limits
 * A response other than OKAY within three clocks of a CLEAR_ERROR write, and
   the same clock case of the interface specification, are accepted either way,
   because the bench cannot tell the clock in which the command reaches the core.
+* The lanes of the testbench never lose power. A lane that is off still
+  returns the credit of every beat it received, and its credit input is held at
+  0 while its power is taken as removed, but no run sends beats to a lane that
+  never answers them, which the interface specification warns of after a
+  register reset.
+* Resets are asserted between edges, so the register domain always enters
+  reset on the third edge after the pin falls. The later edge that the
+  interface specification allows for a pin change within a setup time is not
+  simulated.
 * The testbench is locked while the block is closed at 1.1 GHz, so a case that
   the register slice at the L2 read port brought with it is not in it: no run
   holds an error beat in the slice around a CLEAR_ERROR write. The design
@@ -668,6 +832,9 @@ From the project's root:
    make -f tb/bench.mk tb-fourstate   # every run in the four-state simulator
    make -f tb/bench.mk tb-random-start   # every run from random and all-ones starts
    make -f tb/bench.mk tb-assert-cases   # each RTL check against its forced state
+
+A test that shares a run can be run alone under its own name, for example
+``+test=lanes``.
 
 ``tb-fourstate`` takes the simulator's command line from ``FOURSTATE_SIM``,
 which the tools include sets. Adding ``+trace`` to a run prints the register port
