@@ -39,7 +39,7 @@ Target                   Step
                          a damaged clock-gate enable
 ``eco-extract-bad``      shows the extraction refusing a register moved to another
                          clock gate and a clock gate that matches none of the base
-``eco-tree-check-bad``   shows the tree check failing on a copy with another patch
+
 ``eco-picture``          draws the changed layout (``doc/layout-2.2.png``)
 ``eco-signoff``          sign-off of the function, logic and timing groups of both
                          grades from the patched copy (the rehearsal's)

@@ -117,15 +117,17 @@ eco-tree-check: $(ECO_TREE)/.patched
 	  { echo "the patched copy's RTL differs from this tree's:"; head -n 20 $(ECO_DIR)/tree_check.txt; exit 1; }
 	@echo "eco-tree-check: the patched copy's RTL equals this tree's"
 
-# The tree check must fail on a copy patched with another change (the rehearsal's).
+# The tree check must fail on a copy that lacks the release's own change: the copy is patched
+# as usual and the last patch taken back out.
 eco-tree-check-bad:
-	$(MAKE) --no-print-directory eco-tree ECO_DIR=$(ECO_DIR)/bad-tree ECO_PATCHES=tests/cases/eco_rehearsal.patch > $(ECO_DIR)/bad_tree.log 2>&1
+	$(MAKE) --no-print-directory eco-tree ECO_DIR=$(ECO_DIR)/bad-tree > $(ECO_DIR)/bad_tree.log 2>&1
+	patch -R -p1 -d $(ECO_DIR)/bad-tree/src < $(lastword $(ECO_PATCHES)) >> $(ECO_DIR)/bad_tree.log 2>&1
 	@if $(MAKE) --no-print-directory eco-tree-check ECO_DIR=$(ECO_DIR)/bad-tree >> $(ECO_DIR)/bad_tree.log 2>&1; then \
-	  echo "eco-tree-check-bad: a copy with the rehearsal's patch passed the tree check"; exit 1; \
+	  echo "eco-tree-check-bad: a copy without $(lastword $(ECO_PATCHES)) passed the tree check"; exit 1; \
 	fi
 	@grep -q "the patched copy's RTL differs from this tree's" $(ECO_DIR)/bad_tree.log || \
 	  { echo "eco-tree-check-bad: the tree check failed, but not on the RTL"; tail -n 5 $(ECO_DIR)/bad_tree.log; exit 1; }
-	@echo "eco-tree-check-bad: a copy with another patch rejected ($$(grep -c '^diff' $(ECO_DIR)/bad-tree/tree_check.txt) files differ)"
+	@echo "eco-tree-check-bad: a copy without $(lastword $(ECO_PATCHES)) rejected ($$(grep -c '^diff' $(ECO_DIR)/bad-tree/tree_check.txt) files differ)"
 	rm -rf $(ECO_DIR)/bad-tree/src
 
 # synthesis of the patched copy, with its own kit
@@ -135,7 +137,12 @@ $(ECO_NETLIST): $(ECO_TREE)/.patched
 
 # the functional difference, mapped onto spare masters and given spares and nets
 eco-patch: $(ECO_PATCH_DIR)/edits.tcl
-$(ECO_PATCH_DIR)/patch.v: $(ECO_NETLIST) eco/patch.py eco/eco.mk $(KIT_DIR)/memories.txt
+# the mapping's settings, rewritten only when they change, so that a new setting redoes the patch
+$(ECO_PATCH_DIR)/options.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(ECO_PATCH_EXTRA)' | cmp -s - $@ || echo '$(ECO_PATCH_EXTRA)' > $@
+
+$(ECO_PATCH_DIR)/patch.v: $(ECO_NETLIST) eco/patch.py $(ECO_PATCH_DIR)/options.txt $(KIT_DIR)/memories.txt
 	mkdir -p $(ECO_PATCH_DIR)
 	python3 eco/patch.py extract $(ECO_PATCH_OPTIONS) --out $(ECO_PATCH_DIR)
 
@@ -155,7 +162,7 @@ $(ECO_PATCH_DIR)/edits.tcl: $(ECO_PATCH_DIR)/mapped.v $(ECO_PATCH_DIR)/slack.txt
 
 # The check of the patched base must fail once a register's data pin, or the enable of a spare
 # clock gate, is wired to another net.
-ECO_BAD_PINS ?= D ENA
+ECO_BAD_PINS ?= D $(if $(shell grep -l " ENA " $(ECO_PATCH_DIR)/edits.tcl 2>/dev/null),ENA,SE)
 eco-check-bad: $(ECO_PATCH_DIR)/edits.tcl
 	@for pin in $(ECO_BAD_PINS); do \
 	  python3 tests/cases/eco_bad_edits.py $< $(ECO_PATCH_DIR)/bad_edits_$$pin.tcl $$pin || exit 1; \
@@ -261,6 +268,8 @@ ECO_REHEARSAL_BASE ?= $(ECO_BASE_LAYOUT)
 eco-rehearsal: eco-base-check
 	$(MAKE) eco-signoff ECO_DIR=$(BUILD)/eco-rehearsal ECO_SOURCE=$(ECO_REHEARSAL_SOURCE) \
 	  ECO_BASE_LAYOUT=$(ECO_REHEARSAL_BASE) ECO_PATCHES=tests/cases/eco_rehearsal.patch
+
+FORCE:
 
 include tools/eco.mk
 
