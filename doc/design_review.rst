@@ -614,3 +614,289 @@ logic that the reach missed lies in a bank channel, over 70 um from the rows
 above the banks, so only a cluster in a channel reaches it, and the cluster
 that run 35 adds stands in the channel at x = 105 um (19 cells, 2.4 um2 of
 its 980 um2).
+
+Review of the lane enables, releases 2.3 and 3.1
+------------------------------------------------
+
+Releases 2.3 and 3.1 add ``LANE_ENABLE`` at 0x030 as a metal-only change, 2.3
+on release 2.2's layout (itself a metal-only change of release 2.1) and 3.1 on
+release 3.0's compact layout. One reviewer read the RTL change
+(``eco/02_lane_enable.patch``), the changed sections of *Moth-PBC interface* and
+*Moth-PBC integration notes*, the ECO flow as it stands in the working tree
+(``eco/eco.mk``, ``eco/patch.py``, ``eco/releases.txt``, ``eco/README.rst`` and
+``flow/eco_metal.tcl``) and the released spare lists of releases 2.2 and 3.0.
+The placed positions of the new registers' sources and loads were read from the
+two bases' final DEFs. The ECO was read in four trials of the flow, none of
+them recorded in runs/: trial A is release 3.1 with spare clock gates, trial B
+release 3.1 with the new registers holding their state through their data path,
+trial C release 2.3 with data-path hold, and mapping D release 2.3 with spare
+clock gates, mapped but not laid out. Their reports were read as they stood when
+written, and their timing is that of the flow's constraints, at the 1.1 GHz
+grade (core_clk 909 ps, cfg_clk 1,818 ps). No tool was run by this review, and
+no test, timing or sign-off run was made.
+
+A spare cluster holds 19 cells: one each of ``AO22x1``, ``AOI21x1``,
+``AOI22x1``, ``BUFx2``, ``ICGx1``, ``NOR2x1``, ``OAI21x1``, ``OAI22x1`` and
+``XOR2x1``, two ``NAND2x1``, three ``INVx1``, two ``SDFHx1`` and the tie cells.
+The extraction finds the same change on both bases: 16 new registers
+(``lane_off``), 50 changed registers (the 16 mask bits of the input register and
+of its spare register, ``csr_rdata[15:0]``, ``csr_rresp[1]`` and
+``csr_bresp[1]``) and 4 new clock gates of 4 registers each. It maps to 157
+spares on release 3.0 (trial A: 137 gates, 4 clock gates and 16 flops, before
+the clock gates' clones and the buffers for hold and scan) and to 158 on
+release 2.2 (mapping D).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - The new registers have sources and loads in three places: the
+       ``csr_wdata`` and ``csr_wstrb`` ports and the ``csr_rdata`` registers at
+       the left edge, and the mask bits of the input register. On release 2.2's
+       layout the register file lies at x 3 to 13 um, y 137 to 142 um and the
+       mask bits at x 6 to 16 um, y 113 to 116 um, and release 2.2 used most of
+       the clusters there (c06, c15, c16). One free spare lies within 30 um of
+       the register file and 36 within 60 um (6 flops, 3 clock gates), and 60
+       within 60 um of the input register (8 flops). The 16 flops cannot all
+       stand within 60 um of either, and mapping D placed 110 of its 158 spares more than
+       60 um from their aim, ``lane_off[15]`` at (100.9, 65.1) um with the
+       clock gate of c01, 232 um from its flops. On release 3.0's layout the register
+       file lies at x 2 to 9 um, y 121 to 140 um and the mask bits 70 um lower
+       (y 57 to 67 um). 43 free spares lie within 30 um of the register file
+       (c17 to c19) and 36 within 30 um of the mask bits (c01, c06, c10), but
+       trial A spread the flops over nine clusters from x = 10 to 92 um and
+       placed 47 spares more than 60 um from their aim.
+     - serious
+     - For release 2.3, the change is made on release 2.1's base with both
+       patches, as the flow's notes already allow. Its base layers are those
+       of releases 2.1 and 2.2, so the change stays metal-only, and the
+       clusters beside the register file are free again. Even there the five
+       clusters within 60 um of the register file hold 10 flops, so the patch
+       must also shrink or reach further. On both releases the
+       mapping places the flops as pairs of one clock gate in the clusters
+       between the register file and the input register, the read terms beside
+       ``csr_rdata`` and the mask gates beside the input register, and stops
+       where a gate lands outside the spare reach. If no mapping within reach
+       is found, the change cannot be made in metal with this RTL, and the
+       release needs a decision on base layers.
+     - The mapping report of each release with every spare within the reach
+       of the spare check (to be added as a failing step), then L2 to L5
+   * - L2
+     - Setup at the register port and at the input register. In trial A the
+       worst paths at SS are ``csr_araddr[8]`` to ``csr_rresp[1]`` at
+       -422.3 ps, through spares in c23, c24, c23, c22 and c20 (x = 109 to
+       54 um) and back to the register at x = 5.6 um, and ``spare_valid`` to
+       the input register's mask bit 39 at -187.6 ps (cfg_clk -542.7 ps and
+       core_clk -187.6 ps by group). ``spare_valid`` gains 16 loads for the
+       enables of entries that come from the spare register, and its inverter
+       drives 34 loads with 548 ps of slew. With data-path hold the decode of
+       the write address drives the holding gates of every flop: trial B
+       reads -1,949.1 ps from ``csr_awaddr[5]`` through eight clusters from
+       c00 to c22, with 901 ps of slew, and trial C -2,665.9 ps on cfg_clk
+       and -479.0 ps on core_clk, with 1,366.9 ps of slew against the 320 ps
+       limit.
+     - serious
+     - The placement of L1. The decode of 0x030 and the two write enables are
+       built once beside the register file and buffered to the flops, and
+       ``spare_valid`` gets a spare buffer beside its register for the new
+       loads. The hit path with every lane enabled is release 2.2's in
+       function, but its timing is met only when the mask gates stand beside
+       the input register.
+     - The ECO summary of each release at SS and FF, then sign-off setup and
+       ``electrical`` in both grades (to be run)
+   * - L3
+     - Hold from the ports that the base never read. ``csr_wdata[3]`` to
+       ``[15]`` and ``csr_wstrb[1]`` have no hold delay in either base, and
+       their minimum input delay is 0 from the port registers' clock (about
+       165 ps at SS). In trial A each spare clock gate is cloned into another
+       cluster than its flop where the flop's own cluster gate was taken (c15's
+       gate for the flop in c13, 169 um away), and is fed from the net behind
+       the register port's gate, so cfg_clk reaches the new flops at 179.4 to
+       420.1 ps. ``csr_wdata[15]`` and ``[14]`` miss hold by 159.9 and
+       155.1 ps at SS, and seven other ports miss it at FF, ``csr_wdata[7]``
+       by 54.8 ps the most. No free
+       buffer or inverter pair lay within 30 um of any of these ports, which
+       stand at the top of the register port (y = 147.6 to 147.9 um on 3.0,
+       163.8 to 164.1 um on 2.2). Trial B, with the flops on the leaf of the
+       port gate (186.9 to 245.2 ps), meets hold at +17.7 ps at FF.
+     - serious
+     - The new flops are clocked no later than the base's port registers. A
+       spare clock gate stands in the cluster of the flops it clocks and takes
+       its clock from the register file's leaf, or the flops hold through
+       their data path on the port gate's leaf. The ports that still lack
+       margin get a spare delay. The early clock that the flow gives a new
+       register behind a port (65 ps ahead of its leaf) is not used here,
+       because of L4.
+     - Sign-off hold at SS and FF in mode ``func``, both grades, both releases
+       (to be run)
+   * - L4
+     - The input register reads the cfg_clk register directly, so a
+       ``LANE_ENABLE`` write at edge W must reach it by the next core_clk edge
+       (909 ps at 1.1 GHz, half a cfg_clk period), and must not reach it at W
+       itself. In trial C the flop of ``lane_off[4]`` in c10, at (137.6,
+       93.4) um and 125 um from the input register, misses setup by 188.9 ps.
+       Its clock arrives at 342.7 ps behind a port gate that now drives 27
+       loads, and its output has 619 ps of slew. In
+       trial A the same-edge hold of ``lane_off[1]`` into mask bit 38 holds at
+       +32.4 ps at FF with the flop's clock at 93.4 ps and the input register's
+       at 180.7 ps, helped by about 90 um of wire through c18 and c06. A flop
+       clocked 65 ps earlier, or placed beside the input register, misses it.
+       A setup miss sends a primitive accepted at W+1 with the old enables, and
+       a hold miss a primitive accepted at W with the new ones.
+     - serious
+     - The flops stand within reach of both the register file and the input
+       register, and the hold of L3 is met on the port side, not by an early
+       clock. Both paths are plain synchronous paths and need no exception.
+     - Sign-off setup at SS in the 1.1 GHz grade and hold at FF on the paths
+       from ``lane_off`` to the input register and its spare register, both
+       releases (to be run). ``lanes`` (the write against entries at W and
+       W+1) covers the function only
+   * - L5
+     - The new flops join the cfg_clk chain in metal, 14 segments of one or
+       two flops in trial A, each at a broken hop. The lag at each hop was
+       taken from the leaf that the mapping aimed at (59 ps), not from the
+       clock the flops got (up to 420.1 ps), so a base register at about
+       165 ps shifting into them meets the hold shortfall of L3 in shift. Two
+       hops, into ``csr_rdata[26]`` and ``control[2]``, have no spare delay
+       although their flops lag by 58.8 and 57.9 ps. The spare clock gates
+       take their test enable from base gates of other units (lane 4's beat
+       gate in the broadcast, for example). The trial reports time mode
+       ``func`` only.
+     - serious
+     - The hop delays are chosen from the clocks after the clock choice, and a
+       hop without a free delay within reach stops the mapping. The chain
+       lengths and order of releases 2.3 and 3.1 are handed to test with the
+       views.
+     - ``make check_scan_shift`` and sign-off hold in mode ``scan`` at FF on
+       both releases (to be run)
+   * - L6
+     - Lane 5 is off and without power, with its credit input held at 0, and
+       ``cfg_rst_n`` falls alone. From the edge at which the register domain
+       enters reset, ``LANE_ENABLE`` reads 0xFFFF and ``CTRL.RUN`` 1, so
+       entries for lane 5 are accepted and sent. After eight beats lane 5
+       has no credit, the slots that hold it are never freed, and once four
+       slots wait, release stops for every lane. Only ``core_rst_n`` clears
+       it, and it drops every primitive in flight. Both documents now forbid
+       the list reader to offer entries from the fall of ``cfg_rst_n`` until
+       software has cleared the bit again, but the list reader does not see
+       ``cfg_rst_n``.
+     - serious
+     - No metal fix keeps release 2.2's behaviour, since the reset value must
+       enable every lane. The rule is kept, and the integration notes add one
+       that a reset controller can keep: while a lane is off, ``cfg_rst_n`` is
+       asserted only with ``core_rst_n``, and ``core_rst_n`` is released only
+       after software has written ``LANE_ENABLE`` again (the register port
+       takes writes while the core is in reset, with ``prim_ready`` low). The
+       notes also name ``core_rst_n`` as the recovery.
+     - ``lanes`` (a register reset alone in a stream with a lane off, and a
+       write while the core is in reset, written and not run), a case of both
+       resets with the write before the core leaves reset (to be added)
+   * - L7
+     - ``STATUS.IDLE`` covers the whole block. Under a steady stream, or while
+       an L2 miss waits, it does not read 1, and the power-down of one lane
+       waits without bound. The interface's rule gives no way out, and only
+       the integration notes suggest ``CTRL.RUN`` at 0, which drains every
+       lane for the power-down of one.
+     - minor
+     - The interface's rule closes the input with ``CTRL.RUN`` at 0 (or has
+       the list reader pause) for the wait, and the cost is stated. A status
+       for each lane would take more spares than L1 leaves.
+     - ``lanes`` (power-down with ``CTRL.RUN`` at 0 under a stream at full
+       rate, to be added)
+   * - L8
+     - The strobe for each byte makes ``csr_wstrb[1]`` a new port read and
+       splits the write enable in two, and synthesis gates the 16 flops in
+       four groups of four. Flops of different groups then share clusters
+       that hold one clock gate each, which sends clones to other clusters in
+       L3.
+     - minor
+     - The behaviour stays as specified. The mapping keeps each cluster's pair
+       of flops in one group, or uses data-path hold.
+     - ``lanes`` (strobes 0001, 0010, 1100, 0000 and 1110, written and not
+       run), the mapping report
+   * - L9
+     - ``ID`` reads 0x4D50_0310 on both releases, and release 3.0 read
+       0x4D50_0210 like release 2.2. The version field identifies the
+       register map, not the release or the derivative, which the interface
+       does not say. On release 2.2's layout the ID's new value removes the
+       inversion of bit 8 that release 2.2 added, and ``csr_rdata[8]`` is
+       among the changed registers on both bases.
+     - note
+     - The interface states that the version names the register map and that
+       ``LANE_ENABLE`` exists from version 3.
+     - ``registers``, sign-off ``equiv``
+   * - L10
+     - The text leaves out three cases. A ``LANE_ENABLE`` write made while the
+       core is in reset takes effect (only ``CMD`` writes are said to have
+       none). The shader core's isolation must clamp ``lane<n>_credit`` to 0
+       while the lane has no power, since every pulse counts. The hand-off of
+       2.3 and 3.1 changes the timing abstracts where the new loads move the
+       clocks of base port registers (the port gate's net in L4).
+     - minor
+     - The interface and the integration notes state the first two, and the
+       release notes the third.
+     - ``lanes`` (a write while the core is in reset), sign-off port budgets
+       and skew at the port registers
+   * - L11
+     - ``eco/README.rst`` still says that the renaming of release 2.2's
+       registers is not written, names ``eco/base.txt`` and
+       ``eco/base-3.0.txt``, which the working tree replaces with
+       ``eco/releases.txt``, and says that the steps after the base take
+       release 2.1's base only.
+     - minor
+     - The README describes ``RELEASE``, ``eco/releases.txt``, the
+       ``--base-renames`` step with its bad input ``no_renames``, and the
+       folder of each release.
+     - none needed
+
+Cases that held: a primitive accepted at the core_clk edge of a write's
+acceptance takes the old enables and one at the next edge the new ones, in the
+RTL. An entry that goes straight to the input register is masked after its kept
+input mux with the enables held before the edge, an entry that waits in the
+spare register is masked on its way in and passes unchanged later, and every
+accepted entry takes one of the two ways, entries waiting when the write lands
+included. An entry left with no lane follows the empty-mask path, so counters
+and release tokens behave as before. ``LANE_ENABLE`` is kept as the lanes
+switched off, so its reset value is 0 in every flop. The register port's gate is
+forced on in reset, so a register reset alone reaches the new flops on the edge
+at which the domain enters reset, and a core reset alone leaves them. A read of
+``STATUS`` made after the write's response cannot miss a primitive accepted at
+the write's edge, since ``status_idle`` falls one core clock after an
+acceptance and the earliest such read is captured three cfg_clk edges after the
+write. Offsets from 0x034 upward are still answered SLVERR, the reserved bits
+read 0, and the sign-off list of unread inputs follows the new strobe rule. The
+extraction renames release 2.2's registers on its spare flops and finds the
+same 16 new and 50 changed registers on both bases, and the ``[frozen]`` table
+of release 2.3 starts from release 2.2's final DEF.
+
+Every serious finding stays open. L1 to L5 are faults of the trials, which met
+neither setup nor hold at SS, and which were read and not rerun. Release 2.3 on
+release 2.2's layout needs the base of L1 or a smaller patch before a layout
+run is worth making. L6 is a fault of the function that no metal change
+removes, and it rests on the reset rule in the integration notes.
+
+After the review, the RTL and the flow were changed for L2 to L5 and both
+releases laid out again (runs 38 and 39). The register port's address, strobes
+and reset are registered at the edge that starts the transaction, one load and
+one clear flip-flop a nibble (L2, L8); the input register masks each entry in
+front of its kept mux by a moved gate input (L2); the read data of bits 0 to 15
+takes the lane value through the scan mux of its flip-flops, with the data path
+of the base left alone (L2); the new flip-flops hold their state through their
+data path on the register port's clock, which keeps their clock within 75 ps of
+the port's (L3); the read select takes a hold delay (L3, L4). The scan check
+runs on the changed chains in run 40 (L5). The cfg reset now clears
+``LANE_ENABLE`` one cfg_clk edge after the domain enters reset, as *Moth-PBC
+interface* states, and the bench tests that edge (``+test=lanes``). On release
+3.1 the flow's own timing then misses two pins (-16.6 ps setup into the spare
+register's mask bit, -13.2 ps hold into the read select, both at the 1.1 GHz
+grade); on release 2.3 it misses 13 setup and 9 hold pins, by up to 292 ps, for
+the want of spares that L1 describes. L1 stays open for release 2.3, L6 stays
+open as a rule for the reset controller, and the test that L6 asks for (both
+resets with ``LANE_ENABLE`` rewritten before the core leaves reset) was not
+added.

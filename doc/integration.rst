@@ -60,8 +60,8 @@ bank channel at x = 105 um, so that no logic cell lies more than 48.8 um
 of run 34's layout, whose reach missed the plan. The derivative is built with ``make VARIANT=compact``
 into ``build/compact`` (``make VARIANT=compact handoff`` for its hand-off
 views), and a later metal-only change of it starts from the commit and final
-DEF checksum in ``eco/base-3.0.txt`` (``make eco-base-3.0-check`` rebuilds that
-layout in a worktree and compares the checksum).
+DEF checksum in ``eco/releases.txt`` (``make eco-base-check RELEASE=3.1``
+rebuilds that layout in a worktree and compares the checksum).
 
 Clocks
 ------
@@ -160,7 +160,9 @@ list order. A hit reaches the lanes 8 clocks after its entry is accepted when
 nothing is in its way. The block keeps one primitive per clock on hits only while
 no lane is in the masks of two of any four consecutive primitives and each lane
 returns each credit within four clocks of its beat. The list reader's mask order
-and the lanes' credit return therefore set the sustained rate.
+and the lanes' credit return therefore set the sustained rate. A lane that the
+shader core powers down is first switched off in ``LANE_ENABLE`` (see Lane
+enables below).
 
 L2 read port
 ------------
@@ -213,6 +215,72 @@ port:
 Software written for release 2.1 sees only the new ``ID`` value: with
 ``STOP_ON_ERROR`` at its reset value 0, the block takes primitives after an L2
 error as before.
+
+Lane enables
+------------
+
+Release 2.3 of the full-size block and release 3.1 of the compact derivative
+let the shader core switch fragment lanes off in its low-power states. The
+register ``LANE_ENABLE`` stops the block from sending to a lane that is off.
+The ports and their protocols are unchanged, and with every lane enabled, which
+is the reset value, the block behaves as releases 2.2 and 3.0, hit latency and
+rate included.
+
+The register map changes for software as follows:
+
+- ``ID`` reads ``0x4D50_0310`` (version field 3, ``DECOMP_WIDTH`` unchanged).
+- ``LANE_ENABLE`` at ``0x030`` is read-write and resets to ``0xFFFF``. Bit *n*
+  at 1 enables lane *n*, and bits [31:16] read 0. Reads and writes of ``0x030``
+  are now answered OKAY, and ``0x034`` upward stay unmapped.
+- Each byte of a write lands only where its strobe is 1. ``LANE_ENABLE`` bits
+  [7:0] are written with ``csr_wstrb[0]`` and bits [15:8] with
+  ``csr_wstrb[1]``. The fields of ``CTRL`` and ``CMD`` still lie in byte 0.
+- A primitive takes the enables that hold when it is accepted. One accepted at
+  the core_clk edge at which a ``LANE_ENABLE`` write is accepted keeps the old
+  enables, and every primitive accepted later uses the new ones. Primitives
+  accepted before the write keep their lanes.
+- A reset of ``cfg_rst_n`` returns ``LANE_ENABLE`` to ``0xFFFF``, like
+  ``CTRL``, and a reset of ``core_rst_n`` alone leaves it unchanged.
+
+Software written for releases 2.2 and 3.0 sees only the new ``ID`` value and an
+OKAY response at ``0x030``, because every lane is enabled at reset.
+
+A primitive whose mask holds only lanes that are off is looked up and counted,
+and a miss fetches its line, but it is sent nowhere, as with an empty mask. The
+block counts every credit pulse of a lane that is off, as for a lane that is
+on, so the lane's credit input must stay quiet while the lane has no power.
+To power a lane down, the shader core:
+
+1. clears bit *n* of ``LANE_ENABLE``,
+2. waits until ``STATUS.IDLE`` reads 1 in a read made after the write's
+   response, which shows that every primitive accepted before the write has been
+   sent,
+3. waits until the lane has returned the credit of every beat it received, so
+   that its link holds eight credits again,
+4. holds ``lane<n>_credit`` at 0 and removes the lane's power.
+
+``STATUS.IDLE`` covers the whole block, so it can stay 0 while the list reader
+keeps the input busy. Software can close the input with ``CTRL.RUN`` at 0 for
+the wait. To power the lane up again, the shader core restores its power, holds
+``lane<n>_credit`` at 0 until the lane is ready to take eight beats, and then
+sets bit *n*. The link starts again with its eight credits.
+
+A reset of ``cfg_rst_n``, alone or with ``core_rst_n``, enables every lane
+again. While a lane is off, the list reader must therefore offer no primitive
+from the fall of ``cfg_rst_n`` until software has cleared the lane's bit again.
+Otherwise the block sends beats to the lane that is off, which returns no
+credits, and once the link's eight credits are spent the broadcast waits for
+that lane. A reset of ``core_rst_n`` alone keeps the lanes that are off switched
+off and returns every link to eight credits. The rules are stated in full in
+*Moth-PBC interface*, section Lanes switched off.
+
+Neither release is delivered yet. The change is wired in metal on both bases
+with no cell added, but neither layout meets timing: release 3.1 misses two
+pins of the ECO stage at the 1.1 GHz grade (-16.6 ps setup, -13.2 ps hold), and
+release 2.3 misses 22, up to 292 ps, because release 2.2's spares beside the
+register port are used. Release 3.1's LEF is release 3.0's byte for byte and
+its timing abstracts change with the layout; release 2.3 has no views. The
+figures and what limits them are in the project's run records 37 to 40.
 
 Timing at the ports
 -------------------
@@ -433,7 +501,7 @@ Metal-only changes
 A functional change after release 2.1 is made on the spares, in the metal and
 via layers alone, so that the base layers of the released layout stay as they
 are. The RTL change is a patch in ``eco/``. ``make eco`` rebuilds the released
-layout from the commit in ``eco/base.txt`` and checks its DEF against the
+layout from the commit in ``eco/releases.txt`` and checks its DEF against the
 released checksum, applies the patch to a copy of the released tree,
 synthesizes the copy, maps the logic of each changed register and clock gate
 onto free spares, stitches new registers into the scan chains, routes only the

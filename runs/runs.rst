@@ -9,7 +9,8 @@ route on. Overflow counts gcell edges over the adjusted capacity of global
 routing, and DRC the markers the router leaves. Cells are standard cells without
 taps and fillers. The core is 261.90 by 164.16 um (42,994 um2) in every run up
 to 27. Runs 28 to 36 are the compact derivative (release 3.0), on the cores that
-their Core column gives.
+their Core column gives. Runs 38 and 39 are metal-only changes, whose slack is
+the ECO stage's at the rewired pins, with paths from ``scan_en`` left out.
 Runs 00 to 05 lay out the synthesized netlist of the RTL of dc74845, and later
 runs that of their own commit. From run 14 on, setup is at 909 ps, the 1.1 GHz
 grade's period, on the router's timer with a gate's inputs timed one by one, and
@@ -62,6 +63,9 @@ Run                                  Commit    Stage reached    Setup    TNS    
 35 spares placed anew (`35`_)        7d11a26+  final views                                                             34,995
 35 spares after routing (`35`_)      4a8a3eb   final views                                          2,424      0       34,995   44,806
 36 release 3.0 (`36`_)               4a8a3eb   sign-off         +17.9    0        +23.4 / +6.1      2,424      0       34,995   44,806
+37 lane enables, estimate (`37`_)    7be2b31   mapping                                                                                  
+38 release 3.1 in metal (`38`_)      30f75a7   ECO route        -16.6             +13.7 / -13.2                0       34,995          
+39 release 2.3 in metal (`39`_)      30f75a7   ECO route        -292.5            -187.2 / -154.1              0       42,994          
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -100,3 +104,6 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _34: 34-release-3.0-late-registers.rst
 .. _35: 35-compact-spare-reach.rst
 .. _36: 36-release-3.0-spare-reach.rst
+.. _37: 37-lane-enable-estimate.rst
+.. _38: 38-lane-enable-3.1.rst
+.. _39: 39-lane-enable-2.3.rst

@@ -10,10 +10,15 @@ sixteen fragment lanes over credit links. It is built in ASAP7 as one flat
 level, `moth_pbc`, with 22 SRAM macros. Each layout is signed off in two clock
 grades: 1.0 GHz, the specification's, and 1.1 GHz (core_clk at 909 ps).
 
-There are two products of the same RTL. Release 2.2 is the full-size block
+There are two products of the block. Release 2.2 is the full-size block
 (264.06 by 166.32 um), and release 3.0 is the compact derivative for a slot of
 at most 36,000 um2 (238.68 by 150.12 um, 35,831 um2), a new layout of the same
-netlist with the same ports, memories and function.
+netlist with the same ports, memories and function. This tree's RTL, testbench
+and documents carry the next function, `LANE_ENABLE` (register 0x030, which
+switches fragment lanes off), to be made in metal alone as release 2.3 on
+release 2.2's layout and release 3.1 on release 3.0's. Neither is signed off:
+see Releases 2.3 and 3.1 below. Releases 2.2 and 3.0 stay buildable as the
+bases (`make eco-release RELEASE=2.2`, `make eco-base-check RELEASE=3.1`).
 
 ![Routed layout, release 2.1 and 2.2](doc/layout.png)
 
@@ -33,6 +38,66 @@ right edge below them.
 Release 2.2 (`doc/layout-2.2.png`, drawn by `flow/eco_picture.py`): the spare
 clusters (green), the 96 spares that the change uses (red) and the nets that
 it routed (blue), on release 2.1's base layers.
+
+Releases 2.3 and 3.1: lane enables (open)
+-----------------------------------------
+
+The change of function is in the RTL, the specification (*Moth-PBC interface*:
+Registers, Lanes switched off, Where requests meet, the reset sections), the
+integration notes and the testbench. It is wired in metal by the ECO flow,
+which now takes any release as its base by commit and checksum, an earlier
+metal-only change included (`eco/releases.txt`, `make eco RELEASE=R`; see
+[eco/README.rst](eco/README.rst)). Neither layout meets timing, so neither is
+released and `eco/releases.txt` gives them no checksum.
+
+| | Release 3.1 (on 3.0) | Release 2.3 (on 2.2) |
+|---|---|---|
+| new / changed registers | 25 / 50 | 25 / 50 |
+| spares used (cells added) | 216 (0), 306 left of 522 | 183 (0), 189 left of 372 |
+| nets touched, router violations | 321, 0 | 287, 0 |
+| ECO stage, rewired pins, 1.1 GHz grade | setup -16.6 ps, hold FF -13.2 ps (2 pins) | setup -292.5 ps, hold -187.2 ps (22 pins) |
+| final DEF (not released) | `8a02c0aad5a0ec213a513325b74a709c` | `daf806168016f018fb100f12d32c1c0c` |
+| record | runs 37, 38, 40 | runs 37, 39 |
+
+Figures from 30f75a7 (runs 38 and 39, the ECO stage's own timing with the
+flow's constraints); sign-off of release 3.1's layout: run 40.
+
+What limits them: the spare plan gives each cluster two flops, one clock gate,
+one buffer and three inverters, and a 16-bit register with its read path and 32
+masked register bits needs 25 flops and about 190 cells beside the register
+port and the input register. Release 3.0 has 106 free spares within 60 um of
+the register port; release 2.2 has 35, since its first change used the clusters
+there. The RTL was restructured for the spares (registered selects, one load
+and one clear flop a nibble, the mask ahead of the entry mux, the read value by
+select) and the flow gained moved gate inputs and functional capture through
+the scan mux; release 3.1 came to two pins short, release 2.3 stayed far off
+(runs 38 and 39).
+
+![Release 3.1, changed in metal (not released)](doc/layout-3.1.png)
+
+Release 3.1's layout (`doc/layout-3.1.png`, `flow/eco_picture.py`): spare
+clusters green, the 216 spares used red, the rerouted nets blue. On release
+3.0's congestion map (`doc/eco-congestion-3.1.png`, `flow/eco_congestion.py`)
+the change's 294 nets run in the left half, 19,929 um routed against 18,305 um
+of straight distance between their pins (worst ratio 1.94); 20 of them cross 51
+overflowed gcell edges of release 3.0's global route, all of congestion 1. Release
+2.3's trial layout: `doc/layout-2.3-trial.png`.
+
+For software (*Moth-PBC interface*, Registers):
+
+- `LANE_ENABLE` at `0x030`, read-write, bits [15:0], reset `0xFFFF`; bit n at 0
+  switches lane n off for primitives accepted after the write's acceptance
+  edge. Each byte is written under its own strobe. `0x034` upward stay
+  unmapped (SLVERR).
+- `ID` reads `0x4D50_0310` (version 3).
+- A `cfg_rst_n` reset alone returns `LANE_ENABLE` to `0xFFFF` one cfg_clk edge
+  after the register domain enters reset; a core reset alone keeps it.
+
+For an integrator: the lane power-down and power-up rules (*Moth-PBC
+integration notes*, Lane enables): clear the bit, wait for `STATUS.IDLE` and
+for the lane's credits, hold `lane<n>_credit` at 0 while the lane is off, and
+keep `cfg_rst_n` from re-enabling a lane that has no power. Release 3.1's LEF
+is release 3.0's byte for byte; its timing abstracts change with the layout.
 
 Release 3.0
 -----------
@@ -103,8 +168,9 @@ Release note 3.0:
 - Spares: 29 clusters (24 by cell count, 4 for reach at the spare stage and 1
   added after routing), 551 spare and tie cells; no logic cell lies more than
   48.8 um from a spare of each kind. The base of later metal-only changes is
-  `eco/base-3.0.txt` (commit 4a8a3eb, final DEF MD5
-  `8a1a25e44ec87f29dbb2e199c88c446f`); `make eco-base-3.0-check` rebuilds it.
+  `eco/releases.txt` (commit 4a8a3eb, final DEF MD5
+  `8a1a25e44ec87f29dbb2e199c88c446f`, until 7be2b31 in `eco/base-3.0.txt`);
+  `make eco-base-check RELEASE=3.1` rebuilds it.
 - Function, register map (`ID` `0x4D50_0210`), clocks, resets, port budgets and
   scan chains are release 2.2's.
 
@@ -246,7 +312,7 @@ are estimates.
 
 ### Release 2.2, the full-size block
 
-Figures come from `make signoff` (now `make signoff-2.2`) on a clean checkout of commit ef1ce91 (run 27,
+Figures come from `make signoff` (later `make signoff-2.2`) on a clean checkout of commit ef1ce91 (run 27,
 release 2.2, console output in `runs/signoff/ef1ce91-clean.txt`): the sign-off
 command's runs of both grades, the project's own checks and the testbench's
 workload run in those runs. Both grades are timed on the same layout, so every
@@ -287,17 +353,37 @@ slice of release 2.0 adds about 1,400.
 Status
 ------
 
+Releases 2.3 and 3.1 (the lane enables) are open: the change is in the RTL,
+the specification, the testbench (12 runs pass in both simulators; sign-off's
+bench, coverage and mutant groups pass on 2de8a83's RTL) and the ECO flow, but
+neither metal-only layout meets timing (runs 38 to 40). Open for them:
+
+- Release 3.1: the ECO stage misses two pins at the 1.1 GHz grade (setup
+  -16.6 ps into the spare register's mask bit 39, hold -13.2 ps at FF into the
+  read select); sign-off's verdict on that layout is in run 40.
+- Release 2.3: 13 setup and 9 hold misses, up to 292 ps, for want of spares
+  beside the register port on release 2.2's layout (run 39); not signed off,
+  and `make signoff-2.3` was not run. Review finding L1 (doc/design_review.rst)
+  stays open.
+- Neither has a final DEF checksum in `eco/releases.txt`, so `make signoff`
+  ends by building release 2.3 without a checksum to hold it to.
+- Review finding L6: a `cfg_rst_n` reset re-enables a lane that has no power;
+  the integration notes put the rule on the reset controller, and the bench
+  test that L6 asks for was not added.
+- Hold buffers were counted by cause on release 3.0 (822: 674 behind input
+  ports, 104 for the repair margin, 22 scan shift, 22 clock-gate branches,
+  `make layout-hold-buffers` at FF); release 2.2's count and both changed
+  layouts' were not made.
+- The slack tables at every touched pin (`make eco-endpoints`), power before
+  and after, and the abstracts' gap on the changed layouts were not made
+  outside run 40.
+
 Release 3.0 (the compact derivative, run 36): both sign-off configurations end
 with SIGNOFF PASS from a clean checkout of 4a8a3eb, with and without the release
 flag, every project check and hand-off check passes, and release 2.2 was
 rebuilt to its checksum in the same `make signoff`, whose exit status was 0.
 Open for release 3.0:
 
-- The ECO flow's steps after the base (patched copy, wiring on the spares,
-  views, `signoff/moth_pbc_eco.toml`) take release 2.1's base only; `make
-  eco-base-3.0-check` rebuilt release 3.0's base in a worktree to its checksum
-  after run 36, but a metal-only change of release 3.0 has not been rehearsed
-  (eco/README.rst).
 - Minor review finding D5 (spare clusters in channels) stays open, and the
   cluster that run 35 adds stands in a bank channel, since only a cluster there
   reaches the channel's logic (doc/design_review.rst).
@@ -335,16 +421,16 @@ do-not-touch marks are not in the DEF, so the spare check reads the layout's
 cells, ties and places but not the marks. The ECO flow finds the change by
 simulating 65,536 random vectors, which is a sample (release 2.1's 8,192 missed
 six of the eleven changed registers); the proof that the wired layout does what
-the RTL says is sign-off's `equiv` and `rtl`. A second metal-only change cannot
-yet start from release 2.2's layout, because the extraction matches registers
-by name and 2.2's new registers carry their spare flops' names
-(`eco/README.rst`, A second metal-only change). The change took most of the
+the RTL says is sign-off's `equiv` and `rtl`. A second metal-only change can
+start from release 2.2's layout, since the extraction renames 2.2's registers
+from its spare list (runs 37 and 39). Release 2.2's change took most of the
 spare buffers and inverters beside the register file and the L2 read slice.
 The least hold margin at FF is +5.9 ps, on a new register's scan input.
 
-The RTL carries release 2.2's function. Later RTL changes need a reason from a
-report, a review or a failing test, and go into the released layout as a
-metal-only ECO (doc/integration.rst, Metal-only changes).
+The RTL carries the function of releases 2.3 and 3.1 (release 2.2's with
+`LANE_ENABLE`). Later RTL changes need a reason from a report, a review or a
+failing test, and go into a released layout as a metal-only ECO
+(doc/integration.rst, Metal-only changes).
 
 Building and testing
 --------------------
@@ -360,14 +446,15 @@ full-size one.
 
 Release 3.0 is built with `make VARIANT=compact TARGET` for any layout, hand-off
 or check target below, into `build/compact` and `views/compact`. `make signoff`
-builds release 3.0 and runs its whole sign-off in both grades (`moth_pbc-compact`,
-`moth_pbc-compact-1100`), the project's checks and hand-off checks for it, and
-then rebuilds release 2.2 (`make eco`) and holds its final DEF to
-`ccd7c6ba68e77ba714a538e3a6b9833a`. `make signoff-2.2` is release 2.2's own
-whole sign-off of both grades (`moth_pbc`, `moth_pbc-1100`), with its checks,
-run from a clean checkout of 4a8a3eb for this release, after the spare check
-gained its reach bound (SIGNOFF PASS for both, every check passing, exit status
-0, run 36, `runs/signoff/4a8a3eb-release-2.2.txt`).
+builds release 3.1 (`make release-signoff RELEASE=3.1`: release 3.0's base
+rebuilt from 4a8a3eb and held to its checksum, the change wired in metal, its
+views, the whole sign-off of both grades, `moth_pbc-compact` and
+`moth_pbc-compact-1100`, and the project's and hand-off checks) and then
+rebuilds release 2.3 (`make eco-release RELEASE=2.3`: release 2.1, 2.2 and 2.3
+in turn, each held to its checksum where it has one). `make signoff-2.3` is
+release 2.3's own whole sign-off of both grades (`moth_pbc`, `moth_pbc-1100`)
+with its checks. The release 2.2 build of run 36 (`make signoff-2.2`) was
+removed with 2.2's RTL from this tree; 2.2 stays buildable as a base.
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks,
 the testbench's assertion cases and random-start runs, the kit set-up with its
@@ -375,7 +462,7 @@ bad inputs, synthesis, the layout flow through
 detailed placement, the equivalence check of the placed netlist against the
 RTL, the sign-off command's early check on the placed DEF, and the floorplan
 and scan check. `make signoff` rebuilds every result from a clean checkout to
-GDS, release 2.1's base and release 2.2's change in metal, and runs the whole
+GDS, the releases' bases and their changes in metal, and runs the whole
 sign-off and the project's own checks.
 
 | Target | Result |
@@ -394,14 +481,15 @@ sign-off and the project's own checks.
 | `make checks_spares_bad` | the spare check failing on four damaged copies of the final DEF, and on a damaged spare list where the list has a used spare (release 2.2's) |
 | `make layout-hold-buffers` | the final layout's hold buffers by the cause of their repair, with their leakage (`CLASS_CORNER=ff` or `tt`) |
 | `make handoff-release` | the hand-off views and the spare list copied into `views/` after a layout change |
-| `make eco-base-check` | release 2.1's layout, rebuilt from the commit in `eco/base.txt` in a worktree, its final DEF checked against the released checksum |
-| `make eco-base-3.0-check` | release 3.0's layout, rebuilt with `VARIANT=compact` from the commit in `eco/base-3.0.txt` in a worktree, its final DEF checked against the released checksum |
-| `make eco` | release 2.2: the base, `eco/*.patch` applied to a copy of its tree and wired in metal on its spares, the views in `build/eco/src/build/eco`, and the flow's checks on bad inputs (see [eco/README.rst](eco/README.rst)) |
+| `make eco-base-check RELEASE=R` | release R's base rebuilt (a layout from its commit in a worktree, or an earlier change by this flow) and held to its checksum in `eco/releases.txt`; `ECO_BASE_DEF_MD5=0` shows it failing |
+| `make eco RELEASE=R` | release R (2.3 by default, or 3.1): the base, the patches of `eco/releases.txt` applied to a copy of the first layout release's tree and wired in metal on the free spares, the views in `build/eco-R/src/build/eco`, and the flow's checks on bad inputs (see [eco/README.rst](eco/README.rst)) |
+| `make eco-release RELEASE=R` | release R rebuilt and held to its checksum, without the tree check (2.2) |
+| `make eco-congestion RELEASE=3.1` | the change's nets on release 3.0's congestion map, with their routed length against the straight distance |
 | `make eco-endpoints`, `make eco-picture` | the slack at every pin that the change touches, before and after, and the picture of the changed layout |
 | `make eco-rehearsal` | the flow with the scratch change `tests/cases/eco_rehearsal.patch` on release 2.1's base, in `build/eco-rehearsal`, with the function, logic and timing groups of sign-off |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `make signoff` | release 3.0: its layout and views, the whole sign-off run of each grade (`moth_pbc-compact`, `moth_pbc-compact-1100`, side by side), the project's checks and the hand-off checks, then release 2.2 rebuilt and checked (`make eco`); `SIGNOFF_FLAGS=--record` or `--release` passes to both runs |
-| `make signoff-2.2` | release 2.2's layout (`make eco`), its hand-off views, the whole sign-off run of each grade (`moth_pbc`, `moth_pbc-1100`), the project's checks and the hand-off checks |
+| `make signoff` | release 3.1: release 3.0's base, the change in metal, its views, the whole sign-off run of each grade (`moth_pbc-compact`, `moth_pbc-compact-1100`, side by side), the project's checks and the hand-off checks, then release 2.3 rebuilt (`make eco-release RELEASE=2.3`); `SIGNOFF_FLAGS=--record` or `--release` passes to both runs |
+| `make signoff-2.3` | release 2.3's layout (`make eco RELEASE=2.3`), its hand-off views, the whole sign-off run of each grade (`moth_pbc`, `moth_pbc-1100`), the project's checks and the hand-off checks |
 
 The project needs these installed tools: the sign-off command `signoff`
 (only its SIGNOFF PASS counts as signed off), OpenROAD and KLayout (pictures,
