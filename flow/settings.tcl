@@ -132,7 +132,7 @@ set spare_clusters 24
 set spare_seeds {1 2 3 4 5 6 7 8}
 # farthest logic from a cluster centre, Manhattan, in um, and the clusters that may be added for it
 set spare_reach 60
-set spare_reach_clusters 4
+set spare_reach_clusters 6
 # 1: after routing, clusters are added where the routed logic lies farther than the reach from
 # every cluster (flow/spare_reach.tcl); 0: the routed layout passes through unchanged
 set spare_reach_final 0

@@ -370,10 +370,12 @@ neither metal-only layout meets timing (runs 38 to 40). Open for them:
 - Review finding L6: a `cfg_rst_n` reset re-enables a lane that has no power;
   the integration notes put the rule on the reset controller, and the bench
   test that L6 asks for was not added.
-- Hold buffers were counted by cause on release 3.0 (822: 674 behind input
-  ports, 104 for the repair margin, 22 scan shift, 22 clock-gate branches,
-  `make layout-hold-buffers` at FF); release 2.2's count and both changed
-  layouts' were not made.
+- Hold buffers by cause (`make layout-hold-buffers` at FF, on the rebuilt
+  bases): release 3.0 822 (674 behind input ports, 104 for the repair margin,
+  22 scan shift, 22 clock-gate branches), release 2.2 1,026 (804 behind input
+  ports, 101 margin, 65 scan shift, 46 memory inputs, 10 clock-gate branches).
+  A metal-only change adds none; its own hold delays are spares, marked in the
+  spare list. The count was not rerun on the changed layouts.
 - The slack tables at every touched pin (`make eco-endpoints`), power before
   and after, and the abstracts' gap on the changed layouts were not made
   outside run 40.
