@@ -2,8 +2,8 @@ Run 37: the lane enables on the spares of releases 2.2 and 3.0, estimate and map
 ====================================================================================
 
 The change of ``eco/02_lane_enable.patch`` (``LANE_ENABLE`` at 0x030) was
-extracted and mapped onto the free spares of both released layouts in
-``/work/main`` on 3429604 and 7be2b31, with ``make eco-patch RELEASE=2.3`` and
+extracted and mapped onto the free spares of both released layouts on 3429604
+and 7be2b31 (the first RTL of the change; runs 38 and 39 change it), with ``make eco-patch RELEASE=2.3`` and
 ``make eco-patch RELEASE=3.1``. Release 2.2 was first rebuilt with the new flow
 (``make eco-release RELEASE=2.2``: release 2.1's base to
 ``053e7313...``, then the change to ``ccd7c6ba...``), and release 3.0's base was
@@ -24,8 +24,8 @@ registers of the new netlist       10,731, 10,715 in the base       10,731, 10,7
 new registers                      16 (``lane_off[15:0]``)          16 (``lane_off[15:0]``)
 changed registers                  50: 16 input-register and 16     50, the same
                                    spare-register mask bits, 16
-                                   read data bits, ``csr_bresp[1]``,
-                                   ``csr_rresp[1]``
+                                   read data bits, bresp[1],
+                                   rresp[1]
 new clock gates                    4 (4 flops each)                 4 (4 flops each)
 patch cone                         113 gates, 104 inputs            110 gates, 105 inputs
 mapped gates                       138: 55 INVx1, 25 NOR2x1,        137: 56 INVx1, 21 NOR2x1,

@@ -60,8 +60,8 @@ nibble, so that no spare flip-flop drives more than four muxes and no x1 spare
 drives a net across the die. Run M is the state at 30f75a7
 (``ECO_OPTIONS_3.1`` in ``eco/eco.mk``).
 
-Result at 30f75a7
------------------
+Result at 30f75a7 (run M)
+-------------------------
 
 25 new registers (16 ``lane_off``, ``lane_read``, four ``lane_load``, four
 ``lane_clear``), 50 changed registers (17 by a moved pin, 16 by capture through
@@ -87,6 +87,29 @@ group's worst slack in this stage, -530 ps, is on paths from ``scan_en`` into
 the new scan inputs, which the flow's constraints time at 1 GHz with
 ``scan_en`` free; sign-off's ``func`` mode holds ``scan_en`` at 0 and its
 ``scan`` mode shifts at 100 MHz.
+
+Correction after the extraction fix
+-----------------------------------
+
+Release 3.1's first sign-off on run M's layout found ``csr_wstrb[1]`` unread
+(``structure``): the random signatures had never set the register port's
+address compare together with that strobe, so the extraction took the loads of
+the upper byte for the reset, which equals them wherever the sample looked, and
+the verify step, on the same kind of sample, agreed. The extraction now walks
+any net that an input port unread in the base reaches on to the port itself
+(68ffff8). Rebuilt at that commit with run M's settings: 25 new and
+50 changed registers, 58 gates of the new netlist, 224 spares in 26 clusters,
+796 pins connected, 331 nets touched, 0 router violations, final DEF
+``9594637c8b7345ed91ea02a7c4149076``. The ECO stage's timing is then worse
+than run M's:
+
+.. code-block:: text
+
+   setup ss  csr_wdata[12] -> lane_off flop (spare_c11_flop_1)        -83.9
+   setup ss  csr_wdata[13] -> lane_off flop (spare_c10_flop_1)        -35.2
+   setup ss  csr_wdata[0]  -> lane_off flop (spare_c18_flop_1)        -20.0
+   setup ss  prim_data[92] -> u_cache_core.u_prim_in.spare_entry[39]   -8.6
+   hold  ff  csr_wstrb[1]  -> lane_load[2], lane_load[3]              -23.1
 
 Sign-off
 --------
