@@ -123,5 +123,8 @@ Not done
   grades; the two misses above stand. Moving the hold logic of the new flops
   away from the input register's clusters, or a spare cluster beside the
   register port, are the next steps; neither was tried.
-- The congestion picture and net lengths (``make eco-congestion``) and the
-  endpoint tables were not made for this layout.
+- The endpoint tables (``make eco-endpoints``) were not made. The congestion
+  picture and net lengths of the corrected layout (``make eco-congestion``):
+  303 nets, 21,049 um routed against 19,422 um straight, worst ratio 1.93 on
+  the register port's gated clock net, 22 nets crossing 125 overflowed gcell
+  edges of release 3.0's global route (``doc/eco-congestion-3.1.png``).

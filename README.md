@@ -53,14 +53,16 @@ released and `eco/releases.txt` gives them no checksum.
 | | Release 3.1 (on 3.0) | Release 2.3 (on 2.2) |
 |---|---|---|
 | new / changed registers | 25 / 50 | 25 / 50 |
-| spares used (cells added) | 216 (0), 306 left of 522 | 183 (0), 189 left of 372 |
-| nets touched, router violations | 321, 0 | 287, 0 |
-| ECO stage, rewired pins, 1.1 GHz grade | setup -16.6 ps, hold FF -13.2 ps (2 pins) | setup -292.5 ps, hold -187.2 ps (22 pins) |
-| final DEF (not released) | `8a02c0aad5a0ec213a513325b74a709c` | `daf806168016f018fb100f12d32c1c0c` |
+| spares used (cells added) | 224 (0), 298 left of 522 | 183 (0), 189 left of 372 |
+| nets touched, router violations | 331, 0 | 287, 0 |
+| ECO stage, rewired pins, 1.1 GHz grade | setup -83.9 ps, hold FF -23.1 ps (6 pins) | setup -292.5 ps, hold -187.2 ps (22 pins) |
+| sign-off (run 40, trial) | frozen, equiv, rtl, lvs, crossings, ir, power pass; slack passes at 1.0 GHz, -99 ps setup at 1.1 GHz; electrical (slew, capacitance) and clock slew fail | not run |
+| final DEF (not released) | `9594637c8b7345ed91ea02a7c4149076` | `daf806168016f018fb100f12d32c1c0c` |
 | record | runs 37, 38, 40 | runs 37, 39 |
 
-Figures from 30f75a7 (runs 38 and 39, the ECO stage's own timing with the
-flow's constraints); sign-off of release 3.1's layout: run 40.
+Figures from 68ffff8 for release 3.1 (run 38, Correction, and run 40) and from
+30f75a7 for release 2.3 (run 39); the ECO stage's timing is its own, with the
+flow's constraints at the 1.1 GHz grade.
 
 What limits them: the spare plan gives each cluster two flops, one clock gate,
 one buffer and three inverters, and a 16-bit register with its read path and 32
@@ -70,17 +72,21 @@ the register port; release 2.2 has 35, since its first change used the clusters
 there. The RTL was restructured for the spares (registered selects, one load
 and one clear flop a nibble, the mask ahead of the entry mux, the read value by
 select) and the flow gained moved gate inputs and functional capture through
-the scan mux; release 3.1 came to two pins short, release 2.3 stayed far off
-(runs 38 and 39).
+the scan mux. Release 3.1's wired layout is proved equal to the RTL and leaves
+the base unmoved, but x1 spares drive nets across the die (slew and
+capacitance fail sign-off's electrical group, and the new flops' clock taps its
+clock slew) and four write-data paths miss setup by up to 99 ps at 1.1 GHz;
+release 2.3 stayed far off (runs 38 to 40).
 
 ![Release 3.1, changed in metal (not released)](doc/layout-3.1.png)
 
-Release 3.1's layout (`doc/layout-3.1.png`, `flow/eco_picture.py`): spare
-clusters green, the 216 spares used red, the rerouted nets blue. On release
-3.0's congestion map (`doc/eco-congestion-3.1.png`, `flow/eco_congestion.py`)
-the change's 294 nets run in the left half, 19,929 um routed against 18,305 um
-of straight distance between their pins (worst ratio 1.94); 20 of them cross 51
-overflowed gcell edges of release 3.0's global route, all of congestion 1. Release
+Release 3.1's layout at 68ffff8 (`doc/layout-3.1.png`, `flow/eco_picture.py`):
+spare clusters green, the 224 spares used red, the rerouted nets blue. On
+release 3.0's congestion map (`doc/eco-congestion-3.1.png`,
+`flow/eco_congestion.py`) the change's 303 nets run in the left half, 21,049 um
+routed against 19,422 um of straight distance between their pins (worst ratio
+1.93, the gated clock net of the register port); 22 of them cross 125
+overflowed gcell edges of release 3.0's global route. Release
 2.3's trial layout: `doc/layout-2.3-trial.png`.
 
 For software (*Moth-PBC interface*, Registers):
@@ -358,9 +364,12 @@ the specification, the testbench (12 runs pass in both simulators; sign-off's
 bench, coverage and mutant groups pass on 2de8a83's RTL) and the ECO flow, but
 neither metal-only layout meets timing (runs 38 to 40). Open for them:
 
-- Release 3.1: the ECO stage misses two pins at the 1.1 GHz grade (setup
-  -16.6 ps into the spare register's mask bit 39, hold -13.2 ps at FF into the
-  read select); sign-off's verdict on that layout is in run 40.
+- Release 3.1: sign-off of the wired layout (run 40, a trial in the working
+  checkout, not a clean one) fails electrical (278 pins over the slew limit,
+  8 over capacitance), clock slew (34 pins) and, at 1.1 GHz, setup by 99 ps on
+  four write-data paths; `frozen`, `equiv`, `rtl`, hold and the 1.0 GHz slack
+  pass. `make signoff` from a clean checkout and the `--release` runs were not
+  made.
 - Release 2.3: 13 setup and 9 hold misses, up to 292 ps, for want of spares
   beside the register port on release 2.2's layout (run 39); not signed off,
   and `make signoff-2.3` was not run. Review finding L1 (doc/design_review.rst)
