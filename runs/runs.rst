@@ -66,7 +66,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 37 lane enables, estimate (`37`_)    7be2b31   mapping                                                                                  
 38 release 3.1 in metal (`38`_)      30f75a7   ECO route        -16.6             +13.7 / -13.2                0       34,995          
 39 release 2.3 in metal (`39`_)      30f75a7   ECO route        -292.5            -187.2 / -154.1              0       42,994          
-40 release 3.1 sign-off (`40`_)     68ffff8   sign-off         -99.0             pass                         0       34,995          
+40 release 3.1 sign-off (`40`_)      68ffff8   sign-off         -99.0             pass                         0       34,995          
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
