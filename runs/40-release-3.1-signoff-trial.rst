@@ -49,4 +49,22 @@ are in Results below.
 Results
 -------
 
-See the end of this record (written when the run ended).
+.. code-block:: text
+
+   SIGNOFF FAIL moth_pbc-compact (not signed off): 27 passed; failed: clocks, electrical, rebuilt
+   SIGNOFF FAIL moth_pbc-compact-1100 (not signed off): 26 passed; failed: slack, clocks, electrical, rebuilt
+
+``drc`` (3 of 3) and ``mutants`` (2 of 2) passed in both grades as well. Figures
+that the run recorded (``runs/signoff.csv``) against release 3.0's (run 36):
+
+=========================== ===================== =====================
+Figure                      Release 3.0 (run 36)  Release 3.1 (run 40)
+=========================== ===================== =====================
+setup slack, 1.0 GHz        +108.9 ps             +83.0 ps
+setup slack, 1.1 GHz        +17.9 ps              -99.0 ps
+hold slack (both grades)    +6.1 ps               +2.1 ps
+power, 1.0 / 1.1 GHz        121.7 / 129.5 mW      121.8 / 129.6 mW
+=========================== ===================== =====================
+
+Verdict lines and failures of both runs: ``runs/signoff/68ffff8-trial-3.1.txt``.
+The project's checks and the hand-off checks of the same run are below.

@@ -54,14 +54,14 @@ moth_pbc-compact,die_area_um2,35830.6
 moth_pbc-compact,excepted_endpoints,16
 moth_pbc-compact,exceptions,9
 moth_pbc-compact,hit_rate_pct_of_plan,100
-moth_pbc-compact,hold_slack_ns,0.006117
+moth_pbc-compact,hold_slack_ns,0.002134
 moth_pbc-compact,max_delays_ns,1.5
 moth_pbc-compact,period_ns,1
-moth_pbc-compact,power_mw,121.727
-moth_pbc-compact,setup_slack_ns,0.108859
-moth_pbc-compact,synth_cells,38030
-moth_pbc-compact,timed_endpoints,64081
-moth_pbc-compact,wire_length_um,762669
+moth_pbc-compact,power_mw,121.779
+moth_pbc-compact,setup_slack_ns,0.083004
+moth_pbc-compact,synth_cells,38021
+moth_pbc-compact,timed_endpoints,64221
+moth_pbc-compact,wire_length_um,783194
 moth_pbc-compact-1100,bench_decomp_width,16
 moth_pbc-compact-1100,bench_hit_latency_cycles,8
 moth_pbc-compact-1100,bench_hit_prims_per_kcycle,1000
@@ -75,11 +75,11 @@ moth_pbc-compact-1100,die_area_um2,35830.6
 moth_pbc-compact-1100,excepted_endpoints,16
 moth_pbc-compact-1100,exceptions,9
 moth_pbc-compact-1100,hit_rate_pct_of_plan,100
-moth_pbc-compact-1100,hold_slack_ns,0.006117
+moth_pbc-compact-1100,hold_slack_ns,0.002134
 moth_pbc-compact-1100,max_delays_ns,1.5
 moth_pbc-compact-1100,period_ns,0.909
-moth_pbc-compact-1100,power_mw,129.523
-moth_pbc-compact-1100,setup_slack_ns,0.017859
-moth_pbc-compact-1100,synth_cells,38030
-moth_pbc-compact-1100,timed_endpoints,64081
-moth_pbc-compact-1100,wire_length_um,762669
+moth_pbc-compact-1100,power_mw,129.58
+moth_pbc-compact-1100,setup_slack_ns,-0.098996
+moth_pbc-compact-1100,synth_cells,38021
+moth_pbc-compact-1100,timed_endpoints,64221
+moth_pbc-compact-1100,wire_length_um,783194
