@@ -890,12 +890,15 @@ takes the lane value through the scan mux of its flip-flops, with the data path
 of the base left alone (L2); the new flip-flops hold their state through their
 data path on the register port's clock, which keeps their clock within 75 ps of
 the port's (L3); the read select takes a hold delay (L3, L4). The scan check
-runs on the changed chains in run 40 (L5). The cfg reset now clears
+on the changed chains (L5) was started in run 40 and had not finished when
+that record was written. The cfg reset now clears
 ``LANE_ENABLE`` one cfg_clk edge after the domain enters reset, as *Moth-PBC
 interface* states, and the bench tests that edge (``+test=lanes``). On release
-3.1 the flow's own timing then misses two pins (-16.6 ps setup into the spare
-register's mask bit, -13.2 ps hold into the read select, both at the 1.1 GHz
-grade); on release 2.3 it misses 13 setup and 9 hold pins, by up to 292 ps, for
+3.1, after the extraction fix of run 38, sign-off proves the wired layout equal
+to the RTL and finds no base cell moved, but fails electrical (x1 spares on long
+nets), clock slew at the new flops and, at 1.1 GHz, setup by 99 ps on four
+write-data paths (run 40); on release 2.3 the flow misses 13 setup and 9 hold
+pins, by up to 292 ps, for
 the want of spares that L1 describes. L1 stays open for release 2.3, L6 stays
 open as a rule for the reset controller, and the test that L6 asks for (both
 resets with ``LANE_ENABLE`` rewritten before the core leaves reset) was not

@@ -68,3 +68,13 @@ power, 1.0 / 1.1 GHz        121.7 / 129.5 mW      121.8 / 129.6 mW
 
 Verdict lines and failures of both runs: ``runs/signoff/68ffff8-trial-3.1.txt``.
 The project's checks and the hand-off checks of the same run are below.
+
+The project's checks of the same run, as far as they had run when these records
+were written (22:49): ``withdrawn_macro`` PASS, ``slvt_share`` PASS (7.35%,
+bound 35%), ``clock_tree`` PASS (core_clk insertion 310.9 ps with 54.1 ps of
+skew, cfg_clk 253.9 ps with 75.6 ps, bounds 350/80 and 420/80), ``idle_power``
+PASS (10.36% of full load at 1.0 GHz, release 3.0 10.23%). The rest of the
+checks (the 1.1 GHz idle power, scan shift on the changed chains, four-state
+reset, utilization, spares) and the hand-off checks (the abstracts' gap to flat
+timing) had not finished and are not recorded here; review finding L5's scan
+check is therefore still to be seen.

@@ -376,12 +376,10 @@ neither metal-only layout meets timing (runs 38 to 40). Open for them:
   stays open.
 - Neither has a final DEF checksum in `eco/releases.txt`, so `make signoff`
   ends by building release 2.3 without a checksum to hold it to.
-- CI (`.ci/run` with an empty HOME on a clean clone of eccad2d) passed 9 of
-  its 14 steps: the full-size placement of this RTL needed more spare clusters
-  for reach than the flow allowed. With six allowed (a5b875f) the five failed
-  steps (`layout`, `equivalence`, `early`, `floorplan-check`,
-  `floorplan-check-bad`) passed on that clone; a whole CI run of the final
-  commit was not made.
+- CI (`.ci/run` with an empty HOME): on a clean clone of eccad2d 9 of its 14
+  steps passed, since the full-size placement of this RTL needed more spare
+  clusters for reach than the flow allowed; with six allowed (a5b875f), a
+  clean clone of 8338a90 passed all 14 steps.
 - Review finding L6: a `cfg_rst_n` reset re-enables a lane that has no power;
   the integration notes put the rule on the reset controller, and the bench
   test that L6 asks for was not added.
