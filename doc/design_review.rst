@@ -889,9 +889,10 @@ front of its kept mux by a moved gate input (L2); the read data of bits 0 to 15
 takes the lane value through the scan mux of its flip-flops, with the data path
 of the base left alone (L2); the new flip-flops hold their state through their
 data path on the register port's clock, which keeps their clock within 75 ps of
-the port's (L3); the read select takes a hold delay (L3, L4). The scan check
-on the changed chains (L5) was started in run 40 and had not finished when
-that record was written. The cfg reset now clears
+the port's (L3); the read select takes a hold delay (L3, L4). The project's scan
+check (L5) fails on chain 15 in run 40: its trace stops at the first read data
+flop that takes its value through the scan mux, whose scan input now passes a
+spare gate. The cfg reset now clears
 ``LANE_ENABLE`` one cfg_clk edge after the domain enters reset, as *Moth-PBC
 interface* states, and the bench tests that edge (``+test=lanes``). On release
 3.1, after the extraction fix of run 38, sign-off proves the wired layout equal

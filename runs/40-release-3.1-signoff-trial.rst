@@ -69,12 +69,18 @@ power, 1.0 / 1.1 GHz        121.7 / 129.5 mW      121.8 / 129.6 mW
 Verdict lines and failures of both runs: ``runs/signoff/68ffff8-trial-3.1.txt``.
 The project's checks and the hand-off checks of the same run are below.
 
-The project's checks of the same run, as far as they had run when these records
-were written (22:49): ``withdrawn_macro`` PASS, ``slvt_share`` PASS (7.35%,
-bound 35%), ``clock_tree`` PASS (core_clk insertion 310.9 ps with 54.1 ps of
-skew, cfg_clk 253.9 ps with 75.6 ps, bounds 350/80 and 420/80), ``idle_power``
-PASS (10.36% of full load at 1.0 GHz, release 3.0 10.23%). The rest of the
-checks (the 1.1 GHz idle power, scan shift on the changed chains, four-state
-reset, utilization, spares) and the hand-off checks (the abstracts' gap to flat
-timing) had not finished and are not recorded here; review finding L5's scan
-check is therefore still to be seen.
+The project's checks of the same run, which ended after these records were
+first written (23:03): ``withdrawn_macro``, ``slvt_share`` (7.35%, bound 35%),
+``clock_tree`` (core_clk 310.9 ps insertion with 54.1 ps of skew, cfg_clk
+253.9 ps with 75.6 ps; bounds 350/80 and 420/80), ``idle_power`` (10.36% of
+full load, release 3.0 10.23%), ``reset_xstate``, ``reset_xstate_netlist``,
+``utilization`` (66.5%, bound 72%) and ``spares`` pass; ``scan_shift`` fails
+(15 of 16 chains): chain 15, on cfg_clk, is traced up to ``csr_rdata[26]`` and
+then reaches a spare gate of the capture through the scan mux (scan enable AND
+chain OR its other polarity AND the lane value), which the check's trace does
+not pass, so 23 scan flops are counted on no chain. Whether the chain shifts
+through that gate with ``scan_en`` at 1 was not shown by another run; the
+check's trace and the capture do not fit, and neither was changed. The
+hand-off checks: ``handoff_pins`` and ``handoff_views`` pass; the timing
+abstracts miss flat timing by 62.9 ps at SS and 51.4 ps at FF (tolerance 10
+ps, release 3.0 7.2 and 7.7), in both modes.

@@ -368,8 +368,11 @@ neither metal-only layout meets timing (runs 38 to 40). Open for them:
   checkout, not a clean one) fails electrical (278 pins over the slew limit,
   8 over capacitance), clock slew (34 pins) and, at 1.1 GHz, setup by 99 ps on
   four write-data paths; `frozen`, `equiv`, `rtl`, hold and the 1.0 GHz slack
-  pass. `make signoff` from a clean checkout and the `--release` runs were not
-  made.
+  pass. Of the project's checks in the same run, `scan_shift` fails (its trace
+  of chain 15 stops at the spare gate of the read data's scan input) and the
+  timing abstracts miss flat timing by 62.9 ps at SS and 51.4 ps at FF (10 ps
+  allowed); the others pass. `make signoff` from a clean checkout and the
+  `--release` runs were not made.
 - Release 2.3: 13 setup and 9 hold misses, up to 292 ps, for want of spares
   beside the register port on release 2.2's layout (run 39); not signed off,
   and `make signoff-2.3` was not run. Review finding L1 (doc/design_review.rst)
