@@ -51,8 +51,8 @@ of the tag array are cleared by a sweep of 128 clocks after the reset ends.
 ``prim_ready`` first rises after the sweep. The register port keeps working:
 ``CTRL`` and ``LANE_ENABLE`` keep their values, ``STATUS.BUSY`` and
 ``STATUS.CORE_RESET`` read 1, counters read 0, and a ``CMD`` write made while
-the core is in reset or sweeping has no effect. Lanes that were off stay off,
-and their links return to eight credits like the others.
+the core is in reset or in the sweep after it has no effect. Lanes that were
+off stay off, and their links return to eight credits like the others.
 
 Reset of cfg_rst_n alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,9 +208,8 @@ Order of primitives
 ~~~~~~~~~~~~~~~~~~~
 
 Primitives of one tile reach every lane in list order. Primitives of different
-tiles may pass each other, by up to the depth of the pending queue (254 entries
-usable of 256), because a tile whose oldest primitive waits for a miss does not
-hold up the others.
+tiles may pass each other without limit, because a tile whose oldest primitive
+waits for a miss does not hold up the others.
 
 Latency and rate
 ~~~~~~~~~~~~~~~~
@@ -298,7 +297,8 @@ csr_rresp       output    2     OKAY, or SLVERR for an unmapped address
 The port is an AXI4-Lite slave on cfg_clk. It serves one transaction at a time.
 A write is accepted when ``csr_awvalid`` and ``csr_wvalid`` are both 1, and
 ``csr_awready`` and ``csr_wready`` rise together for one clock. Where a write
-and a read are both offered in one clock, the write is served first. Address
+and a read are both offered to the free port at one cfg_clk edge, the write is
+served first, and a read whose ``csr_arready`` is already 1 is taken. Address
 bits [1:0] are not read. Each byte of a write lands only where its strobe is 1.
 The fields of ``CTRL`` and ``CMD`` lie in byte 0 and are written with
 ``csr_wstrb[0]``, and ``LANE_ENABLE`` bits [7:0] are written with
@@ -323,7 +323,8 @@ Offset Name              Access Reset   Description
 0x008  STATUS            RO     --      bit 0 BUSY: core in reset, draining or
                                         sweeping; bit 1 IDLE: no primitive in the
                                         block, no L2 request outstanding and
-                                        every fill written; bit 2
+                                        every fill written (0 while the core is
+                                        in reset); bit 2
                                         L2_ERROR: a response other than OKAY was
                                         seen; bit 3 CORE_RESET: core in reset
 0x00C  ID                RO     see     0x4D50_0310: bits [7:0] are
@@ -336,8 +337,9 @@ Offset Name              Access Reset   Description
 0x020  L2_REQ_COUNT      RO     0       read requests accepted by the L2
 0x024  INPUT_STALL_COUNT RO     0       clocks with ``prim_valid`` 1 and
                                         ``prim_ready`` 0
-0x028  LANE_STALL_COUNT  RO     0       clocks in which some lane had a beat to
-                                        send and no credit
+0x028  LANE_STALL_COUNT  RO     0       clocks in which some lane had no credit
+                                        while the quarter presented to it was
+                                        one it still had to take
 0x02C  L2_ERROR_INFO     RO     0       bits [3:0] ``l2_rid`` and bits [5:4]
                                         ``l2_rresp`` of the first beat with a
                                         response other than OKAY since the
@@ -349,24 +351,24 @@ Offset Name              Access Reset   Description
                                         for primitives accepted later
 ====== ================= ====== ======= ============================================
 
-Fills of returned lines are written while no release read needs their banks, so
-once the block is idle of primitives ``STATUS.IDLE`` rises within four clocks for
-each line whose fill was still pending.
+Fills of returned lines are written while no release read needs their banks.
+``STATUS.IDLE`` rises within 6 clocks plus four for each line whose fill is
+still pending, counted from the acceptance of the last L2 beat, or from the last
+lane beat where that is later.
 
-Reserved bits of every register read 0. ``CMD.CLEAR_COUNTERS`` and
-``CMD.CLEAR_ERROR`` reach the core within three core clocks of the write's
-acceptance, like ``CTRL`` writes and ``CMD.INVALIDATE``. ``STATUS.L2_ERROR``
-and ``L2_ERROR_INFO`` belong to the core domain and survive a reset of cfg_rst_n
-alone.
+Reserved bits of every register read 0. A ``CTRL`` or ``CMD`` write accepted
+at cfg_clk edge W reaches the core at core_clk edge W+1: after RUN 0 the last
+primitive is accepted at W+2, and after RUN 1 the first can be accepted at W+3.
+``STATUS.L2_ERROR`` and ``L2_ERROR_INFO`` belong to the core domain and survive
+a reset of cfg_rst_n alone.
 
 Counters are 32 bits, wrap, count core_clk events while ``CTRL.COUNT_EN`` is 1,
 and reset with the core. Every accepted primitive is counted once in exactly one
 of HIT_COUNT, MISS_COUNT and MERGE_COUNT, after its lookup, however often the
-lookup was replayed. Once the block is idle, MISS_COUNT equals L2_REQ_COUNT.
+lookup was replayed. A lookup that waits is counted by what it finds when it
+goes ahead. Once the block is idle, MISS_COUNT equals L2_REQ_COUNT.
 
-A ``CTRL`` write reaches the core within three core clocks of the write's
-acceptance. With RUN at 0, ``prim_ready`` stays low, and entries already taken
-complete.
+With RUN at 0, ``prim_ready`` stays low, and entries already taken complete.
 
 A ``LANE_ENABLE`` write reaches the core at the edge of its acceptance, the
 cfg_clk rising edge at which ``csr_awvalid``, ``csr_wvalid``, ``csr_awready`` and
@@ -390,8 +392,8 @@ With ``CTRL.STOP_ON_ERROR`` at 1, the block takes no new primitive while
 low from E2 on, so a primitive can still be accepted at E1 and E2, and every
 entry already taken completes. Input resumes once the flag or the bit is 0 in
 the core. ``CMD.CLEAR_ERROR`` clears the flag, and a ``CTRL`` write that clears
-STOP_ON_ERROR reaches the core, within three core clocks of the write's
-acceptance, and ``prim_ready`` rises at the next edge unless RUN is 0, an
+STOP_ON_ERROR reaches the core (at the edge given under Registers), and
+``prim_ready`` rises at the next edge unless RUN is 0, an
 invalidate is in progress or the input is full. Setting STOP_ON_ERROR while the
 flag is already 1 stops the input at the edge after the bit reaches the core.
 The input is open only while RUN is 1 and STOP_ON_ERROR and
@@ -400,8 +402,8 @@ The input is open only while RUN is 1 and STOP_ON_ERROR and
 Invalidate
 ~~~~~~~~~~
 
-``CMD.INVALIDATE`` reaches the core within three core clocks of the write's
-acceptance, and ``STATUS.BUSY`` reads 1 from then until it ends. The block first
+``CMD.INVALIDATE`` reaches the core at the edge given under Registers, and
+``STATUS.BUSY`` reads 1 from then until it ends. The block first
 drains, with ``prim_ready`` low: every accepted primitive is looked up and
 released to the broadcast, every L2 request returns, every fill is written and
 every return buffer slot is free. Then it clears the valid bit of all 128 sets,
@@ -410,7 +412,8 @@ or STOP_ON_ERROR and ``STATUS.L2_ERROR`` both 1). Every primitive accepted after
 the command reaches the core is looked up after the sweep, and so misses until
 its line is fetched again. Primitives accepted before then are served from the
 cache contents of their lookup. An invalidate that arrives while one is in
-progress is merged with it.
+progress is merged with it. ``CMD.CLEAR_COUNTERS`` and ``CMD.CLEAR_ERROR`` act
+during an invalidate as at other times.
 
 Where requests meet
 -------------------
@@ -427,7 +430,8 @@ a lookup that misses on a set whose other ways   the lookup waits until a way's 
 are all fill pending, or with no free return     later entries wait behind it in list order
 buffer slot
 a lookup of a line in the clock its fill is      served with the fill's data, either from the return
-written                                          buffer or from the banks; order free
+written                                          buffer or from the banks, and counted as a hit or a
+                                                 merge; order free
 a fill and a release read on one bank group      the release read goes first; a fill that has waited
                                                  eight clocks goes first in the next clock
 a beat write, a fill read and a record read on   record read first, then a fill read that has waited
