@@ -42,11 +42,15 @@ ECO_FLOW_FILES := eco flow/eco_metal.tcl flow/eco_slack.tcl $(ECO_CONFIG) tools/
 # settings of each change's mapping onto the spares, from its run record: the lane enables
 # move the input register's mask in front of its mux (substitute-pins), take the read data
 # through the read data register's scan mux (scan-capture), hold the new register on its
-# data path (new-gates hold) and give the registered read select a hold delay
-ECO_OPTIONS_LANES := --substitute-pins --scan-capture 'u_csr.csr_r*' --new-gates hold --avoid-masters AO22x1 \
+# data path (new-gates hold) and give the registered read select a hold delay. A heavy leaf
+# weight keeps each new flop beside the clock leaf that it taps. The 32 muxes
+# of the read data and the lane register want one 2x2 master, of which release 2.2's layout
+# has 22 to 25 free a kind: there the mapping takes AOI22x1, and the assignment merges the
+# excess with their inverters into AO22x1.
+ECO_OPTIONS_LANES := --substitute-pins --scan-capture 'u_csr.csr_r*' --new-gates hold \
   --more-rewrites --rewrite-cost 40 --pair-loads 4 --buffer-reach 50 --hold-registers u_csr.lane_read --port-hold-pairs 2
-ECO_OPTIONS_2.3 := $(ECO_OPTIONS_LANES) --leaf-weight 30
-ECO_OPTIONS_3.1 := $(ECO_OPTIONS_LANES)
+ECO_OPTIONS_2.3 := $(ECO_OPTIONS_LANES) --avoid-masters AO22x1 OAI22x1 --leaf-weight 30
+ECO_OPTIONS_3.1 := $(ECO_OPTIONS_LANES) --avoid-masters AO22x1 --leaf-weight 30
 ECO_PATCH_EXTRA ?= $(ECO_OPTIONS_$(RELEASE))
 
 ECO_LIBERTY = $(SLOW_LIBS) $(MACRO_LIBS)
@@ -179,7 +183,7 @@ eco-check-bad: $(ECO_PATCH_DIR)/edits.tcl
 # of the base, and one with a clock gate that matches none of the base. On a base that is a
 # metal-only change, it must also refuse the base with its earlier registers left under their
 # spares' names.
-ECO_BAD_NETLISTS := moved_register:"its clock enable changed, but none of its clock gates did" \
+ECO_BAD_NETLISTS := moved_register:"its clock gates are not those of the base" \
   unmatched_gate:"matches no gate of the base"
 eco-extract-bad: $(ECO_NETLIST) $(KIT_DIR)/memories.txt
 	python3 tests/cases/eco_bad_netlist.py $(ECO_NETLIST) $(ECO_PATCH_DIR)/bad
@@ -215,7 +219,9 @@ $(ECO_LAYOUT_DIR)/11_fill.odb: $(ECO_PATCH_DIR)/edits.tcl flow/eco_metal.tcl flo
 	mkdir -p $(ECO_LAYOUT_DIR)
 	cp $(ECO_BASE_LAYOUT)/final.def $(ECO_LAYOUT_DIR)/base.def
 	$(call layout_stage,flow/eco_metal.tcl,eco_metal,ECO_BASE_DB=$(ECO_BASE_LAYOUT)/final.odb ECO_EDITS=$<)
-	{ cat $(ECO_PATCH_DIR)/spare_use.csv; $(if $(ECO_RENAMES),grep -v '^#' $(ECO_RENAMES) | tail -n +2;) } \
+	{ cat $(ECO_PATCH_DIR)/spare_use.csv; $(if $(ECO_RENAMES),grep -v '^#' $(ECO_RENAMES) | tail -n +2 \
+	  | awk -F$(comma) -v list=$(ECO_PATCH_DIR)/released.txt \
+	    'BEGIN { while ((getline line < list) > 0) released[line] = 1 } !($$1 in released)';) } \
 	  > $(ECO_LAYOUT_DIR)/spare_use.csv
 endif
 
