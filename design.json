@@ -58,7 +58,7 @@
       "+test=credits",
       "+test=invalidate",
       "+test=reset_core",
-      "+test=reset_cfg",
+      "+test=reset_cfg,write_abandon,reset_cfg_lane_off,reset_both_lane_off",
       "+test=registers",
       "+test=fill_race",
       "+test=random +seed=1",

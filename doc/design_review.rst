@@ -787,16 +787,14 @@ release 2.2 (mapping D).
        software has cleared the bit again, but the list reader does not see
        ``cfg_rst_n``.
      - serious
-     - No metal fix keeps release 2.2's behaviour, since the reset value must
-       enable every lane. The rule is kept, and the integration notes add one
-       that a reset controller can keep: while a lane is off, ``cfg_rst_n`` is
-       asserted only with ``core_rst_n``, and ``core_rst_n`` is released only
-       after software has written ``LANE_ENABLE`` again (the register port
-       takes writes while the core is in reset, with ``prim_ready`` low). The
-       notes also name ``core_rst_n`` as the recovery.
-     - ``lanes`` (a register reset alone in a stream with a lane off, and a
-       write while the core is in reset, written and not run), a case of both
-       resets with the write before the core leaves reset (to be added)
+     - ``LANE_ENABLE`` clears only at a cfg_clk edge at which both domains
+       are in reset, so a reset of either domain alone keeps the lanes that
+       are off. After a reset of both, software clears the bit of a lane
+       without power before ``core_rst_n`` rises. The rule for the list reader
+       is withdrawn from both documents.
+     - ``reset_cfg_lane_off`` (a register reset alone in a full-rate stream
+       with lane 5 off and unpowered) and ``reset_both_lane_off`` (both
+       resets, the bit cleared again before the core leaves reset)
    * - L7
      - ``STATUS.IDLE`` covers the whole block. Under a steady stream, or while
        an L2 miss waits, it does not read 1, and the power-down of one lane
@@ -878,8 +876,8 @@ of release 2.3 starts from release 2.2's final DEF.
 Every serious finding stays open. L1 to L5 are faults of the trials, which met
 neither setup nor hold at SS, and which were read and not rerun. Release 2.3 on
 release 2.2's layout needs the base of L1 or a smaller patch before a layout
-run is worth making. L6 is a fault of the function that no metal change
-removes, and it rests on the reset rule in the integration notes.
+run is worth making. L6 is a fault of the function, mended in the RTL and wired
+in metal with the other changes (see the end of this section).
 
 After the review, the RTL and the flow were changed for L2 to L5 and both
 releases laid out again (runs 38 and 39). The register port's address, strobes
@@ -900,7 +898,6 @@ to the RTL and finds no base cell moved, but fails electrical (x1 spares on long
 nets), clock slew at the new flops and, at 1.1 GHz, setup by 99 ps on four
 write-data paths (run 40); on release 2.3 the flow misses 13 setup and 9 hold
 pins, by up to 292 ps, for
-the want of spares that L1 describes. L1 stays open for release 2.3, L6 stays
-open as a rule for the reset controller, and the test that L6 asks for (both
-resets with ``LANE_ENABLE`` rewritten before the core leaves reset) was not
-added.
+the want of spares that L1 describes. L1 stays open for release 2.3. L6 is
+closed in the RTL: ``LANE_ENABLE`` clears only when both domains are in reset,
+and ``reset_cfg_lane_off`` and ``reset_both_lane_off`` test both cases.

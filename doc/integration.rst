@@ -239,8 +239,12 @@ The register map changes for software as follows:
   the core_clk edge at which a ``LANE_ENABLE`` write is accepted keeps the old
   enables, and every primitive accepted later uses the new ones. Primitives
   accepted before the write keep their lanes.
-- A reset of ``cfg_rst_n`` returns ``LANE_ENABLE`` to ``0xFFFF``, like
-  ``CTRL``, and a reset of ``core_rst_n`` alone leaves it unchanged.
+- A reset of either domain alone leaves ``LANE_ENABLE`` unchanged, and a
+  reset of both domains returns it to ``0xFFFF``.
+- A write or read that the ``csr_`` master withdraws at its reset, before the
+  edge at which the port's readies are 1, is not accepted: no register changes,
+  no command starts and no response follows. Releases 2.2 and 3.0 let such a
+  ``CTRL`` or ``CMD`` write take effect.
 
 Software written for releases 2.2 and 3.0 sees only the new ``ID`` value and an
 OKAY response at ``0x030``, because every lane is enabled at reset.
@@ -265,14 +269,15 @@ the wait. To power the lane up again, the shader core restores its power, holds
 ``lane<n>_credit`` at 0 until the lane is ready to take eight beats, and then
 sets bit *n*. The link starts again with its eight credits.
 
-A reset of ``cfg_rst_n``, alone or with ``core_rst_n``, enables every lane
-again. While a lane is off, the list reader must therefore offer no primitive
-from the fall of ``cfg_rst_n`` until software has cleared the lane's bit again.
-Otherwise the block sends beats to the lane that is off, which returns no
-credits, and once the link's eight credits are spent the broadcast waits for
-that lane. A reset of ``core_rst_n`` alone keeps the lanes that are off switched
-off and returns every link to eight credits. The rules are stated in full in
-*Moth-PBC interface*, section Lanes switched off.
+A reset of either domain alone keeps the lanes that are off switched off, and
+a reset of ``core_rst_n`` returns every link to eight credits. A reset of both
+domains enables every lane again. Where a lane has no power at such a reset,
+software clears the lane's bit once ``cfg_rst_n`` has risen, and the reset
+controller holds ``core_rst_n`` low until the write's response. Otherwise the
+block sends beats to the lane that is off, which returns no credits, and once
+the link's eight credits are spent the broadcast waits for that lane. The rules
+are stated in full in *Moth-PBC interface*, sections Reset of both domains and
+Lanes switched off.
 
 Neither release is delivered yet. The change is wired in metal on both bases
 with no cell added, but neither layout meets timing: release 3.1 misses two

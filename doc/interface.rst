@@ -32,7 +32,8 @@ when the pin changes within a setup time of an edge). The partner of each port i
 reset by the same pin, so outputs seen during the first four edges of an
 assertion have no meaning, and a protocol checker starts its reset rules from
 the fourth edge. A register write accepted before the register domain enters
-reset takes effect, and its response may be lost.
+reset takes effect, and its response may be lost. A write or read that the
+master withdraws when it is reset is not accepted (see Register port).
 
 While a domain is in reset, no port behind it accepts a transfer:
 
@@ -57,16 +58,22 @@ off stay off, and their links return to eight credits like the others.
 Reset of cfg_rst_n alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register port, ``CTRL`` and ``LANE_ENABLE`` return to their reset values,
-and a register transaction in progress is abandoned (its master is reset too).
-The core keeps running: primitives in flight complete, no invalidate starts, and
-no counter clears. ``STATUS.L2_ERROR`` and ``L2_ERROR_INFO`` keep their values.
-Because ``CTRL.RUN`` resets to 1 and ``CTRL.STOP_ON_ERROR`` to 0, a core that had
-been stopped by either resumes accepting primitives. ``LANE_ENABLE`` returns to
-0xFFFF at the cfg_clk edge after the one at which the register domain enters
-reset, and every primitive accepted after that edge is sent to every lane of its
-mask, including lanes that the shader core has switched off (see Lanes switched
-off).
+The register port and ``CTRL`` return to their reset values, and a register
+transaction in progress is abandoned (its master is reset too). The core keeps
+running: primitives in flight complete, no invalidate starts, and no counter
+clears. ``STATUS.L2_ERROR``, ``L2_ERROR_INFO`` and ``LANE_ENABLE`` keep their
+values, so lanes that were off stay off. Because ``CTRL.RUN`` resets to 1 and
+``CTRL.STOP_ON_ERROR`` to 0, a core that had been stopped by either resumes
+accepting primitives.
+
+Reset of both domains
+~~~~~~~~~~~~~~~~~~~~~
+
+``LANE_ENABLE`` returns to 0xFFFF at the first cfg_clk edge at which the
+register domain is in reset and both domains were in reset at the edge before.
+Each domain otherwise resets as when it is reset alone. Where a lane has no power, software must clear its bit again
+after cfg_rst_n rises and receive the write's response before core_rst_n
+rises (see Lanes switched off).
 
 Primitive stream
 ----------------
@@ -262,12 +269,12 @@ beats. After power is restored, ``lane<n>_credit`` is held at 0 until the lane
 is ready, and then bit *n* is set. The link starts again with its eight
 credits.
 
-A reset of cfg_rst_n enables every lane again, whether or not core_rst_n is
-reset with it. While a lane is off, the list reader must therefore offer no
-primitive from the fall of cfg_rst_n until software has cleared the lane's bit
-again. Otherwise the block sends that lane beats that it never answers with
-credits, and once the link's eight credits are spent the broadcast waits for
-the lane.
+A reset of either domain alone keeps ``LANE_ENABLE``, so lanes that are off
+stay off. A reset of both domains enables every lane again. Where a lane has no
+power at such a reset, software clears its bit after cfg_rst_n rises, and
+core_rst_n must stay low until the write's response. Otherwise the block can
+send that lane beats that it never answers with credits, and once the link's
+eight credits are spent the broadcast waits for the lane.
 
 Register port
 -------------
@@ -295,13 +302,20 @@ csr_rresp       output    2     OKAY, or SLVERR for an unmapped address
 =============== ========= ===== ===============================================
 
 The port is an AXI4-Lite slave on cfg_clk. It serves one transaction at a time.
-A write is accepted when ``csr_awvalid`` and ``csr_wvalid`` are both 1, and
-``csr_awready`` and ``csr_wready`` rise together for one clock. Where a write
+Once the port is free and sees ``csr_awvalid`` and ``csr_wvalid`` both 1,
+``csr_awready`` and ``csr_wready`` rise together for the next clock, and the
+write is accepted at the edge that ends it. A read is taken in the same way with
+``csr_arvalid`` and ``csr_arready``. Where the master has withdrawn its valid
+signals by that edge, as it does when it is reset, nothing is accepted: the
+write changes no register and starts no command, and no response follows. The
+readies then stay 1 until the register domain enters reset, or until the master
+offers a transfer of that kind, which is then accepted at once. Where a write
 and a read are both offered to the free port at one cfg_clk edge, the write is
-served first, and a read whose ``csr_arready`` is already 1 is taken. Address
-bits [1:0] are not read. Each byte of a write lands only where its strobe is 1.
-The fields of ``CTRL`` and ``CMD`` lie in byte 0 and are written with
-``csr_wstrb[0]``, and ``LANE_ENABLE`` bits [7:0] are written with
+served first, and a read whose ``csr_arready`` is already 1 is taken.
+
+Address bits [1:0] are not read. Each byte of a write lands only where its
+strobe is 1. The fields of ``CTRL`` and ``CMD`` lie in byte 0 and are written
+with ``csr_wstrb[0]``, and ``LANE_ENABLE`` bits [7:0] are written with
 ``csr_wstrb[0]`` and bits [15:8] with ``csr_wstrb[1]``. Writes to read-only
 registers are ignored and answered OKAY. Offsets from 0x034 upward are
 unmapped. Reads and writes of unmapped addresses are answered SLVERR, and reads
@@ -477,14 +491,15 @@ off                                              up, a miss fetches its line, an
 a credit on a lane that is off                   it counts as on a lane that is on. A credit with no
                                                  beat outstanding breaks the link rule, so the input
                                                  is held at 0 while the lane is off
-a reset of cfg_rst_n alone while lanes are off   ``LANE_ENABLE`` reads 0xFFFF, and primitives accepted
-                                                 from one cfg_clk edge after the register domain
-                                                 enters reset are sent to every lane of their mask,
-                                                 lanes that are off
-                                                 included, so the list reader must offer none until
-                                                 the lanes' bits are cleared again
+a reset of cfg_rst_n alone while lanes are off   ``LANE_ENABLE`` keeps its value, the lanes stay off,
+                                                 and primitives in flight reach the other lanes
 a reset of core_rst_n alone while lanes are off  ``LANE_ENABLE`` keeps its value and the lanes stay
                                                  off, and every link returns to eight credits
+a reset of both domains while lanes are off      ``LANE_ENABLE`` reads 0xFFFF, and software clears the
+                                                 bits of lanes without power before core_rst_n rises
+a register write or read withdrawn by a master   not accepted: no register changes, no command
+reset at the edge at which the port's readies    starts and no response follows
+are 1
 a register write and a read offered together     the write first
 ================================================ =====================================================
 

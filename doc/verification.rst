@@ -313,6 +313,22 @@ Run                     Content
                         after release. No sweep and no counter cleared. A second
                         reset in a full-rate stream with a write in the first clock
                         after
+``write_abandon``       In one line with ``reset_cfg``. CTRL with RUN 0, each CMD
+                        command, LANE_ENABLE 0 and a STATUS read, each offered to
+                        the free port in traffic with misses outstanding and
+                        withdrawn by a register reset before the edge at which
+                        the readies are 1: no response, no command, registers,
+                        counters and the error flag unchanged, every beat of every
+                        mask delivered. ``+abandon=NAME`` runs one case
+``reset_cfg_lane_off``  In the same line. Lane 5 powered down by the documented
+                        procedure, its model flagging any beat, then cfg_rst_n
+                        alone in a full-rate stream of mask 0xFFFF: every
+                        primitive reaches the other fifteen lanes, none lane 5,
+                        and LANE_ENABLE keeps bit 5 at 0
+``reset_both_lane_off`` In the same line. Lane 10 without power across resets of
+                        both domains (together, cfg_rst_n first, core_rst_n
+                        first), LANE_ENABLE reading 0xFFFF and its bit cleared
+                        again before core_rst_n rises, then a core reset alone
 ``+test=registers``     Reset values. CTRL bits, strobes and address bits [1:0].
                         Writes to read-only registers. A write and a read offered
                         together. 15 unmapped addresses from ``0x034`` up,
@@ -365,9 +381,10 @@ Run                     Content
                         without strobes 2 and 3), reserved bits and address bits
                         [1:0]. ``0x034``, ``0x038``, ``0x03C`` and
                         the aliases of ``0x030`` under a partial decode (SLVERR,
-                        reads 0, no effect). A write offered with a read. Back to
-                        0xFFFF after a register reset alone and kept over a core
-                        reset alone, each read in the first clock after. Six
+                        reads 0, no effect). A write offered with a read. Kept over
+                        a register reset alone and over a core reset alone, each
+                        read in the first clock after, and back to 0xFFFF after a
+                        reset of both domains from 0x5AA5. Six
                         settings (lane 0 or 15 off, either byte off, alternate
                         lanes, random) under 150 entries each, with random masks,
                         credits and misses, and the beats of every lane counted.
@@ -392,8 +409,8 @@ Run                     Content
                         credits left keeps them. A lane cleared in the middle of
                         an entry takes the rest of it. A register reset in a
                         full-rate stream whose entries all hold a lane that is
-                        off: the lane takes exactly the entries accepted after the
-                        fourth cfg_clk edge after the pin falls. A core reset in
+                        off: the lane takes none of them, and the input keeps its
+                        full rate while the domain enters reset. A core reset in
                         traffic, and a write while the core is in reset
 ======================= ==============================================================
 
