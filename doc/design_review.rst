@@ -862,8 +862,9 @@ accepted entry takes one of the two ways, entries waiting when the write lands
 included. An entry left with no lane follows the empty-mask path, so counters
 and release tokens behave as before. ``LANE_ENABLE`` is kept as the lanes
 switched off, so its reset value is 0 in every flop. The register port's gate is
-forced on in reset, so a register reset alone reaches the new flops on the edge
-at which the domain enters reset, and a core reset alone leaves them. A read of
+forced on in reset, so a reset of both domains reaches the lane register at the
+edge after the one at which both are in reset, and a reset of either alone
+leaves it. A read of
 ``STATUS`` made after the write's response cannot miss a primitive accepted at
 the write's edge, since ``status_idle`` falls one core clock after an
 acceptance and the earliest such read is captured three cfg_clk edges after the
@@ -879,25 +880,22 @@ release 2.2's layout needs the base of L1 or a smaller patch before a layout
 run is worth making. L6 is a fault of the function, mended in the RTL and wired
 in metal with the other changes (see the end of this section).
 
-After the review, the RTL and the flow were changed for L2 to L5 and both
-releases laid out again (runs 38 and 39). The register port's address, strobes
-and reset are registered at the edge that starts the transaction, one load and
-one clear flip-flop a nibble (L2, L8); the input register masks each entry in
-front of its kept mux by a moved gate input (L2); the read data of bits 0 to 15
-takes the lane value through the scan mux of its flip-flops, with the data path
-of the base left alone (L2); the new flip-flops hold their state through their
-data path on the register port's clock, which keeps their clock within 75 ps of
-the port's (L3); the read select takes a hold delay (L3, L4). The project's scan
-check (L5) fails on chain 15 in run 40: its trace stops at the first read data
-flop that takes its value through the scan mux, whose scan input now passes a
-spare gate. The cfg reset now clears
-``LANE_ENABLE`` one cfg_clk edge after the domain enters reset, as *Moth-PBC
-interface* states, and the bench tests that edge (``+test=lanes``). On release
-3.1, after the extraction fix of run 38, sign-off proves the wired layout equal
-to the RTL and finds no base cell moved, but fails electrical (x1 spares on long
-nets), clock slew at the new flops and, at 1.1 GHz, setup by 99 ps on four
-write-data paths (run 40); on release 2.3 the flow misses 13 setup and 9 hold
-pins, by up to 292 ps, for
-the want of spares that L1 describes. L1 stays open for release 2.3. L6 is
-closed in the RTL: ``LANE_ENABLE`` clears only when both domains are in reset,
-and ``reset_cfg_lane_off`` and ``reset_both_lane_off`` test both cases.
+After the review, the RTL and the flow were changed for L2 to L6 and both
+releases laid out again (runs 38, 39 and 41). The register port's address and
+strobes are registered at the edge that starts the transaction, one load and
+one clear flip-flop a nibble, on the ungated clock (L2, L8); the input register
+masks each entry in front of its kept mux by a moved gate input (L2); the read
+data of bits 0 to 15 takes the lane value through the scan mux of its
+flip-flops, with the data path of the base left alone (L2); the lane register
+holds its state through its data path on the register port's clock (L3); the
+read select takes a hold delay (L3, L4). The project's scan check (L5) fails on
+chain 15 (runs 40 and 42): its trace stops at the first read data flop that
+takes its value through the scan mux, whose scan input now passes a spare
+gate. ``LANE_ENABLE`` clears only when both domains are in reset (L6), and
+``reset_cfg_lane_off`` and ``reset_both_lane_off`` test both cases. On both
+releases sign-off proves the wired layout equal to the RTL and finds no base
+cell moved, but fails electrical (x1 spares on long nets), clock slew at the
+new flops and setup: release 3.1 by 31.6 ps at 1.0 GHz on one write-data path
+and 213.6 ps at 1.1 GHz, release 2.3 by 453.8 ps and 635.8 ps with 13.5 ps of
+hold at FF, for the want of spares that L1 describes (run 42). L1 stays open
+for release 2.3.

@@ -279,13 +279,15 @@ the link's eight credits are spent the broadcast waits for that lane. The rules
 are stated in full in *Moth-PBC interface*, sections Reset of both domains and
 Lanes switched off.
 
-Neither release is delivered yet. The change is wired in metal on both bases
-with no cell added, but neither layout meets timing: release 3.1 misses two
-pins of the ECO stage at the 1.1 GHz grade (-16.6 ps setup, -13.2 ps hold), and
-release 2.3 misses 22, up to 292 ps, because release 2.2's spares beside the
-register port are used. Release 3.1's LEF is release 3.0's byte for byte and
-its timing abstracts change with the layout; release 2.3 has no views. The
-figures and what limits them are in the project's run records 37 to 40.
+Neither release is delivered yet. The change, with the register domain's
+repairs, is wired in metal on both bases with no cell added, but neither layout
+passes sign-off: on release 3.1 the x1 spares break the slew and capacitance
+limits, the new flops' clock breaks the clock slew limit, and one write-data
+path misses setup by 31.6 ps at 1.0 GHz (213.6 ps at 1.1 GHz); release 2.3
+misses setup by up to 453.8 ps and hold by 13.5 ps, because release 2.2's
+spares beside the register port are used. Both LEFs are their bases' byte for
+byte, and the timing abstracts change with the layouts. The figures and what
+limits them are in the project's run records 41 and 42.
 
 Timing at the ports
 -------------------

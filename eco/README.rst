@@ -83,9 +83,11 @@ Release Base   Commit   Variant Patches                       Layout
 2.1     --     bfc8e9c  --      --                            ``build/eco-base/bfc8e9c.../build/layout``
 2.2     2.1    --       --      ``01_l2_error``               ``build/eco-2.2/src/build/eco``
 2.3     2.2    --       --      ``01_l2_error``,              ``build/eco-2.3/src/build/eco``
-                                ``02_lane_enable``
+                                ``02_lane_enable``,
+                                ``03_register_reset``
 3.0     --     4a8a3eb  compact --                            ``build/eco-base/4a8a3eb.../build/compact/layout``
-3.1     3.0    --       compact ``02_lane_enable``            ``build/eco-3.1/src/build/eco``
+3.1     3.0    --       compact ``02_lane_enable``,           ``build/eco-3.1/src/build/eco``
+                                ``03_register_reset``
 ======= ====== ======== ======= ============================= ======================================
 
 ``make eco RELEASE=R`` first builds R's base and holds it to the base's
@@ -147,11 +149,16 @@ behind it and by its child gates. A register's next state is taken behind its
 clock gates: where the gate's enable is 0 the register keeps its state. A
 register whose next state differs from the base's is changed, and a register
 that the base lacks is new. A matched gate whose enable or test input computes
-another function is rewired like a data pin. A gate of the new netlist that
+another function is rewired like a data pin. A register whose next state
+differs only through such a gate's new enable is left alone, and one that the
+changed gate clocks in the new netlist but not in the base (a spare clock gate
+of an earlier change that takes its clock above the gate) holds its state
+through its data pin while that gate is off. A gate of the new netlist that
 clocks only new registers is a new clock gate. The step stops where
 
 - a register's clock root differs from the base's,
-- a register's clock enable changed but none of its clock gates did
+- a register's clock gates are not those of the base: its enable changed but
+  none of its gates did, or none of its gates is one of the base's
   (``moved_register`` in ``make eco-extract-bad``),
 - a clock gate matches no gate of the base and clocks registers of the base
   (``unmatched_gate`` in ``make eco-extract-bad``),
@@ -180,8 +187,12 @@ value that the pin must take where it matters, and looks for a net of the new
 netlist in the register's new cone that carries it. A move is taken where the
 net needs fewer new gates than the register's own cone, or as many where the pin
 is not the gate's deepest input (the gate's late path then stays as it was).
-The nets behind a moved pin change their function and are no boundary of the
-patch. On the lane enables each bit of the input register takes its mask from
+A signature match can be luck where the pin matters
+only in rare states (an address decode behind a handshake), so each move is
+checked on every combination of the inputs that its cones read, where they
+read 16 or fewer, and otherwise on four more random samples; a candidate that
+fails is reported and passed over. The nets behind a moved pin change their
+function and are no boundary of the patch. On the lane enables each bit of the input register takes its mask from
 an AND placed in front of the base's entry mux (``AO32/A1`` moved).
 
 With ``--scan-capture PATTERNS``, a changed register whose new next state
@@ -228,6 +239,13 @@ of the gate: an inverter from a ``NAND2x1`` with both inputs joined, an
 ``OAI22x1`` with both pairs joined. No spare tie-high cell is used: such a cell
 has no connection in the base, and sign-off's ``[frozen]`` check counts it as
 a cell added.
+
+A larger master stands in only while enough of it are left for the gates still
+to come that need it. Where the mapping takes more ``AOI22x1`` than the base
+has free, an ``AOI22x1`` whose only load is an inverter is assigned as an
+``AO22x1`` and the inverter goes (release 2.3: 9 of 34). A spare of an earlier
+change whose loads the change moves to new logic drives nothing afterwards and
+leaves the list of uses.
 
 A new register takes a spare scan flop. A new register behind a new clock gate
 takes a spare clock gate, cloned into each cluster of its registers so that

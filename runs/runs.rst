@@ -10,7 +10,9 @@ routing, and DRC the markers the router leaves. Cells are standard cells without
 taps and fillers. The core is 261.90 by 164.16 um (42,994 um2) in every run up
 to 27. Runs 28 to 36 are the compact derivative (release 3.0), on the cores that
 their Core column gives. Runs 38 and 39 are metal-only changes, whose slack is
-the ECO stage's at the rewired pins, with paths from ``scan_en`` left out.
+the ECO stage's at the rewired pins, with paths from ``scan_en`` left out, and
+run 41's rows are the flat timing of the wired layout with the hand-off mode
+constraints of the 1.1 GHz grade.
 Runs 00 to 05 lay out the synthesized netlist of the RTL of dc74845, and later
 runs that of their own commit. From run 14 on, setup is at 909 ps, the 1.1 GHz
 grade's period, on the router's timer with a gate's inputs timed one by one, and
@@ -67,6 +69,8 @@ Run                                  Commit    Stage reached    Setup    TNS    
 38 release 3.1 in metal (`38`_)      30f75a7   ECO route        -16.6             +13.7 / -13.2                0       34,995          
 39 release 2.3 in metal (`39`_)      30f75a7   ECO route        -292.5            -187.2 / -154.1              0       42,994          
 40 release 3.1 sign-off (`40`_)      68ffff8   sign-off         -99.0             pass                         0       34,995          
+41 release 3.1, repairs (`41`_)      1ab40f2   ECO route        -271.7            met / met                    0       34,995          
+41 release 2.3, repairs (`41`_)      1ab40f2   ECO route        -678.3            -18.5 / -18.3                0       42,994          
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -109,3 +113,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _38: 38-lane-enable-3.1.rst
 .. _39: 39-lane-enable-2.3.rst
 .. _40: 40-release-3.1-signoff-trial.rst
+.. _41: 41-register-reset-repairs.rst
