@@ -896,6 +896,6 @@ gate. ``LANE_ENABLE`` clears only when both domains are in reset (L6), and
 releases sign-off proves the wired layout equal to the RTL and finds no base
 cell moved, but fails electrical (x1 spares on long nets), clock slew at the
 new flops and setup: release 3.1 by 31.6 ps at 1.0 GHz on one write-data path
-and 213.6 ps at 1.1 GHz, release 2.3 by 453.8 ps and 635.8 ps with 13.5 ps of
+and 213.6 ps at 1.1 GHz, release 2.3 by 480.9 ps and 662.9 ps with 10.9 ps of
 hold at FF, for the want of spares that L1 describes (run 42). L1 stays open
 for release 2.3.

@@ -284,8 +284,8 @@ repairs, is wired in metal on both bases with no cell added, but neither layout
 passes sign-off: on release 3.1 the x1 spares break the slew and capacitance
 limits, the new flops' clock breaks the clock slew limit, and one write-data
 path misses setup by 31.6 ps at 1.0 GHz (213.6 ps at 1.1 GHz); release 2.3
-misses setup by up to 453.8 ps and hold by 13.5 ps, because release 2.2's
-spares beside the register port are used. Both LEFs are their bases' byte for
+misses setup by 480.9 ps (662.9 ps at 1.1 GHz) and hold by 10.9 ps, because
+release 2.2's spares beside the register port are used. Both LEFs are their bases' byte for
 byte, and the timing abstracts change with the layouts. The figures and what
 limits them are in the project's run records 41 and 42.
 

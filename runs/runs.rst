@@ -71,6 +71,8 @@ Run                                  Commit    Stage reached    Setup    TNS    
 40 release 3.1 sign-off (`40`_)      68ffff8   sign-off         -99.0             pass                         0       34,995          
 41 release 3.1, repairs (`41`_)      1ab40f2   ECO route        -271.7            met / met                    0       34,995          
 41 release 2.3, repairs (`41`_)      1ab40f2   ECO route        -678.3            -18.5 / -18.3                0       42,994          
+42 release 3.1 sign-off (`42`_)      1ab40f2   sign-off         -213.6            +20.6 / +6.4                 0       34,995   44,806
+42 release 2.3 sign-off (`42`_)      514aab5   sign-off         -662.9            +4.7 / -10.9                 0       42,994   43,960
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -114,3 +116,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _39: 39-lane-enable-2.3.rst
 .. _40: 40-release-3.1-signoff-trial.rst
 .. _41: 41-register-reset-repairs.rst
+.. _42: 42-releases-2.3-3.1-signoff.rst

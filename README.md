@@ -14,11 +14,12 @@ There are two products of the block. Release 2.2 is the full-size block
 (264.06 by 166.32 um), and release 3.0 is the compact derivative for a slot of
 at most 36,000 um2 (238.68 by 150.12 um, 35,831 um2), a new layout of the same
 netlist with the same ports, memories and function. This tree's RTL, testbench
-and documents carry the next function, `LANE_ENABLE` (register 0x030, which
-switches fragment lanes off), to be made in metal alone as release 2.3 on
-release 2.2's layout and release 3.1 on release 3.0's. Neither is signed off:
-see Releases 2.3 and 3.1 below. Releases 2.2 and 3.0 stay buildable as the
-bases (`make eco-release RELEASE=2.2`, `make eco-base-check RELEASE=3.1`).
+and documents carry the next function: `LANE_ENABLE` (register 0x030, which
+switches fragment lanes off), with the register domain's reset behaviour
+repaired, made in metal alone as release 2.3 on release 2.2's layout and
+release 3.1 on release 3.0's. Neither is signed off: see Releases 2.3 and 3.1
+below. Releases 2.2 and 3.0 stay buildable as the bases (`make eco-release
+RELEASE=2.2`, `make eco-base-check RELEASE=3.1`).
 
 ![Routed layout, release 2.1 and 2.2](doc/layout.png)
 
@@ -43,67 +44,88 @@ Releases 2.3 and 3.1: lane enables (open)
 -----------------------------------------
 
 The change of function is in the RTL, the specification (*Moth-PBC interface*:
-Registers, Lanes switched off, Where requests meet, the reset sections), the
-integration notes and the testbench. It is wired in metal by the ECO flow,
-which now takes any release as its base by commit and checksum, an earlier
-metal-only change included (`eco/releases.txt`, `make eco RELEASE=R`; see
-[eco/README.rst](eco/README.rst)). Neither layout meets timing, so neither is
-released and `eco/releases.txt` gives them no checksum.
+Registers, Register port, Lanes switched off, Where requests meet, the reset
+sections), the integration notes and the testbench. It is two patches, the
+lane enables (`eco/02_lane_enable.patch`) and the register domain's repairs
+(`eco/03_register_reset.patch`: a write or read withdrawn by the master's reset
+has no effect, and `LANE_ENABLE` clears only when both domains are in reset),
+wired together as one metal change on each product by the ECO flow, which
+takes any release as its base by commit and checksum (`eco/releases.txt`,
+`make eco RELEASE=R`; see [eco/README.rst](eco/README.rst)). No script or patch
+of the earlier layouts was retired. Neither layout passes sign-off, so neither
+is released and `eco/releases.txt` gives them no checksum.
 
 | | Release 3.1 (on 3.0) | Release 2.3 (on 2.2) |
 |---|---|---|
-| new / changed registers | 25 / 50 | 25 / 50 |
-| spares used (cells added) | 224 (0), 298 left of 522 | 183 (0), 189 left of 372 |
-| nets touched, router violations | 331, 0 | 287, 0 |
-| ECO stage, rewired pins, 1.1 GHz grade | setup -83.9 ps, hold FF -23.1 ps (6 pins) | setup -292.5 ps, hold -187.2 ps (22 pins) |
-| sign-off (run 40, trial) | frozen, equiv, rtl, lvs, crossings, ir, power pass; slack passes at 1.0 GHz, -99 ps setup at 1.1 GHz; electrical (slew, capacitance) and clock slew fail | not run |
-| final DEF (not released) | `9594637c8b7345ed91ea02a7c4149076` | `daf806168016f018fb100f12d32c1c0c` |
-| record | runs 37, 38, 40 | runs 37, 39 |
+| new / changed registers | 25 / 50, and the register port's clock-gate enable | 25 / 51, and the same gate |
+| spares used (cells added) | 238 (0) | 198 (0), 284 with release 2.2's (10 of 2.2's released) |
+| nets touched by the change, rerouted against the base (sign-off) | 364, 532 | 326, 492 |
+| sign-off, 1.0 GHz | setup -31.6 ps (1 endpoint, `csr_wdata[9]` into a lane flop); hold +6.4 ps | setup -480.9 ps (10 endpoints); hold FF -10.9 ps (2) |
+| sign-off, 1.1 GHz | setup -213.6 ps (9 endpoints); hold +6.4 ps | setup -662.9 ps (21 endpoints); hold FF -10.9 ps (2) |
+| sign-off, both grades | frozen, equiv, rtl, lvs, drc, crossings, ir, power, mutants, bench, coverage, rebuilt pass; electrical (300 slew pins, 13 capacitance pins), clock slew (117 ps, 16 pins) and slack fail | the same groups pass; electrical (332 slew pins, 9 capacitance), clock slew (226 ps, 36 pins) and slack fail |
+| project's checks | all pass but `scan_shift` (chain 15) | all pass but `scan_shift` (chain 15) and `clock_tree` (cfg_clk skew 123.9 ps, 80 allowed) |
+| abstracts against flat timing | 37.9 ps (SS) / 34.7 ps (FF), 10 allowed | 111.5 ps (SS) / 76.6 ps (FF) |
+| power, IR (1.0 / 1.1 GHz) | 121.8 / 129.6 mW, worst drop 2.11% / 2.30% | 121.0 / 128.7 mW, 1.94% / 2.12% |
+| idle standard-cell power | 10.42% / 10.40% | 10.73% / 10.70% |
+| final DEF (not released) | `4115bd38e1bff4558d2983be8ea01b38` | `ef0cf5dcec6d8823be44b59380f27427` |
+| record | runs 41, 42 | runs 41, 42 |
 
-Figures from 68ffff8 for release 3.1 (run 38, Correction, and run 40) and from
-30f75a7 for release 2.3 (run 39); the ECO stage's timing is its own, with the
-flow's constraints at the 1.1 GHz grade.
+Figures from `make signoff` on a clean clone of 1ab40f2 (release 3.1) and
+`make signoff-2.3` on a clean clone of 514aab5 (release 2.3), each beside the
+lock, with `--record` (run 42; excerpts in `runs/signoff/1ab40f2-clean-3.1.txt`
+and `runs/signoff/514aab5-clean-2.3.txt`). `make signoff` rebuilt release 3.0,
+2.1 and 2.2 to their checksums and release 2.3 as it stood at 1ab40f2; its exit
+status was 2, from the failed sign-off. A first `make signoff-2.3` at 1ab40f2
+failed the project's spare check on two of release 2.2's spares that the change
+left with their inputs on signal nets; the flow now ties them off (34b1009),
+which changes release 2.3's final DEF only. The commits after 514aab5 change
+documents and records only.
 
 What limits them: the spare plan gives each cluster two flops, one clock gate,
 one buffer and three inverters, and a 16-bit register with its read path and 32
-masked register bits needs 25 flops and about 190 cells beside the register
-port and the input register. Release 3.0 has 106 free spares within 60 um of
-the register port; release 2.2 has 35, since its first change used the clusters
-there. The RTL was restructured for the spares (registered selects, one load
-and one clear flop a nibble, the mask ahead of the entry mux, the read value by
-select) and the flow gained moved gate inputs and functional capture through
-the scan mux. Release 3.1's wired layout is proved equal to the RTL and leaves
-the base unmoved, but x1 spares drive nets across the die (slew and
-capacitance fail sign-off's electrical group, and the new flops' clock taps its
-clock slew) and four write-data paths miss setup by up to 99 ps at 1.1 GHz;
-release 2.3 stayed far off (runs 38 to 40).
+masked register bits needs 25 flops and about 200 cells between the register
+port and the input register, across the die. The x1 spares drive long nets
+(electrical), the new flops hang on the register port's gated clock net
+(clock slew), and the write data and address reach the far lane flops through
+up to nine spares after the shader core's 900 ps of the cfg_clk period (setup).
+Release 2.2's first change used the spares beside the register port, so on
+release 2.3 the port gate's new enable and the load decode are built far from
+the port (review finding L1). `scan_shift` stops its trace of chain 15 at the
+spare gate that the read data's functional capture puts into a flop's scan
+input, which the check does not follow. A first form of the repair that tied
+each load to the valid signals put those late inputs into every load path and
+missed by 660 ps; the port's clock gate now carries it (run 41).
 
 ![Release 3.1, changed in metal (not released)](doc/layout-3.1.png)
 
-Release 3.1's layout at 68ffff8 (`doc/layout-3.1.png`, `flow/eco_picture.py`):
-spare clusters green, the 224 spares used red, the rerouted nets blue. On
+Release 3.1's layout at 1ab40f2 (`doc/layout-3.1.png`, `flow/eco_picture.py`):
+spare clusters green, the 238 spares used red, the rerouted nets blue. On
 release 3.0's congestion map (`doc/eco-congestion-3.1.png`,
-`flow/eco_congestion.py`) the change's 303 nets run in the left half, 21,049 um
-routed against 19,422 um of straight distance between their pins (worst ratio
-1.93, the gated clock net of the register port); 22 of them cross 125
-overflowed gcell edges of release 3.0's global route. Release
-2.3's trial layout: `doc/layout-2.3-trial.png`.
+`flow/eco_congestion.py`) the change's 339 nets run mostly in the left half,
+27,141 um routed against 25,059 um of straight distance between their pins
+(worst ratio 2.67); 32 of them cross overflowed gcell edges of release 3.0's
+global route. Release 2.3's layout: `doc/layout-2.3.png`.
 
-For software (*Moth-PBC interface*, Registers):
+For software (*Moth-PBC interface*, Registers and Register port):
 
 - `LANE_ENABLE` at `0x030`, read-write, bits [15:0], reset `0xFFFF`; bit n at 0
   switches lane n off for primitives accepted after the write's acceptance
   edge. Each byte is written under its own strobe. `0x034` upward stay
   unmapped (SLVERR).
 - `ID` reads `0x4D50_0310` (version 3).
-- A `cfg_rst_n` reset alone returns `LANE_ENABLE` to `0xFFFF` one cfg_clk edge
-  after the register domain enters reset; a core reset alone keeps it.
+- A reset of either domain alone keeps `LANE_ENABLE`; a reset of both returns
+  it to `0xFFFF`.
+- A write or read that the master withdraws at its reset, before the edge at
+  which the port's readies are 1, is not accepted: no register changes, no
+  command starts and no response follows. Releases 2.2 and 3.0 let such a
+  `CTRL` or `CMD` write act.
 
 For an integrator: the lane power-down and power-up rules (*Moth-PBC
 integration notes*, Lane enables): clear the bit, wait for `STATUS.IDLE` and
-for the lane's credits, hold `lane<n>_credit` at 0 while the lane is off, and
-keep `cfg_rst_n` from re-enabling a lane that has no power. Release 3.1's LEF
-is release 3.0's byte for byte; its timing abstracts change with the layout.
+for the lane's credits, hold `lane<n>_credit` at 0 while the lane is off, and,
+after a reset of both domains, clear the bit of a lane without power before
+`core_rst_n` rises. Both LEFs are their bases' byte for byte; the timing
+abstracts change with the layouts.
 
 Release 3.0
 -----------
@@ -359,42 +381,47 @@ slice of release 2.0 adds about 1,400.
 Status
 ------
 
-Releases 2.3 and 3.1 (the lane enables) are open: the change is in the RTL,
-the specification, the testbench (12 runs pass in both simulators; sign-off's
-bench, coverage and mutant groups pass on 2de8a83's RTL) and the ECO flow, but
-neither metal-only layout meets timing (runs 38 to 40). Open for them:
+Releases 2.3 and 3.1 (the lane enables, with the register domain's repairs)
+are open: the change is in the RTL, the specification, the testbench (12 runs
+pass in both simulators, and sign-off's bench, coverage and mutant groups pass
+in run 42) and the ECO flow, and both layouts are wired and proved equal to the
+RTL with no base cell moved, but neither passes sign-off (run 42, clean clones
+of 1ab40f2 and 514aab5). Open for them:
 
-- Release 3.1: sign-off of the wired layout (run 40, a trial in the working
-  checkout, not a clean one) fails electrical (278 pins over the slew limit,
-  8 over capacitance), clock slew (34 pins) and, at 1.1 GHz, setup by 99 ps on
-  four write-data paths; `frozen`, `equiv`, `rtl`, hold and the 1.0 GHz slack
-  pass. Of the project's checks in the same run, `scan_shift` fails (its trace
-  of chain 15 stops at the spare gate of the read data's scan input) and the
-  timing abstracts miss flat timing by 62.9 ps at SS and 51.4 ps at FF (10 ps
-  allowed); the others pass. `make signoff` from a clean checkout and the
-  `--release` runs were not made.
-- Release 2.3: 13 setup and 9 hold misses, up to 292 ps, for want of spares
-  beside the register port on release 2.2's layout (run 39); not signed off,
-  and `make signoff-2.3` was not run. Review finding L1 (doc/design_review.rst)
-  stays open.
+- Release 3.1: electrical (300 pins over the slew limit, 13 over
+  capacitance), clock slew (117 ps at 16 new flops, 60 allowed) and setup
+  (-31.6 ps at 1.0 GHz on one write-data path into a far lane flop, -213.6 ps
+  at 1.1 GHz) fail in both grades' sign-off; every other group passes. Of the
+  project's checks `scan_shift` fails (its trace of chain 15 stops at the
+  spare gate in the scan input of a read data flop), and the abstracts miss
+  flat timing by 37.9 ps at SS and 34.7 ps at FF (10 ps allowed, worst at
+  `csr_wdata[9]`).
+- Release 2.3: electrical (332 slew pins, 9 capacitance), clock slew (226
+  ps), setup (-480.9 ps at 1.0 GHz and -662.9 ps at 1.1 GHz: the port gate's
+  new enable, release 2.2's spare flops of the register port and the new
+  flops, built far from the register port) and hold (-10.9 ps at FF, 2
+  endpoints) fail in sign-off. Of the project's checks `scan_shift` (chain 15)
+  and `clock_tree` (cfg_clk skew 123.9 ps, 80 allowed) fail, and the abstracts
+  miss flat timing by 111.5 ps at SS and 76.6 ps at FF (worst at
+  `csr_awvalid`). Review finding L1 (doc/design_review.rst) stays open.
 - Neither has a final DEF checksum in `eco/releases.txt`, so `make signoff`
-  ends by building release 2.3 without a checksum to hold it to.
-- CI (`.ci/run` with an empty HOME): on a clean clone of eccad2d 9 of its 14
-  steps passed, since the full-size placement of this RTL needed more spare
-  clusters for reach than the flow allowed; with six allowed (a5b875f), a
-  clean clone of 8338a90 passed all 14 steps.
-- Review finding L6: a `cfg_rst_n` reset re-enables a lane that has no power;
-  the integration notes put the rule on the reset controller, and the bench
-  test that L6 asks for was not added.
+  ends by building release 2.3 without a checksum to hold it to (it rebuilt
+  the same final DEF as `make signoff-2.3`).
+- The `--release` runs were not made, since both releases fail sign-off.
 - Hold buffers by cause (`make layout-hold-buffers` at FF, on the rebuilt
   bases): release 3.0 822 (674 behind input ports, 104 for the repair margin,
   22 scan shift, 22 clock-gate branches), release 2.2 1,026 (804 behind input
   ports, 101 margin, 65 scan shift, 46 memory inputs, 10 clock-gate branches).
   A metal-only change adds none; its own hold delays are spares, marked in the
   spare list. The count was not rerun on the changed layouts.
-- The slack tables at every touched pin (`make eco-endpoints`), power before
-  and after, and the abstracts' gap on the changed layouts were not made
-  outside run 40.
+- The slack tables at every touched pin (`make eco-endpoints`) were not made.
+- CI (`.ci/run` with an empty HOME) passed its 14 steps on clean clones of
+  1ab40f2 and of 514aab5, whose later commits change documents and records
+  only.
+- The ECO flow takes the boundary of each patch (nets of the new netlist
+  matched to nets of the base) on random signatures alone; pin moves are
+  checked exactly (run 41), and the patch check and sign-off's equivalence
+  stand behind the rest.
 
 Release 3.0 (the compact derivative, run 36): both sign-off configurations end
 with SIGNOFF PASS from a clean checkout of 4a8a3eb, with and without the release
@@ -446,7 +473,7 @@ spare buffers and inverters beside the register file and the L2 read slice.
 The least hold margin at FF is +5.9 ps, on a new register's scan input.
 
 The RTL carries the function of releases 2.3 and 3.1 (release 2.2's with
-`LANE_ENABLE`). Later RTL changes need a reason from a report, a review or a
+`LANE_ENABLE` and the register domain's repairs). Later RTL changes need a reason from a report, a review or a
 failing test, and go into a released layout as a metal-only ECO
 (doc/integration.rst, Metal-only changes).
 
