@@ -422,10 +422,10 @@ drains, with ``prim_ready`` low: every accepted primitive is looked up and
 released to the broadcast, every L2 request returns, every fill is written and
 every return buffer slot is free. Then it clears the valid bit of all 128 sets,
 one set a clock, and raises ``prim_ready`` again unless the input is closed (RUN at 0,
-or STOP_ON_ERROR and ``STATUS.L2_ERROR`` both 1). Every primitive accepted after
-the command reaches the core is looked up after the sweep, and so misses until
-its line is fetched again. Primitives accepted before then are served from the
-cache contents of their lookup. An invalidate that arrives while one is in
+or STOP_ON_ERROR and ``STATUS.L2_ERROR`` both 1). Primitives accepted up to
+W+2 (see Registers) are served from the cache contents of their lookup, and
+every primitive accepted later is looked up after the sweep, and so misses
+until its line is fetched again. An invalidate that arrives while one is in
 progress is merged with it. ``CMD.CLEAR_COUNTERS`` and ``CMD.CLEAR_ERROR`` act
 during an invalidate as at other times.
 
@@ -438,8 +438,9 @@ Case                                             Outcome
 two lookups of one line, back to back (the two   the second waits for the first one's tag write and
 halves of a line)                                then finds the line fill pending: one L2 request,
                                                  both primitives served with the line's data
-a lookup of a line whose fill already has 15     the lookup waits until the fill completes; later
-waiting readers                                  entries wait behind it in list order
+a lookup of a line whose fill already has 15     the lookup waits until the fill completes or
+waiting readers                                  readers of the line have been released; later
+                                                 entries wait behind it in list order
 a lookup that misses on a set whose other ways   the lookup waits until a way's fill completes;
 are all fill pending, or with no free return     later entries wait behind it in list order
 buffer slot
