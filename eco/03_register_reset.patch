@@ -1,8 +1,8 @@
 diff --git a/rtl/csr.sv b/rtl/csr.sv
-index 4aca1b1..58a80c7 100644
+index 4aca1b1..2109395 100644
 --- a/rtl/csr.sv
 +++ b/rtl/csr.sv
-@@ -57,6 +57,9 @@ module csr
+@@ -57,14 +57,18 @@ module csr
    logic                  read_accept;
    logic                  read_respond;
    logic                  write_lands;
@@ -12,7 +12,17 @@ index 4aca1b1..58a80c7 100644
    logic                  write_mapped;
    (* keep *) logic       read_mapped;
    logic                  info_selected;
-@@ -81,8 +84,14 @@ module csr
+   logic                  control_selected;
+   logic                  id_selected;
+   logic                  lane_read;
++  logic [3:0]            lane_write;
++  logic [3:0]            lane_hold;
+   logic [3:0]            lane_load;
+-  logic [3:0]            lane_clear;
+   logic [LANES-1:0]      lane_off;
+   (* keep *) logic [CSR_DATA_W-1:0] read_word;
+   logic [CSR_DATA_W-1:0] info_value;
+@@ -81,8 +85,14 @@ module csr
    assign write_offered = csr_awvalid && csr_wvalid;
  
    // Handshakes, settings and commands change only with a request on the port,
@@ -29,7 +39,7 @@ index 4aca1b1..58a80c7 100644
  
    clock_gate u_port_gate (
      .clk         (clk),
-@@ -143,21 +152,28 @@ module csr
+@@ -143,23 +153,33 @@ module csr
    // that its reset value is 0 in each flip-flop, and the core reads it directly, since the
    // clocks are synchronous: a primitive accepted at the core_clk edge at which a write lands
    // still sees the old value, and one accepted at any later edge sees the new value.
@@ -40,29 +50,37 @@ index 4aca1b1..58a80c7 100644
 -  // one edge after the domain enters reset.
 +  // The write's address and strobes are registered at the edge that starts the transaction,
 +  // while they are held valid, so that the spare logic that loads the register in metal
-+  // starts from flip-flops and has a whole clock, one load and one clear a nibble, so that
-+  // no spare flip-flop drives more than four. The loads and clears run on the ungated clock,
-+  // so that a load left by a withdrawn write ends at the next edge, and the register takes
-+  // them only on the port's clock. It clears only while both domains are in reset, so that
-+  // a lane that the shader core switched off stays off across a reset of either alone.
++  // starts from flip-flops and has a whole clock. For each nibble one flip-flop loads the
++  // write data at the next port clock (lane_load) and one keeps the value (lane_hold);
++  // with neither, the nibble clears. A load never comes with a hold, so each bit is one
++  // gate between the write data and its flip-flop, and no spare flip-flop drives more than
++  // four. They run on the ungated clock, so that a load left by a withdrawn write ends at
++  // the next edge, and the register takes them only on the port's clock. It clears only
++  // while both domains are in reset, so that a lane that the shader core switched off stays
++  // off across a reset of either alone.
 +  assign lanes_reset = rst && status_core_reset;
++  assign lane_write = {{2{csr_wstrb[1]}}, {2{csr_wstrb[0]}}}
++                    & {4{port_free && write_offered && csr_awaddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2]}};
 +
    always_ff @(posedge port_clk) begin
      lane_read <= csr_araddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2];
 -    lane_load <= {4{rst}} | {{2{csr_wstrb[1]}}, {2{csr_wstrb[0]}}}
+-               & {4{port_free && write_offered && csr_awaddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2]}};
+-    lane_clear <= {4{rst}};
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    lane_load <= {{2{csr_wstrb[1]}}, {2{csr_wstrb[0]}}}
-                & {4{port_free && write_offered && csr_awaddr[CSR_ADDR_W-1:2] == REG_LANE_ENABLE[CSR_ADDR_W-1:2]}};
--    lane_clear <= {4{rst}};
-+    lane_clear <= {4{lanes_reset}};
++    lane_load <= lane_write & ~{4{lanes_reset}};
++    lane_hold <= ~(lane_write | {4{lanes_reset}});
    end
  
    always_ff @(posedge port_clk) begin
      for (int nibble = 0; nibble < LANES / 4; nibble++) begin
 -      if (lane_load[nibble]) begin
-+      if (lane_load[nibble] || lane_clear[nibble]) begin
-         lane_off[4*nibble +: 4] <= lane_clear[nibble] ? '0 : ~csr_wdata[4*nibble +: 4];
-       end
+-        lane_off[4*nibble +: 4] <= lane_clear[nibble] ? '0 : ~csr_wdata[4*nibble +: 4];
+-      end
++      lane_off[4*nibble +: 4] <= ({4{lane_load[nibble]}} & ~csr_wdata[4*nibble +: 4])
++                               | ({4{lane_hold[nibble]}} & lane_off[4*nibble +: 4]);
      end
+   end
+ 

@@ -106,6 +106,11 @@ release whose RTL is no longer this tree's (2.2 and 3.0 stay buildable as bases
 this way). The layout stages of a change on the compact derivative run with its
 settings (``flow/compact.tcl``).
 
+``eco/superseded/03_register_reset.patch`` is the first form of the register
+domain's repairs, which release 3.1's layout no longer uses. No target applies
+it. It gives the same function with a load and a clear flip-flop for each
+nibble, and runs as ``eco/03_register_reset.patch`` at commit 48e1a35.
+
 The tree's ``rtl/``, ``tb/`` and documents carry the function of releases 2.3
 and 3.1. The patched copy of 2.3 holds 2.1's tree with both patches, and that
 of 3.1 holds 3.0's tree with the second patch; both give this tree's RTL.
@@ -227,7 +232,14 @@ left.
 
 Each mapped gate aims at the centre of the base pins that it connects and of
 the gates around it. The cones of the endpoints with the least setup slack in
-the base (``flow/eco_slack.tcl``) choose first. Within a cone, gates with the
+the base (``flow/eco_slack.tcl``) choose first. A new register has no slack in
+the base, so the cones named by ``--first-cones`` (in the order of the
+patterns) choose before all of them: those whose data come from input ports
+through several gates and so spend the port's budget. With ``--data-weight``
+a new register chooses its flop before the gates of its cone, and the gate
+that drives its data pin aims at the flop with that weight, so that the gate
+sits beside the flop and the wire from the input port runs to the flop's
+cluster, as its clock does. Within a cone, gates with the
 most base pins choose first, and of those the ones whose master has the fewest
 free spares, so that a scarce master (one ``AO22x1`` a cluster) goes where it
 is needed most. A spare outside the clusters that the cone already uses costs a

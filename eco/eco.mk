@@ -50,7 +50,11 @@ ECO_FLOW_FILES := eco flow/eco_metal.tcl flow/eco_slack.tcl $(ECO_CONFIG) tools/
 ECO_OPTIONS_LANES := --substitute-pins --scan-capture 'u_csr.csr_r*' --new-gates hold \
   --more-rewrites --rewrite-cost 40 --pair-loads 4 --buffer-reach 50 --hold-registers u_csr.lane_read --port-hold-pairs 2
 ECO_OPTIONS_2.3 := $(ECO_OPTIONS_LANES) --avoid-masters AO22x1 OAI22x1 --leaf-weight 30
-ECO_OPTIONS_3.1 := $(ECO_OPTIONS_LANES) --avoid-masters AO22x1 --leaf-weight 30
+# Release 3.1: the write decode of LANE_ENABLE and the port's clock enable come from the
+# register port's inputs through several gates, so their cones choose first, their flops
+# ahead of their gates, and each lane bit's gate sits beside its flop.
+ECO_OPTIONS_3.1 := $(ECO_OPTIONS_LANES) --first-cones 'u_csr.lane_hold*' 'u_csr.lane_load*' 'u_csr.u_port_gate*' \
+  --data-weight 30
 ECO_PATCH_EXTRA ?= $(ECO_OPTIONS_$(RELEASE))
 
 ECO_LIBERTY = $(SLOW_LIBS) $(MACRO_LIBS)
