@@ -42,7 +42,7 @@ ECO_FLOW_FILES := eco flow/eco_metal.tcl flow/eco_slack.tcl $(ECO_CONFIG) tools/
 # settings of each change's mapping onto the spares, from its run record: the lane enables
 # move the input register's mask in front of its mux (substitute-pins), take the read data
 # through the read data register's scan mux (scan-capture), hold the new register on its
-# data path (new-gates hold) and give the registered read select a hold delay. A heavy leaf
+# data path (new-gates hold) and give the registered read select a hold delay. In release 2.3 a heavy leaf
 # weight keeps each new flop beside the clock leaf that it taps. The 32 muxes
 # of the read data and the lane register want one 2x2 master, of which release 2.2's layout
 # has 22 to 25 free a kind: there the mapping takes AOI22x1, and the assignment merges the
@@ -51,10 +51,14 @@ ECO_OPTIONS_LANES := --substitute-pins --scan-capture 'u_csr.csr_r*' --new-gates
   --more-rewrites --rewrite-cost 40 --pair-loads 4 --buffer-reach 50 --hold-registers u_csr.lane_read --port-hold-pairs 2
 ECO_OPTIONS_2.3 := $(ECO_OPTIONS_LANES) --avoid-masters AO22x1 OAI22x1 --leaf-weight 30
 # Release 3.1: the write decode of LANE_ENABLE and the port's clock enable come from the
-# register port's inputs through several gates, so their cones choose first, their flops
-# ahead of their gates, and each lane bit's gate sits beside its flop.
-ECO_OPTIONS_3.1 := $(ECO_OPTIONS_LANES) --first-cones 'u_csr.lane_hold*' 'u_csr.lane_load*' 'u_csr.u_port_gate*' \
-  --data-weight 30
+# register port's inputs through several gates, so their cones choose first, each new flop
+# ahead of its gates, and each lane bit's gate sits beside its flop. The lane flops take the
+# write data through that one gate, so they get hold pairs, from up to 50 um, one round for
+# every flop before any takes a second, NAND2s with their inputs joined included.
+ECO_OPTIONS_3.1 := --substitute-pins --scan-capture 'u_csr.csr_r*' --new-gates hold \
+  --more-rewrites --rewrite-cost 40 --pair-loads 4 --buffer-reach 50 --port-hold-pairs 2 \
+  --hold-registers u_csr.lane_read 'u_csr.lane_off*' --hold-reach 50 --hold-rounds --hold-nands NAND2x1_ASAP7_75t_R \
+  --first-cones 'u_csr.lane_hold*' 'u_csr.lane_load*' 'u_csr.u_port_gate*' --data-weight 30
 ECO_PATCH_EXTRA ?= $(ECO_OPTIONS_$(RELEASE))
 
 ECO_LIBERTY = $(SLOW_LIBS) $(MACRO_LIBS)
