@@ -12,14 +12,14 @@ moth_pbc,die_area_um2,43918.5
 moth_pbc,excepted_endpoints,16
 moth_pbc,exceptions,9
 moth_pbc,hit_rate_pct_of_plan,100
-moth_pbc,hold_slack_ns,-0.010872
+moth_pbc,hold_slack_ns,-0.01239
 moth_pbc,max_delays_ns,1.5
 moth_pbc,period_ns,1
 moth_pbc,power_mw,120.967
-moth_pbc,setup_slack_ns,-0.480945
-moth_pbc,synth_cells,37961
+moth_pbc,setup_slack_ns,-0.383592
+moth_pbc,synth_cells,38109
 moth_pbc,timed_endpoints,64227
-moth_pbc,wire_length_um,713291
+moth_pbc,wire_length_um,713242
 moth_pbc-1100,bench_decomp_width,16
 moth_pbc-1100,bench_hit_latency_cycles,8
 moth_pbc-1100,bench_hit_prims_per_kcycle,1000
@@ -33,14 +33,14 @@ moth_pbc-1100,die_area_um2,43918.5
 moth_pbc-1100,excepted_endpoints,16
 moth_pbc-1100,exceptions,9
 moth_pbc-1100,hit_rate_pct_of_plan,100
-moth_pbc-1100,hold_slack_ns,-0.010872
+moth_pbc-1100,hold_slack_ns,-0.01239
 moth_pbc-1100,max_delays_ns,1.5
 moth_pbc-1100,period_ns,0.909
 moth_pbc-1100,power_mw,128.687
-moth_pbc-1100,setup_slack_ns,-0.662945
-moth_pbc-1100,synth_cells,37961
+moth_pbc-1100,setup_slack_ns,-0.565592
+moth_pbc-1100,synth_cells,38109
 moth_pbc-1100,timed_endpoints,64227
-moth_pbc-1100,wire_length_um,713291
+moth_pbc-1100,wire_length_um,713242
 moth_pbc-compact,bench_decomp_width,16
 moth_pbc-compact,bench_hit_latency_cycles,8
 moth_pbc-compact,bench_hit_prims_per_kcycle,1000
@@ -54,14 +54,14 @@ moth_pbc-compact,die_area_um2,35830.6
 moth_pbc-compact,excepted_endpoints,16
 moth_pbc-compact,exceptions,9
 moth_pbc-compact,hit_rate_pct_of_plan,100
-moth_pbc-compact,hold_slack_ns,0.006363
+moth_pbc-compact,hold_slack_ns,0.007018
 moth_pbc-compact,max_delays_ns,1.5
 moth_pbc-compact,period_ns,1
-moth_pbc-compact,power_mw,121.802
-moth_pbc-compact,setup_slack_ns,-0.031627
-moth_pbc-compact,synth_cells,37961
+moth_pbc-compact,power_mw,121.791
+moth_pbc-compact,setup_slack_ns,0.013129
+moth_pbc-compact,synth_cells,38109
 moth_pbc-compact,timed_endpoints,64221
-moth_pbc-compact,wire_length_um,789091
+moth_pbc-compact,wire_length_um,782615
 moth_pbc-compact-1100,bench_decomp_width,16
 moth_pbc-compact-1100,bench_hit_latency_cycles,8
 moth_pbc-compact-1100,bench_hit_prims_per_kcycle,1000
@@ -75,11 +75,11 @@ moth_pbc-compact-1100,die_area_um2,35830.6
 moth_pbc-compact-1100,excepted_endpoints,16
 moth_pbc-compact-1100,exceptions,9
 moth_pbc-compact-1100,hit_rate_pct_of_plan,100
-moth_pbc-compact-1100,hold_slack_ns,0.006363
+moth_pbc-compact-1100,hold_slack_ns,0.007018
 moth_pbc-compact-1100,max_delays_ns,1.5
 moth_pbc-compact-1100,period_ns,0.909
-moth_pbc-compact-1100,power_mw,129.605
-moth_pbc-compact-1100,setup_slack_ns,-0.213626
-moth_pbc-compact-1100,synth_cells,37961
+moth_pbc-compact-1100,power_mw,129.593
+moth_pbc-compact-1100,setup_slack_ns,-0.077871
+moth_pbc-compact-1100,synth_cells,38109
 moth_pbc-compact-1100,timed_endpoints,64221
-moth_pbc-compact-1100,wire_length_um,789091
+moth_pbc-compact-1100,wire_length_um,782615
