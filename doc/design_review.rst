@@ -881,21 +881,25 @@ run is worth making. L6 is a fault of the function, mended in the RTL and wired
 in metal with the other changes (see the end of this section).
 
 After the review, the RTL and the flow were changed for L2 to L6 and both
-releases laid out again (runs 38, 39 and 41). The register port's address and
-strobes are registered at the edge that starts the transaction, one load and
-one clear flip-flop a nibble, on the ungated clock (L2, L8); the input register
-masks each entry in front of its kept mux by a moved gate input (L2); the read
-data of bits 0 to 15 takes the lane value through the scan mux of its
-flip-flops, with the data path of the base left alone (L2); the lane register
-holds its state through its data path on the register port's clock (L3); the
-read select takes a hold delay (L3, L4). The project's scan check (L5) fails on
-chain 15 (runs 40 and 42): its trace stops at the first read data flop that
-takes its value through the scan mux, whose scan input now passes a spare
-gate. ``LANE_ENABLE`` clears only when both domains are in reset (L6), and
-``reset_cfg_lane_off`` and ``reset_both_lane_off`` test both cases. On both
-releases sign-off proves the wired layout equal to the RTL and finds no base
-cell moved, but fails electrical (x1 spares on long nets), clock slew at the
-new flops and setup: release 3.1 by 31.6 ps at 1.0 GHz on one write-data path
-and 213.6 ps at 1.1 GHz, release 2.3 by 480.9 ps and 662.9 ps with 10.9 ps of
-hold at FF, for the want of spares that L1 describes (run 42). L1 stays open
-for release 2.3.
+releases laid out again (runs 38, 39, 41 and 43). The register port's address
+and strobes are registered at the edge that starts the transaction, into one
+load and one hold flip-flop a nibble on the ungated clock, so that each lane
+bit is one gate of its own flip-flop, the write data and the two (L2, L8); the
+input register masks each entry in front of its kept mux by a moved gate input
+(L2); the read data of bits 0 to 15 takes the lane value through the scan mux
+of its flip-flops, with the data path of the base left alone (L2); the lane
+register holds its state through its data path on the register port's clock
+(L3); the read select and the lane flip-flops take a hold delay (L3, L4). On
+release 3.1 the write decode and the port's clock enable choose their spares
+first and each lane bit's gate sits beside its flip-flop (run 43). The
+project's scan check (L5) fails on chain 15 (runs 40, 42 and 44): its trace
+stops at the first read data flop that takes its value through the scan mux,
+whose scan input now passes a spare gate. ``LANE_ENABLE`` clears only when both
+domains are in reset (L6), and ``reset_cfg_lane_off`` and
+``reset_both_lane_off`` test both cases. On both releases sign-off proves the
+wired layout equal to the RTL and finds no base cell moved, but fails
+electrical (x1 spares on long nets) and clock slew at the new flops. Release
+3.1 meets setup and hold at 1.0 GHz and misses setup by 77.9 ps at 1.1 GHz;
+release 2.3 misses setup by 383.6 ps and 565.6 ps with 12.4 ps of hold at FF,
+for the want of spares that L1 describes (run 44). L1 stays open for release
+2.3.

@@ -281,13 +281,13 @@ Lanes switched off.
 
 Neither release is delivered yet. The change, with the register domain's
 repairs, is wired in metal on both bases with no cell added, but neither layout
-passes sign-off: on release 3.1 the x1 spares break the slew and capacitance
-limits, the new flops' clock breaks the clock slew limit, and one write-data
-path misses setup by 31.6 ps at 1.0 GHz (213.6 ps at 1.1 GHz); release 2.3
-misses setup by 480.9 ps (662.9 ps at 1.1 GHz) and hold by 10.9 ps, because
-release 2.2's spares beside the register port are used. Both LEFs are their bases' byte for
-byte, and the timing abstracts change with the layouts. The figures and what
-limits them are in the project's run records 41 and 42.
+passes sign-off. Release 3.1 meets setup and hold at 1.0 GHz and misses setup
+at 1.1 GHz by 77.9 ps, while its x1 spares break the slew and capacitance
+limits and the new flops' clock breaks the clock slew limit. Release 2.3 misses
+setup by 383.6 ps (565.6 ps at 1.1 GHz) and hold by 12.4 ps, because release
+2.2's spares beside the register port are used. Both LEFs are their bases' byte
+for byte, and the timing abstracts change with the layouts. The figures and
+what limits them are in the project's run records 43 and 44.
 
 Timing at the ports
 -------------------

@@ -255,9 +255,9 @@ a cell added.
 A larger master stands in only while enough of it are left for the gates still
 to come that need it. Where the mapping takes more ``AOI22x1`` than the base
 has free, an ``AOI22x1`` whose only load is an inverter is assigned as an
-``AO22x1`` and the inverter goes (release 2.3: 9 of 34). A spare of an earlier
-change whose loads the change moves to new logic drives nothing afterwards and
-leaves the list of uses.
+``AO22x1`` and the inverter goes (release 2.3 takes 22 and needs none). A
+spare of an earlier change whose loads the change moves to new logic drives
+nothing afterwards and leaves the list of uses.
 
 A new register takes a spare scan flop. A new register behind a new clock gate
 takes a spare clock gate, cloned into each cluster of its registers so that
@@ -290,7 +290,11 @@ about 65 ps ahead of its leaf where the tree has such a net, but no more than
 which the timing abstracts give the integrator, stays; and it takes a spare
 inverter pair or buffer within 25 um, or two pairs within 50 um when it is one
 buffer behind its port, set aside before the chain and the long nets take
-theirs. Loads of a net are grouped by cluster: a group far from the
+theirs. A register named by ``--hold-registers`` takes its pairs the same way.
+With ``--hold-rounds`` every such register takes its first pair (or a buffer)
+before any takes its second, and with ``--hold-nands`` a free NAND2 with its
+inputs joined may stand in for an inverter of a pair. Release 3.1's lane flops
+take the write data through one gate, so they are named, with a reach of 50 um. Loads of a net are grouped by cluster: a group far from the
 driver is driven by a spare buffer beside the driver, a group beyond twice that
 distance also gets a repeater half way, and a net with several loads and much
 wire gets a buffer at its centre.

@@ -51,60 +51,64 @@ lane enables (`eco/02_lane_enable.patch`) and the register domain's repairs
 has no effect, and `LANE_ENABLE` clears only when both domains are in reset),
 wired together as one metal change on each product by the ECO flow, which
 takes any release as its base by commit and checksum (`eco/releases.txt`,
-`make eco RELEASE=R`; see [eco/README.rst](eco/README.rst)). No script or patch
-of the earlier layouts was retired. Neither layout passes sign-off, so neither
-is released and `eco/releases.txt` gives them no checksum.
+`make eco RELEASE=R`; see [eco/README.rst](eco/README.rst)). Each bit of
+`LANE_ENABLE` is one gate of its own flop, the write data and its nibble's load
+and hold flops. The first form of the repairs, with a load and a clear flop a
+nibble and three spares in series at each bit, is kept as
+`eco/superseded/03_register_reset.patch` and runs at 48e1a35; no target
+applies it. Neither layout passes sign-off, so neither is released and
+`eco/releases.txt` gives them no checksum.
 
 | | Release 3.1 (on 3.0) | Release 2.3 (on 2.2) |
 |---|---|---|
 | new / changed registers | 25 / 50, and the register port's clock-gate enable | 25 / 51, and the same gate |
-| spares used (cells added) | 238 (0) | 198 (0), 284 with release 2.2's (10 of 2.2's released) |
-| nets touched by the change, rerouted against the base (sign-off) | 364, 532 | 326, 492 |
-| sign-off, 1.0 GHz | setup -31.6 ps (1 endpoint, `csr_wdata[9]` into a lane flop); hold +6.4 ps | setup -480.9 ps (10 endpoints); hold FF -10.9 ps (2) |
-| sign-off, 1.1 GHz | setup -213.6 ps (9 endpoints); hold +6.4 ps | setup -662.9 ps (21 endpoints); hold FF -10.9 ps (2) |
-| sign-off, both grades | frozen, equiv, rtl, lvs, drc, crossings, ir, power, mutants, bench, coverage, rebuilt pass; electrical (300 slew pins, 13 capacitance pins), clock slew (117 ps, 16 pins) and slack fail | the same groups pass; electrical (332 slew pins, 9 capacitance), clock slew (226 ps, 36 pins) and slack fail |
-| project's checks | all pass but `scan_shift` (chain 15) | all pass but `scan_shift` (chain 15) and `clock_tree` (cfg_clk skew 123.9 ps, 80 allowed) |
-| abstracts against flat timing | 37.9 ps (SS) / 34.7 ps (FF), 10 allowed | 111.5 ps (SS) / 76.6 ps (FF) |
+| spares used (cells added) | 202 (0) | 197 (0), 283 with release 2.2's |
+| sign-off, 1.0 GHz | setup +13.1 ps; hold +7.0 ps | setup -383.6 ps (9 endpoints); hold FF -12.4 ps (2) |
+| sign-off, 1.1 GHz | setup -77.9 ps (4 endpoints); hold +7.0 ps | setup -565.6 ps (20 endpoints); hold FF -12.4 ps (2) |
+| pins over the slew / capacitance limits, SS | 207 / 3 | 402 / 5 |
+| nets touched by the change, rerouted against the base (sign-off) | 323, 368 | 324, 503 |
+| sign-off, both grades | slack passes at 1.0 GHz and fails at 1.1 GHz; electrical and clock slew (133.9 ps, 15 pins) fail; every other group passes | electrical, clocks (clock slew 379.4 ps at 36 pins, cfg_clk port skew 133.1 ps) and slack fail; every other group passes |
+| project's checks | all pass but `scan_shift` (chain 15) | all pass but `scan_shift` (chain 15) and `clock_tree` (cfg_clk skew 183.8 ps, 80 allowed) |
+| abstracts against flat timing | 53.5 ps (SS) / 47.3 ps (FF), 10 allowed | 205.1 ps (SS) / 141.2 ps (FF) |
 | power, IR (1.0 / 1.1 GHz) | 121.8 / 129.6 mW, worst drop 2.11% / 2.30% | 121.0 / 128.7 mW, 1.94% / 2.12% |
-| idle standard-cell power | 10.42% / 10.40% | 10.73% / 10.70% |
-| final DEF (not released) | `4115bd38e1bff4558d2983be8ea01b38` | `ef0cf5dcec6d8823be44b59380f27427` |
-| record | runs 41, 42 | runs 41, 42 |
+| idle standard-cell power | 10.43% / 10.41% | 10.72% / 10.69% |
+| final DEF (not released) | `90a9ecfc805be7dd23be8ea0fae5d482` | `8d6cf2c8e8e1432c3b3e98136c1bbaeb` |
+| record | runs 43, 44 | runs 43, 44 |
 
-Figures from `make signoff` on a clean clone of 1ab40f2 (release 3.1) and
-`make signoff-2.3` on a clean clone of 514aab5 (release 2.3), each beside the
-lock, with `--record` (run 42; excerpts in `runs/signoff/1ab40f2-clean-3.1.txt`
-and `runs/signoff/514aab5-clean-2.3.txt`). `make signoff` rebuilt release 3.0,
-2.1 and 2.2 to their checksums and release 2.3 as it stood at 1ab40f2; its exit
-status was 2, from the failed sign-off. A first `make signoff-2.3` at 1ab40f2
-failed the project's spare check on two of release 2.2's spares that the change
-left with their inputs on signal nets; the flow now ties them off (34b1009),
-which changes release 2.3's final DEF only. The commits after 514aab5 change
-documents and records only.
+Figures from `make signoff` (release 3.1) and `make signoff-2.3` (release 2.3)
+on clean clones of 12b02be, each beside the lock, with `--record` (run 44;
+excerpts in `runs/signoff/12b02be-clean-3.1.txt` and
+`runs/signoff/12b02be-clean-2.3.txt`). Before the repairs release 3.1 met setup
+at 1.0 GHz by 83.0 ps and missed 1.1 GHz by 99.0 ps, with 278 slew and 8
+capacitance pins over (run 40); with the repairs' first form it missed by
+31.6 ps and 213.6 ps, with 300 and 13 (run 42).
 
 What limits them: the spare plan gives each cluster two flops, one clock gate,
 one buffer and three inverters, and a 16-bit register with its read path and 32
 masked register bits needs 25 flops and about 200 cells between the register
-port and the input register, across the die. The x1 spares drive long nets
-(electrical), the new flops hang on the register port's gated clock net
-(clock slew), and the write data and address reach the far lane flops through
-up to nine spares after the shader core's 900 ps of the cfg_clk period (setup).
-Release 2.2's first change used the spares beside the register port, so on
-release 2.3 the port gate's new enable and the load decode are built far from
-the port (review finding L1). `scan_shift` stops its trace of chain 15 at the
-spare gate that the read data's functional capture puts into a flop's scan
-input, which the check does not follow. A first form of the repair that tied
-each load to the valid signals put those late inputs into every load path and
-missed by 660 ps; the port's clock gate now carries it (run 41).
+port and the input register. Release 3.1's change now stays in the left half
+of the die: the write decode and the port's clock enable choose their spares
+first, each lane bit's gate sits beside its flop, and each lane flop has a
+spare buffer or one or two inverter pairs in front of its data pin for hold
+(run 43). The x1 spares still drive long nets
+(electrical), the new flops hang on the register port's gated clock net (clock
+slew), and the worst path at 1.1 GHz runs from a lane flop into the input
+register's mask. Release 2.2's first change used the spares beside the register
+port, so on release 2.3 the port gate's new enable and the load decode are built
+far from the port (review finding L1); release 3.1's spare choice made it worse
+there (run 43). `scan_shift` stops its trace of chain 15 at the spare gate that
+the read data's functional capture puts into a flop's scan input, which the
+check does not follow.
 
 ![Release 3.1, changed in metal (not released)](doc/layout-3.1.png)
 
-Release 3.1's layout at 1ab40f2 (`doc/layout-3.1.png`, `flow/eco_picture.py`):
-spare clusters green, the 238 spares used red, the rerouted nets blue. On
+Release 3.1's layout at 12b02be (`doc/layout-3.1.png`, `flow/eco_picture.py`):
+spare clusters green, the 202 spares used red, the rerouted nets blue. On
 release 3.0's congestion map (`doc/eco-congestion-3.1.png`,
-`flow/eco_congestion.py`) the change's 339 nets run mostly in the left half,
-27,141 um routed against 25,059 um of straight distance between their pins
-(worst ratio 2.67); 32 of them cross overflowed gcell edges of release 3.0's
-global route. Release 2.3's layout: `doc/layout-2.3.png`.
+`flow/eco_congestion.py`) the change's 299 nets run in the left half, 20,651 um
+routed against 19,229 um of straight distance between their pins (worst ratio
+1.80); 17 of them cross overflowed gcell edges of release 3.0's global route.
+Release 2.3's layout: `doc/layout-2.3.png`.
 
 For software (*Moth-PBC interface*, Registers and Register port):
 
@@ -384,29 +388,32 @@ Status
 Releases 2.3 and 3.1 (the lane enables, with the register domain's repairs)
 are open: the change is in the RTL, the specification, the testbench (12 runs
 pass in both simulators, and sign-off's bench, coverage and mutant groups pass
-in run 42) and the ECO flow, and both layouts are wired and proved equal to the
-RTL with no base cell moved, but neither passes sign-off (run 42, clean clones
-of 1ab40f2 and 514aab5). Open for them:
+in run 44) and the ECO flow, and both layouts are wired and proved equal to the
+RTL with no base cell moved, but neither passes sign-off (run 44, clean clones
+of 12b02be). Open for them:
 
-- Release 3.1: electrical (300 pins over the slew limit, 13 over
-  capacitance), clock slew (117 ps at 16 new flops, 60 allowed) and setup
-  (-31.6 ps at 1.0 GHz on one write-data path into a far lane flop, -213.6 ps
-  at 1.1 GHz) fail in both grades' sign-off; every other group passes. Of the
-  project's checks `scan_shift` fails (its trace of chain 15 stops at the
-  spare gate in the scan input of a read data flop), and the abstracts miss
-  flat timing by 37.9 ps at SS and 34.7 ps at FF (10 ps allowed, worst at
-  `csr_wdata[9]`).
-- Release 2.3: electrical (332 slew pins, 9 capacitance), clock slew (226
-  ps), setup (-480.9 ps at 1.0 GHz and -662.9 ps at 1.1 GHz: the port gate's
-  new enable, release 2.2's spare flops of the register port and the new
-  flops, built far from the register port) and hold (-10.9 ps at FF, 2
+- Release 3.1: setup and hold pass at 1.0 GHz (+13.1 ps, +7.0 ps). Setup at
+  1.1 GHz (-77.9 ps, 4 endpoints, from a lane flop into the input register's
+  mask), electrical (207 pins over the slew limit, 3 over capacitance, at SS)
+  and clock slew (133.9 ps at 15 new flops, 60 allowed) fail; every other
+  group passes. Of the project's checks `scan_shift` fails (its trace of chain
+  15 stops at the spare gate in the scan input of a read data flop), and the
+  abstracts miss flat timing by 53.5 ps at SS and 47.3 ps at FF (10 ps allowed,
+  worst at `csr_araddr[8]`).
+- Release 2.3: electrical (402 slew pins, 5 capacitance), clocks (clock slew
+  379.4 ps at 36 pins, cfg_clk port skew 133.1 ps), setup (-383.6 ps at
+  1.0 GHz and -565.6 ps at 1.1 GHz, from `csr_awvalid` into a load flop: the
+  port gate's new enable, release 2.2's spare flops of the register port and
+  the new flops, built far from the register port) and hold (-12.4 ps at FF, 2
   endpoints) fail in sign-off. Of the project's checks `scan_shift` (chain 15)
-  and `clock_tree` (cfg_clk skew 123.9 ps, 80 allowed) fail, and the abstracts
-  miss flat timing by 111.5 ps at SS and 76.6 ps at FF (worst at
-  `csr_awvalid`). Review finding L1 (doc/design_review.rst) stays open.
+  and `clock_tree` (cfg_clk skew 183.8 ps, 80 allowed) fail, and the abstracts
+  miss flat timing by 205.1 ps at SS and 141.2 ps at FF (worst at
+  `csr_awvalid`). Against run 42 the lane gates gained it 97 ps of setup in
+  both grades and cost it 70 slew pins, 153 ps of clock slew and 60 ps of
+  cfg_clk skew; release 3.1's spare choice did worse there (run 43). Review
+  finding L1 (doc/design_review.rst) stays open.
 - Neither has a final DEF checksum in `eco/releases.txt`, so `make signoff`
-  ends by building release 2.3 without a checksum to hold it to (it rebuilt
-  the same final DEF as `make signoff-2.3`).
+  ends by building release 2.3 without a checksum to hold it to.
 - The `--release` runs were not made, since both releases fail sign-off.
 - Hold buffers by cause (`make layout-hold-buffers` at FF, on the rebuilt
   bases): release 3.0 822 (674 behind input ports, 104 for the repair margin,
@@ -415,9 +422,8 @@ of 1ab40f2 and 514aab5). Open for them:
   A metal-only change adds none; its own hold delays are spares, marked in the
   spare list. The count was not rerun on the changed layouts.
 - The slack tables at every touched pin (`make eco-endpoints`) were not made.
-- CI (`.ci/run` with an empty HOME) passed its 14 steps on clean clones of
-  1ab40f2 and of 514aab5, whose later commits change documents and records
-  only.
+- CI (`.ci/run` with an empty HOME) passed its 14 steps on a clean clone of
+  12b02be, whose later commits change documents and records only.
 - The ECO flow takes the boundary of each patch (nets of the new netlist
   matched to nets of the base) on random signatures alone; pin moves are
   checked exactly (run 41), and the patch check and sign-off's equivalence
