@@ -281,7 +281,28 @@ spare. The chain hop nearest to the segment's start, on a flop of the same
 clock, is broken and passes through the segment, whose scan enable is that
 flop's, on ``scan_en``. The hop is chosen by the clock arrivals of the flops
 around it, and a hop whose flops lag by more than 5 ps takes spare inverters
-or a buffer for hold in shift.
+or a buffer for hold in shift. The segment runs from the flop nearest the hop
+onwards to the nearest flop left; with ``--scan-loop`` it runs instead as a round
+from the hop and back (reversals of stretches of the path while they shorten
+it, the end nearer the hop last), where that shortens the longer of the wires
+into and out of the segment, so that no new flop's output carries the chain
+back across the die.
+
+With ``--local-scan-enable PORT`` every pin of a used spare on a copy of the
+scan enable (a net of the port's buffer tree in the base, of even inversion,
+that drives scan enable pins of base flops) takes the copy nearest to the
+spare instead of the hop's, and a spare that only inverts the enable is left
+free: each of its loads takes the nearest net of odd inversion in the same
+tree. ``verify`` holds ``scan_en`` at 0, so these pins are not compared there;
+the project's ``scan_shift`` check shifts every chain through them.
+
+``--spare-of REGISTER=SPARE`` gives a new register its spare flop, which no
+other object takes; the register still chooses in its turn. Release 2.3 names
+three, so that the 17 flops on the register port's gated clock (``lane_read``
+and the lane register) take the 17 free spare flops clocked earliest on that
+net (run 45). By place alone ``lane_read`` went to c23, 180 um from the net, and
+two lane bits to c20 and c22, which left c04 to a write flop of the ungated
+clock.
 
 A new register fed from an input port through fewer than four buffers lacks
 the hold delay that the base put in front of its port registers: it is clocked

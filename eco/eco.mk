@@ -49,7 +49,16 @@ ECO_FLOW_FILES := eco flow/eco_metal.tcl flow/eco_slack.tcl $(ECO_CONFIG) tools/
 # excess with their inverters into AO22x1.
 ECO_OPTIONS_LANES := --substitute-pins --scan-capture 'u_csr.csr_r*' --new-gates hold \
   --more-rewrites --rewrite-cost 40 --pair-loads 4 --buffer-reach 50 --hold-registers u_csr.lane_read --port-hold-pairs 2
-ECO_OPTIONS_2.3 := $(ECO_OPTIONS_LANES) --avoid-masters AO22x1 OAI22x1 --leaf-weight 30
+# Release 2.3: the 17 flip-flops on the register port's gated clock (lane_read and the lane
+# register) take the 17 free spare flip-flops that are clocked earliest on that clock's net
+# (run 45): lane_read the spare beside the gate's net, where the mapping by place put it
+# 180 um away, and lane bits 8 and 9 spares in c04 and c20, where by place they took c20 and
+# c22 and a write flip-flop of the ungated clock took c04. The spares' scan enable pins, and
+# the scan muxes' inverted enable, take the nearest copy of scan_en in the base's buffer
+# tree, and the long chain segment runs round from its hop and back.
+ECO_OPTIONS_2.3 := $(ECO_OPTIONS_LANES) --avoid-masters AO22x1 OAI22x1 --leaf-weight 30 \
+  --spare-of 'u_csr.lane_read=spare_c15_flop_1' 'u_csr.lane_off[8]=spare_c04_flop_1' 'u_csr.lane_off[9]=spare_c20_flop_0' \
+  --local-scan-enable scan_en --scan-loop
 # Release 3.1: the write decode of LANE_ENABLE and the port's clock enable come from the
 # register port's inputs through several gates, so their cones choose first, each new flop
 # ahead of its gates, and each lane bit's gate sits beside its flop. The lane flops take the
