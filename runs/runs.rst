@@ -76,6 +76,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 43 release 3.1, lane gates (`43`_)    1a12c3f+  sign-off, slack  -77.9             met / +7.0                   0       34,995          
 44 release 3.1 sign-off (`44`_)      12b02be   sign-off         -77.9             +31.4 / +7.0                 0       34,995   44,806
 44 release 2.3 sign-off (`44`_)      12b02be   sign-off         -565.6            +5.8 / -12.4                 0       42,994   43,960
+45 release 2.3, port clock (`45`_)   4867549+  sign-off, slack  -540.3            met / +0.5                   0       42,994
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -122,3 +123,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _42: 42-releases-2.3-3.1-signoff.rst
 .. _43: 43-release-3.1-lane-gates.rst
 .. _44: 44-releases-3.1-2.3-lane-gates-signoff.rst
+.. _45: 45-release-2.3-port-clock-spares.rst
