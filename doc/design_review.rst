@@ -899,7 +899,9 @@ domains are in reset (L6), and ``reset_cfg_lane_off`` and
 ``reset_both_lane_off`` test both cases. On both releases sign-off proves the
 wired layout equal to the RTL and finds no base cell moved, but fails
 electrical (x1 spares on long nets) and clock slew at the new flops. Release
-3.1 meets setup and hold at 1.0 GHz and misses setup by 77.9 ps at 1.1 GHz;
-release 2.3 misses setup by 383.6 ps and 565.6 ps with 12.4 ps of hold at FF,
-for the want of spares that L1 describes (run 44). L1 stays open for release
-2.3.
+3.1 meets setup and hold at 1.0 GHz and misses setup by 77.9 ps at 1.1 GHz
+(run 46). On release 2.3 the 17 flops of the register port's gated clock stand
+on the spares clocked earliest on it and meet hold and port skew, but setup
+misses by 358.3 ps and 540.3 ps, and the write data and strobe inputs run
+unbuffered to gates at the far right, for the want of spares that L1 describes
+(runs 45 and 46). L1 stays open for release 2.3.

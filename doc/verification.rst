@@ -566,8 +566,9 @@ The register domain's repairs (``write_abandon``, ``reset_cfg_lane_off``,
 ``reset_both_lane_off``) and the later change of ``LANE_ENABLE``'s nibble
 flip-flops from load and clear to load and hold, which keeps the function, were
 run on the RTL of 12b02be: all 12 runs pass in the four-state simulator
-(``make sim``), and the whole sign-off of both grades of both products in run
-44 passed bench (16 of 16), gatesim, coverage and mutants.
+(``make sim``), and the whole sign-off of both grades of both products in runs
+44 and 46 (4405616, the same RTL) passed bench (16 of 16), gatesim, coverage and
+mutants.
 
 Release 2.2's figures come from ``make signoff`` on a clean checkout of ef1ce91
 (run 27), whose sign-off runs of both grades ran the bench, gatesim, coverage

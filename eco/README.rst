@@ -293,8 +293,11 @@ scan enable (a net of the port's buffer tree in the base, of even inversion,
 that drives scan enable pins of base flops) takes the copy nearest to the
 spare instead of the hop's, and a spare that only inverts the enable is left
 free: each of its loads takes the nearest net of odd inversion in the same
-tree. ``verify`` holds ``scan_en`` at 0, so these pins are not compared there;
-the project's ``scan_shift`` check shifts every chain through them.
+tree. ``verify`` holds ``scan_en`` at 0, so these pins are not compared there.
+On release 2.3 the project's ``scan_shift`` check lists the new flops among 51
+scan flops that its trace of chain 15 does not reach (the trace stops at the
+read data's spare gate), and fails; its shift of chain 15 gives the output
+after 71 clocks. No passing check covers these pins.
 
 ``--spare-of REGISTER=SPARE`` gives a new register its spare flop, which no
 other object takes; the register still chooses in its turn. Release 2.3 names

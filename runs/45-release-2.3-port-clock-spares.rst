@@ -92,8 +92,8 @@ I  F, 17 flops named, lane bits first                 -603.2          -40.5 SS 3
   paths from the register port's inputs and the capacitance limit; they were
   stopped before their 1.1 GHz sign-off ended. Their settings are not kept.
 
-Row F's settings are release 2.3's (0db0b48): every figure of run 42 that
-issue's list names is met again or bettered, and run 44's setup is bettered,
+Row F's settings are release 2.3's (0db0b48): of the figures in the first
+paragraph, each is met again or bettered, and run 44's setup is bettered,
 except the abstracts' gap at SS (129.3 ps against 111.5). The ports over 111.5
 are ``csr_wstrb[1]`` (129.3), ``csr_wstrb[0]`` (124.3) and ``csr_wdata[8]``
 (113.7), whose nets run to gates in c12, c21, c23 and c24; no spare buffer is
@@ -102,4 +102,6 @@ free within 50 um of the port (one spare buffer a cluster, all but c02's used).
 Release 2.2 and 3.1's connection lists and spare use are unchanged by 947861d
 with the settings off (compared file by file on this machine's patch folders).
 ``verify`` holds ``scan_en`` at 0, so it does not compare the moved scan enable
-pins; the project's ``scan_shift`` check shifts every chain through them.
+pins. ``scan_shift`` lists the new flops among 51 scan flops that its trace of
+chain 15 does not reach, and fails (run 46, as in run 44); its shift of chain
+15 gives the output after 71 clocks. No passing check covers these pins.

@@ -73,10 +73,12 @@ Run                                  Commit    Stage reached    Setup    TNS    
 41 release 2.3, repairs (`41`_)      1ab40f2   ECO route        -678.3            -18.5 / -18.3                0       42,994          
 42 release 3.1 sign-off (`42`_)      1ab40f2   sign-off         -213.6            +20.6 / +6.4                 0       34,995   44,806
 42 release 2.3 sign-off (`42`_)      514aab5   sign-off         -662.9            +4.7 / -10.9                 0       42,994   43,960
-43 release 3.1, lane gates (`43`_)    1a12c3f+  sign-off, slack  -77.9             met / +7.0                   0       34,995          
+43 release 3.1, lane gates (`43`_)   1a12c3f+  sign-off, slack  -77.9             met / +7.0                   0       34,995
 44 release 3.1 sign-off (`44`_)      12b02be   sign-off         -77.9             +31.4 / +7.0                 0       34,995   44,806
 44 release 2.3 sign-off (`44`_)      12b02be   sign-off         -565.6            +5.8 / -12.4                 0       42,994   43,960
 45 release 2.3, port clock (`45`_)   4867549+  sign-off, slack  -540.3            met / +0.5                   0       42,994
+46 release 3.1 sign-off (`46`_)      4405616   sign-off         -77.9             +31.4 / +7.0                 0       34,995   44,806
+46 release 2.3 sign-off (`46`_)      4405616   sign-off         -540.3            +3.5 / +0.5                  0       42,994   43,960
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -124,3 +126,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _43: 43-release-3.1-lane-gates.rst
 .. _44: 44-releases-3.1-2.3-lane-gates-signoff.rst
 .. _45: 45-release-2.3-port-clock-spares.rst
+.. _46: 46-releases-3.1-2.3-port-clock-signoff.rst

@@ -62,23 +62,24 @@ applies it. Neither layout passes sign-off, so neither is released and
 | | Release 3.1 (on 3.0) | Release 2.3 (on 2.2) |
 |---|---|---|
 | new / changed registers | 25 / 50, and the register port's clock-gate enable | 25 / 51, and the same gate |
-| spares used (cells added) | 202 (0) | 197 (0), 283 with release 2.2's |
-| sign-off, 1.0 GHz | setup +13.1 ps; hold +7.0 ps | setup -383.6 ps (9 endpoints); hold FF -12.4 ps (2) |
-| sign-off, 1.1 GHz | setup -77.9 ps (4 endpoints); hold +7.0 ps | setup -565.6 ps (20 endpoints); hold FF -12.4 ps (2) |
-| pins over the slew / capacitance limits, SS | 207 / 3 | 402 / 5 |
-| nets touched by the change, rerouted against the base (sign-off) | 323, 368 | 324, 503 |
-| sign-off, both grades | slack passes at 1.0 GHz and fails at 1.1 GHz; electrical and clock slew (133.9 ps, 15 pins) fail; every other group passes | electrical, clocks (clock slew 379.4 ps at 36 pins, cfg_clk port skew 133.1 ps) and slack fail; every other group passes |
-| project's checks | all pass but `scan_shift` (chain 15) | all pass but `scan_shift` (chain 15) and `clock_tree` (cfg_clk skew 183.8 ps, 80 allowed) |
-| abstracts against flat timing | 53.5 ps (SS) / 47.3 ps (FF), 10 allowed | 205.1 ps (SS) / 141.2 ps (FF) |
+| spares used (cells added) | 202 (0) | 195 (0), 281 with release 2.2's |
+| sign-off, 1.0 GHz | setup +13.1 ps; hold +7.0 ps | setup -358.3 ps (9 endpoints); hold +0.5 ps |
+| sign-off, 1.1 GHz | setup -77.9 ps (4 endpoints); hold +7.0 ps | setup -540.3 ps (16 endpoints); hold +0.5 ps |
+| pins over the slew / capacitance limits, SS | 207 / 3 | 316 / 5 |
+| nets touched by the change, rerouted against the base (sign-off) | 323, 368 | 361, 510 |
+| sign-off, both grades | slack passes at 1.0 GHz and fails at 1.1 GHz; electrical and clock slew (133.9 ps, 15 pins) fail; every other group passes | electrical, clock slew (211.9 ps at 36 pins) and setup fail; cfg_clk port skew and hold pass, as does every other group |
+| project's checks | all pass but `scan_shift` (chain 15) | all pass but `scan_shift` (chain 15) and `clock_tree` (cfg_clk skew 117.7 ps, 80 allowed) |
+| abstracts against flat timing | 53.5 ps (SS) / 47.3 ps (FF), 10 allowed | 129.3 ps (SS) / 76.3 ps (FF) |
 | power, IR (1.0 / 1.1 GHz) | 121.8 / 129.6 mW, worst drop 2.11% / 2.30% | 121.0 / 128.7 mW, 1.94% / 2.12% |
-| idle standard-cell power | 10.43% / 10.41% | 10.72% / 10.69% |
-| final DEF (not released) | `90a9ecfc805be7dd23be8ea0fae5d482` | `8d6cf2c8e8e1432c3b3e98136c1bbaeb` |
-| record | runs 43, 44 | runs 43, 44 |
+| idle standard-cell power | 10.43% / 10.41% | 10.72% / 10.70% |
+| final DEF (not released) | `90a9ecfc805be7dd23be8ea0fae5d482` | `d73774d393166c0417e386d0dcd33e12` |
+| record | runs 43, 44, 46 | runs 45, 46 |
 
 Figures from `make signoff` (release 3.1) and `make signoff-2.3` (release 2.3)
-on clean clones of 12b02be, each beside the lock, with `--record` (run 44;
-excerpts in `runs/signoff/12b02be-clean-3.1.txt` and
-`runs/signoff/12b02be-clean-2.3.txt`). Before the repairs release 3.1 met setup
+on clean clones of 4405616, each beside the lock, with `--record` (run 46;
+excerpts in `runs/signoff/4405616-clean-3.1.txt` and
+`runs/signoff/4405616-clean-2.3.txt`). Release 3.1's layout and figures are
+run 44's. Before the repairs release 3.1 met setup
 at 1.0 GHz by 83.0 ps and missed 1.1 GHz by 99.0 ps, with 278 slew and 8
 capacitance pins over (run 40); with the repairs' first form it missed by
 31.6 ps and 213.6 ps, with 300 and 13 (run 42).
@@ -95,8 +96,14 @@ spare buffer or one or two inverter pairs in front of its data pin for hold
 slew), and the worst path at 1.1 GHz runs from a lane flop into the input
 register's mask. Release 2.2's first change used the spares beside the register
 port, so on release 2.3 the port gate's new enable and the load decode are built
-far from the port (review finding L1); release 3.1's spare choice made it worse
-there (run 43). `scan_shift` stops its trace of chain 15 at the spare gate that
+far from the port (review finding L1): its worst path runs from `csr_awvalid`
+to a load flop in c22, and the write data and strobes reach gates in c12 to c24
+over unbuffered port nets of up to 45 fF, where the abstracts differ most from
+flat timing.
+Release 3.1's spare choice made it worse there (runs 43 and 45). On release 2.3
+the 17 flops of the register port's gated clock stand on the 17 free spares
+clocked earliest on it, three of them named in its settings, and the spares'
+scan enables come from the nearest copy of `scan_en` (run 45). `scan_shift` stops its trace of chain 15 at the spare gate that
 the read data's functional capture puts into a flop's scan input, which the
 check does not follow.
 
@@ -108,7 +115,7 @@ release 3.0's congestion map (`doc/eco-congestion-3.1.png`,
 `flow/eco_congestion.py`) the change's 299 nets run in the left half, 20,651 um
 routed against 19,229 um of straight distance between their pins (worst ratio
 1.80); 17 of them cross overflowed gcell edges of release 3.0's global route.
-Release 2.3's layout: `doc/layout-2.3.png`.
+Release 2.3's layout at 4405616: `doc/layout-2.3.png`.
 
 For software (*Moth-PBC interface*, Registers and Register port):
 
@@ -388,9 +395,9 @@ Status
 Releases 2.3 and 3.1 (the lane enables, with the register domain's repairs)
 are open: the change is in the RTL, the specification, the testbench (12 runs
 pass in both simulators, and sign-off's bench, coverage and mutant groups pass
-in run 44) and the ECO flow, and both layouts are wired and proved equal to the
-RTL with no base cell moved, but neither passes sign-off (run 44, clean clones
-of 12b02be). Open for them:
+in run 46) and the ECO flow, and both layouts are wired and proved equal to the
+RTL with no base cell moved, but neither passes sign-off (run 46, clean clones
+of 4405616). Open for them:
 
 - Release 3.1: setup and hold pass at 1.0 GHz (+13.1 ps, +7.0 ps). Setup at
   1.1 GHz (-77.9 ps, 4 endpoints, from a lane flop into the input register's
@@ -400,17 +407,18 @@ of 12b02be). Open for them:
   15 stops at the spare gate in the scan input of a read data flop), and the
   abstracts miss flat timing by 53.5 ps at SS and 47.3 ps at FF (10 ps allowed,
   worst at `csr_araddr[8]`).
-- Release 2.3: electrical (402 slew pins, 5 capacitance), clocks (clock slew
-  379.4 ps at 36 pins, cfg_clk port skew 133.1 ps), setup (-383.6 ps at
-  1.0 GHz and -565.6 ps at 1.1 GHz, from `csr_awvalid` into a load flop: the
-  port gate's new enable, release 2.2's spare flops of the register port and
-  the new flops, built far from the register port) and hold (-12.4 ps at FF, 2
-  endpoints) fail in sign-off. Of the project's checks `scan_shift` (chain 15)
-  and `clock_tree` (cfg_clk skew 183.8 ps, 80 allowed) fail, and the abstracts
-  miss flat timing by 205.1 ps at SS and 141.2 ps at FF (worst at
-  `csr_awvalid`). Against run 42 the lane gates gained it 97 ps of setup in
-  both grades and cost it 70 slew pins, 153 ps of clock slew and 60 ps of
-  cfg_clk skew; release 3.1's spare choice did worse there (run 43). Review
+- Release 2.3: electrical (316 slew pins, 5 capacitance), clock slew (211.9 ps
+  at 36 pins) and setup (-358.3 ps at 1.0 GHz and -540.3 ps at 1.1 GHz, from
+  `csr_awvalid` into a load flop: the port gate's new enable, release 2.2's
+  spare flops of the register port and the new flops, built far from the
+  register port) fail in sign-off; cfg_clk port skew and hold (+0.5 ps) pass.
+  Of the project's checks `scan_shift` (chain 15) and `clock_tree` (cfg_clk
+  skew 117.7 ps, 80 allowed) fail, and the abstracts miss flat timing by
+  129.3 ps at SS and 76.3 ps at FF (both at `csr_wstrb[1]`).
+  Against run 42 (48e1a35, the first sign-off of release 2.3) every figure is
+  met again or bettered but the abstracts' gap at SS (111.5 ps there): the
+  inputs `csr_wstrb[1:0]` and `csr_wdata[8]` run unbuffered to gates at the far
+  right, and no spare buffer is free within 50 um of the port (run 45). Review
   finding L1 (doc/design_review.rst) stays open.
 - Neither has a final DEF checksum in `eco/releases.txt`, so `make signoff`
   ends by building release 2.3 without a checksum to hold it to.
@@ -423,7 +431,7 @@ of 12b02be). Open for them:
   spare list. The count was not rerun on the changed layouts.
 - The slack tables at every touched pin (`make eco-endpoints`) were not made.
 - CI (`.ci/run` with an empty HOME) passed its 14 steps on a clean clone of
-  12b02be, whose later commits change documents and records only.
+  4405616, whose later commits change documents and records only.
 - The ECO flow takes the boundary of each patch (nets of the new netlist
   matched to nets of the base) on random signatures alone; pin moves are
   checked exactly (run 41), and the patch check and sign-off's equivalence
