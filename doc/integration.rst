@@ -283,13 +283,16 @@ Neither release is delivered yet. The change, with the register domain's
 repairs, is wired in metal on both bases with no cell added, but neither layout
 passes sign-off. Release 3.1 meets setup and hold at 1.0 GHz and misses setup
 at 1.1 GHz by 77.9 ps, while its x1 spares break the slew and capacitance
-limits and the new flops' clock breaks the clock slew limit. Release 2.3 meets
+limits, the new flops' clock breaks the clock slew limit, and seven register
+port inputs (``csr_awaddr[3]``, ``csr_wdata[3]``, ``[5]``, ``[6]``, ``[8]``,
+``[9]`` and ``csr_wstrb[1]``) reach its spare gates with no input buffer. Each
+of these misses is listed with its figure in ``tb/pending``. Release 2.3 meets
 hold and the port skew of cfg_clk, and misses setup by 358.3 ps (540.3 ps at
 1.1 GHz), because release 2.2's spares beside the register port are used; its
 abstracts differ from flat timing by up to 129.3 ps at SS and 76.3 ps at FF, on
 the write data and strobe inputs. Both LEFs are their bases' byte for byte, and
 the timing abstracts change with the layouts. The figures and what limits them
-are in the project's run records 43 to 46.
+are in the project's run records 43 to 47.
 
 Timing at the ports
 -------------------

@@ -24,8 +24,11 @@ What was run
 - With the rows of ``tb/pending`` added, ``signoff run ... --only
   electrical,clocks,slack`` of each grade (each with its own ``--out``) marked
   every failing item open with its row.
-- The whole sign-off on a clean clone of the commit that adds the rows: see
-  Result.
+- ``make signoff THREADS=8`` on a clean clone of 02d73ce, the commit that
+  adds the rows, beside the lock with ``build/`` a new folder under
+  ``/var/cache``, 12:37 to 13:59 UTC (console excerpt in
+  ``runs/signoff/02d73ce-clean-3.1.txt``). CI (``.ci/run`` with an empty HOME,
+  on another clean clone of 02d73ce) passed its 14 steps in the same hour.
 
 The misses and their causes
 ---------------------------
@@ -93,9 +96,12 @@ spares in c07                        133.9        193.1
 
 With the net's resistance halved in a copy of the TT parasitics, as a wire of
 twice the width might give, the worst pin still read 79.3 ps, so a wider route
-alone would not meet 60 ps. The spare plan has no clock buffer, and a clock
+alone would not meet 60 ps. The spare plan has no clock buffer. A spare clock
 gate of its own for each far cluster would need the port gate's enable and a
-clock leaf at each of them; that was not tried.
+cfg_clk net beside each of them, but cfg_clk's leaf buffers stand only at the
+register port, at (28, 76) um and along the bottom edge, so the gates in c11
+to c13, c20 and c22 would take their clock over wires as long as the present
+one. That was reasoned from the placement, not tried.
 
 **Setup at 1.1 GHz** (-77.9 ps, 4 of 24,164 endpoints, 98.8 ps in all): from
 LANE_ENABLE bit 13 (``spare_c17_flop_1``, 58.7 fF on its output) to the input
@@ -104,10 +110,23 @@ register's lane mask of ``spare_entry[50]``, run 43's worst path.
 Result
 ------
 
-``tb/pending`` lists each of these items under ``moth_pbc-compact*`` (both
-grades) and the setup item under ``moth_pbc-compact-1100``, each with its
-figure and this run's cause. The figures and the layout are unchanged; the
-items still run and print, and each now reads ``open`` with its row.
+.. code-block:: text
+
+   SIGNOFF OPEN moth_pbc-compact (not signed off): 29 passed; open: clocks, electrical
+   SIGNOFF OPEN moth_pbc-compact-1100 (not signed off): 28 passed; open: slack, clocks, electrical
+
+Release 3.0's base was rebuilt to ``8a1a25e4...`` and release 3.1 wired to
+``90a9ecfc...`` again; every failing item of both grades reads ``open`` with
+its row of ``tb/pending``, and every other group passes or is not applicable (antenna, levels, faults), ``record`` included
+(23 of 23 figures within their bounds). The figures are run 46's. Hold at SS
+reads +23.1 ps (``prim_data[70]`` into the input register) in both grades;
+the layout table's rows 44 and 46 give +31.4 ps for this same layout, which
+this run does not reproduce. The project's checks and the hand-off checks give
+run 46's results: ``scan_shift`` fails on chain 15, and the abstracts miss flat
+timing by 53.5 ps at SS and 47.3 ps at FF (10 ps allowed), so ``make signoff``
+still exits with status 2. The project's checks do not read ``tb/pending``.
+Releases 2.1, 2.2 and 2.3 were rebuilt after it (``053e7313...`` and
+``ccd7c6ba...`` equal to their releases, 2.3 to ``d73774d3...``).
 
 Not made: any trial of the mapping or of the clock net's route; the
 ``--release`` runs; release 2.3's sign-off (``make signoff-2.3``), whose

@@ -79,6 +79,7 @@ Run                                  Commit    Stage reached    Setup    TNS    
 45 release 2.3, port clock (`45`_)   4867549+  sign-off, slack  -540.3            met / +0.5                   0       42,994
 46 release 3.1 sign-off (`46`_)      4405616   sign-off         -77.9             +31.4 / +7.0                 0       34,995   44,806
 46 release 2.3 sign-off (`46`_)      4405616   sign-off         -540.3            +3.5 / +0.5                  0       42,994   43,960
+47 release 3.1 open items (`47`_)    02d73ce   sign-off         -77.9             +23.1 / +7.0                 0       34,995   44,806
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -127,3 +128,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _44: 44-releases-3.1-2.3-lane-gates-signoff.rst
 .. _45: 45-release-2.3-port-clock-spares.rst
 .. _46: 46-releases-3.1-2.3-port-clock-signoff.rst
+.. _47: 47-release-3.1-open-items.rst

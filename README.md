@@ -67,19 +67,23 @@ applies it. Neither layout passes sign-off, so neither is released and
 | sign-off, 1.1 GHz | setup -77.9 ps (4 endpoints); hold +7.0 ps | setup -540.3 ps (16 endpoints); hold +0.5 ps |
 | pins over the slew / capacitance limits, SS | 207 / 3 | 316 / 5 |
 | nets touched by the change, rerouted against the base (sign-off) | 323, 368 | 361, 510 |
-| sign-off, both grades | slack passes at 1.0 GHz and fails at 1.1 GHz; electrical and clock slew (133.9 ps, 15 pins) fail; every other group passes | electrical, clock slew (211.9 ps at 36 pins) and setup fail; cfg_clk port skew and hold pass, as does every other group |
+| sign-off, both grades | slack passes at 1.0 GHz and fails at 1.1 GHz; electrical (slew, capacitance, and port buffers at 7 inputs) and clock slew (133.9 ps, 15 pins) fail; every other group passes. Each failing item stands in `tb/pending` with its figure, so both grades end SIGNOFF OPEN: open, not signed off (run 47) | electrical, clock slew (211.9 ps at 36 pins) and setup fail; cfg_clk port skew and hold pass, as does every other group |
 | project's checks | all pass but `scan_shift` (chain 15) | all pass but `scan_shift` (chain 15) and `clock_tree` (cfg_clk skew 117.7 ps, 80 allowed) |
 | abstracts against flat timing | 53.5 ps (SS) / 47.3 ps (FF), 10 allowed | 129.3 ps (SS) / 76.3 ps (FF) |
 | power, IR (1.0 / 1.1 GHz) | 121.8 / 129.6 mW, worst drop 2.11% / 2.30% | 121.0 / 128.7 mW, 1.94% / 2.12% |
 | idle standard-cell power | 10.43% / 10.41% | 10.72% / 10.70% |
 | final DEF (not released) | `90a9ecfc805be7dd23be8ea0fae5d482` | `d73774d393166c0417e386d0dcd33e12` |
-| record | runs 43, 44, 46 | runs 45, 46 |
+| record | runs 43, 44, 46, 47 | runs 45, 46 |
 
 Figures from `make signoff` (release 3.1) and `make signoff-2.3` (release 2.3)
 on clean clones of 4405616, each beside the lock, with `--record` (run 46;
 excerpts in `runs/signoff/4405616-clean-3.1.txt` and
 `runs/signoff/4405616-clean-2.3.txt`). Release 3.1's layout and figures are
-run 44's. Before the repairs release 3.1 met setup
+run 44's. `make signoff` on a clean clone of 02d73ce, the commit whose
+`tb/pending` lists release 3.1's misses, gave the same layout and figures,
+with both grades ending SIGNOFF OPEN; the project's `scan_shift` and
+hand-off timing checks, which do not read `tb/pending`, still fail, so its exit
+status is 2 (run 47; excerpt in `runs/signoff/02d73ce-clean-3.1.txt`). Before the repairs release 3.1 met setup
 at 1.0 GHz by 83.0 ps and missed 1.1 GHz by 99.0 ps, with 278 slew and 8
 capacitance pins over (run 40); with the repairs' first form it missed by
 31.6 ps and 213.6 ps, with 300 and 13 (run 42).
@@ -401,9 +405,14 @@ of 4405616). Open for them:
 
 - Release 3.1: setup and hold pass at 1.0 GHz (+13.1 ps, +7.0 ps). Setup at
   1.1 GHz (-77.9 ps, 4 endpoints, from a lane flop into the input register's
-  mask), electrical (207 pins over the slew limit, 3 over capacitance, at SS)
-  and clock slew (133.9 ps at 15 new flops, 60 allowed) fail; every other
-  group passes. Of the project's checks `scan_shift` fails (its trace of chain
+  mask), electrical (207 pins over the slew limit, 3 over capacitance, at SS,
+  and 7 register port inputs that reach spare gates with no buffer) and clock
+  slew (133.9 ps at 15 new flops, 60 allowed) fail; every other group passes.
+  `tb/pending` lists each failing item with its figure and cause (run 47: the
+  change uses 24 of the 29 spare buffers and the free ones stand at the right
+  edge, its spare flops drive nets of 6 or 7 loads at x1, and its 17 flops on
+  the register port's gated clock hang on one leaf net up to 150 um from its
+  buffer), so both grades end SIGNOFF OPEN. Of the project's checks `scan_shift` fails (its trace of chain
   15 stops at the spare gate in the scan input of a read data flop), and the
   abstracts miss flat timing by 53.5 ps at SS and 47.3 ps at FF (10 ps allowed,
   worst at `csr_araddr[8]`).
