@@ -440,7 +440,7 @@ of 4405616). Open for them:
   spare list. The count was not rerun on the changed layouts.
 - The slack tables at every touched pin (`make eco-endpoints`) were not made.
 - CI (`.ci/run` with an empty HOME) passed its 14 steps on a clean clone of
-  4405616, whose later commits change documents and records only.
+  02d73ce (run 47), whose later commits change documents and records only.
 - The ECO flow takes the boundary of each patch (nets of the new netlist
   matched to nets of the base) on random signatures alone; pin moves are
   checked exactly (run 41), and the patch check and sign-off's equivalence
