@@ -219,6 +219,21 @@ NAND2 and inverters from AOI21, AOI22, OAI21 and OAI22 with inputs joined,
 ``--rewrite-cost`` sets the um that a built gate costs against a spare of its
 own master, ``--pair-loads`` the loads that an inverter pair drives in a
 buffer's place and ``--buffer-reach`` how far from a driver its buffer may sit.
+``--port-repeaters PORTS`` gives each named input port whose patch loads lie
+farther than ``--repeater-step`` um from it a chain of spare repeaters: the
+first within ``--repeater-reach`` um of the port, chosen so that its wire on to
+the loads is shortest, then one near every further ``--repeater-step`` um
+towards the loads, each driving the next and the last the loads. A repeater is
+a spare of ``--repeater-masters`` (AO22x1 with A1 and A2 joined, XOR2x1, or
+BUFx2), whose other inputs keep the cluster's tie net, as a free spare's
+already do. The port then carries a short net, as the block's own input
+buffers keep it. The timing abstract gives an input the capacitance of its
+whole net, and the longer an unbuffered port net runs, the further the port's
+slack in the abstract falls short of flat timing (on release 2.3 by up to 61 ps
+at SS on 42.8 fF, beyond the 68 ps that every register port input shares;
+runs 45 and 48). The heaviest port nets choose first, and the chains are built after
+every other spare choice, so that the rest of the patch and the names of its
+nets stay as they are without them.
 ``ECO_OPTIONS_R`` in ``eco/eco.mk`` holds the settings of release R's change;
 release 2.2 takes none, so that it rebuilds to its checksum.
 
@@ -345,6 +360,15 @@ a pin, tie nets and the old data nets included, loses its wires and is routed
 again between ``global_route -start_incremental`` and ``-end_incremental``,
 then by ``detailed_route``. The stage fails on any router violation. The old
 logic stays in place, with its outputs unloaded.
+
+With ``ECO_CLOCK_FIRST=1`` (``ECO_CLOCK_FIRST_R`` in ``eco/eco.mk``; release
+2.3 only) the connections to the base's clock nets, the new flip-flops' clock
+pins, are made and routed in a round of their own before the rest, so that the
+change's signal nets cannot take the clock nets' tracks. On release 2.3 the
+register port's gated clock net runs along the top row to its far flops, where
+the write strobes' repeater chains run too: routed in one round with them, the
+far taps came about 5 ps later (run 48). Releases 2.2 and 3.1 route in one
+round, and rebuild to the same final DEFs as before.
 
 The result is written as ``11_fill.odb`` of the ECO's layout folder, because
 the fillers are untouched, and ``flow/final.tcl`` and the GDS rule of the

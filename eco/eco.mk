@@ -55,10 +55,13 @@ ECO_OPTIONS_LANES := --substitute-pins --scan-capture 'u_csr.csr_r*' --new-gates
 # 180 um away, and lane bits 8 and 9 spares in c04 and c20, where by place they took c20 and
 # c22 and a write flip-flop of the ungated clock took c04. The spares' scan enable pins, and
 # the scan muxes' inverted enable, take the nearest copy of scan_en in the base's buffer
-# tree, and the long chain segment runs round from its hop and back.
+# tree, and the long chain segment runs round from its hop and back. The write strobes, whose
+# unbuffered nets ran some 175 um to the write decode, drive it through chains of spare
+# repeaters from beside the port (run 48): their abstracts' slack then differs from flat
+# timing by no more than the register port's other inputs.
 ECO_OPTIONS_2.3 := $(ECO_OPTIONS_LANES) --avoid-masters AO22x1 OAI22x1 --leaf-weight 30 \
   --spare-of 'u_csr.lane_read=spare_c15_flop_1' 'u_csr.lane_off[8]=spare_c04_flop_1' 'u_csr.lane_off[9]=spare_c20_flop_0' \
-  --local-scan-enable scan_en --scan-loop
+  --local-scan-enable scan_en --scan-loop --port-repeaters 'csr_wstrb[1]' 'csr_wstrb[0]' --repeater-reach 65
 # Release 3.1: the write decode of LANE_ENABLE and the port's clock enable come from the
 # register port's inputs through several gates, so their cones choose first, each new flop
 # ahead of its gates, and each lane bit's gate sits beside its flop. The lane flops take the
@@ -69,6 +72,10 @@ ECO_OPTIONS_3.1 := --substitute-pins --scan-capture 'u_csr.csr_r*' --new-gates h
   --hold-registers u_csr.lane_read 'u_csr.lane_off*' --hold-reach 50 --hold-rounds --hold-nands NAND2x1_ASAP7_75t_R \
   --first-cones 'u_csr.lane_hold*' 'u_csr.lane_load*' 'u_csr.u_port_gate*' --data-weight 30
 ECO_PATCH_EXTRA ?= $(ECO_OPTIONS_$(RELEASE))
+# Release 2.3: the register port's gated clock net, which the change extends to its new
+# flip-flops along the top row, is routed before the change's signal nets (flow/eco_metal.tcl).
+ECO_CLOCK_FIRST_2.3 := 1
+ECO_CLOCK_FIRST ?= $(or $(ECO_CLOCK_FIRST_$(RELEASE)),0)
 
 ECO_LIBERTY = $(SLOW_LIBS) $(MACRO_LIBS)
 ECO_PATCH_OPTIONS = --base-netlist $(ECO_BASE_LAYOUT)/final.v --base-def $(ECO_BASE_LAYOUT)/final.def \
@@ -235,7 +242,7 @@ $(ECO_LAYOUT_DIR)/11_fill.odb: LAYOUT_VARIANT = $(ECO_VARIANT)
 $(ECO_LAYOUT_DIR)/11_fill.odb: $(ECO_PATCH_DIR)/edits.tcl flow/eco_metal.tcl flow/settings.tcl
 	mkdir -p $(ECO_LAYOUT_DIR)
 	cp $(ECO_BASE_LAYOUT)/final.def $(ECO_LAYOUT_DIR)/base.def
-	$(call layout_stage,flow/eco_metal.tcl,eco_metal,ECO_BASE_DB=$(ECO_BASE_LAYOUT)/final.odb ECO_EDITS=$<)
+	$(call layout_stage,flow/eco_metal.tcl,eco_metal,ECO_BASE_DB=$(ECO_BASE_LAYOUT)/final.odb ECO_EDITS=$< ECO_CLOCK_FIRST=$(ECO_CLOCK_FIRST))
 	{ cat $(ECO_PATCH_DIR)/spare_use.csv; $(if $(ECO_RENAMES),grep -v '^#' $(ECO_RENAMES) | tail -n +2 \
 	  | awk -F$(comma) -v list=$(ECO_PATCH_DIR)/released.txt \
 	    'BEGIN { while ((getline line < list) > 0) released[line] = 1 } !($$1 in released)';) } \

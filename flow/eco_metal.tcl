@@ -23,59 +23,91 @@ stage_summary eco_base
 # Spare inputs leave their tie nets and registers leave their old data nets, whose wires
 # still reach those pins, so every old net of a changed pin is routed again as well.
 source $::env(ECO_EDITS)
-global_route -start_incremental
 foreach name $eco_new_nets {
   if {[$block findNet $name] ne "NULL"} {
     error "net $name is already in the base"
   }
-  odb::dbNet_create $block $name
 }
-# Spare gates and their tie nets are dont_touch. They are released for the edit and held
-# again after it, the used spares included, so that no later repair resizes them.
-set held {}
-set touched {}
-foreach connection $eco_connections {
-  lassign $connection inst_name pin_name net_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "no instance $inst_name in the base"
-  }
-  set iterm [$inst findITerm $pin_name]
-  set net [$block findNet $net_name]
-  if {$iterm eq "NULL" || $net eq "NULL"} {
-    error "no pin $pin_name on $inst_name or no net $net_name"
-  }
-  set old [$iterm getNet]
-  foreach object [list $inst $old $net] {
-    if {$object ne "NULL" && [$object isDoNotTouch]} {
-      $object setDoNotTouch 0
-      lappend held $object
+
+# One round of connections: the nets are made, the pins moved, the wires of every touched
+# net taken up, and the touched nets routed again.
+proc eco_round {block connections new_nets report} {
+  global_route -start_incremental
+  foreach name $new_nets {
+    if {[$block findNet $name] eq "NULL"} {
+      odb::dbNet_create $block $name
     }
   }
-  if {$old ne "NULL"} {
-    dict set touched [$old getName] 1
-    $iterm disconnect
+  # Spare gates and their tie nets are dont_touch. They are released for the edit and held
+  # again after it, the used spares included, so that no later repair resizes them.
+  set held {}
+  set touched {}
+  foreach connection $connections {
+    lassign $connection inst_name pin_name net_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "no instance $inst_name in the base"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [$block findNet $net_name]
+    if {$iterm eq "NULL" || $net eq "NULL"} {
+      error "no pin $pin_name on $inst_name or no net $net_name"
+    }
+    set old [$iterm getNet]
+    foreach object [list $inst $old $net] {
+      if {$object ne "NULL" && [$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend held $object
+      }
+    }
+    if {$old ne "NULL"} {
+      dict set touched [$old getName] 1
+      $iterm disconnect
+    }
+    $iterm connect $net
+    dict set touched $net_name 1
   }
-  $iterm connect $net
-  dict set touched $net_name 1
-}
-foreach object $held {
-  $object setDoNotTouch 1
-}
-set rewired 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
+  foreach object $held {
+    $object setDoNotTouch 1
   }
+  set rewired 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
+  }
+  puts "eco: [llength $connections] pins connected, [llength $new_nets] nets added, [dict size $touched] nets\
+    touched, wires of $rewired taken up"
+  global_route -end_incremental
+  file delete $report
+  detailed_route -output_drc $report -verbose 1
 }
-puts "eco: [llength $eco_connections] pins connected, [llength $eco_new_nets] nets added, [dict size $touched] nets\
-  touched, wires of $rewired taken up"
-global_route -end_incremental
 
-file delete $report_dir/eco_metal_drc.rpt
-detailed_route -output_drc $report_dir/eco_metal_drc.rpt -verbose 1
+# With ECO_CLOCK_FIRST set, the clock pins that the change connects to the base's clock nets,
+# and those nets, are routed in a round of their own before the change's other nets, so that
+# these cannot take the clock nets' tracks.
+set first {}
+set rest $eco_connections
+if {[env_or ECO_CLOCK_FIRST 0]} {
+  set rest {}
+  foreach connection $eco_connections {
+    lassign $connection inst_name pin_name net_name
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend first $connection
+    } else {
+      lappend rest $connection
+    }
+  }
+  puts "eco: [llength $first] clock pins on [llength [lsort -unique [lmap c $first {lindex $c 2}]]] clock nets\
+    routed first"
+  if {[llength $first] > 0} {
+    eco_round $block $first {} $report_dir/eco_metal_drc.rpt
+  }
+}
+eco_round $block $rest $eco_new_nets $report_dir/eco_metal_drc.rpt
 set markers [router_violations $report_dir/eco_metal_drc.rpt]
 puts "eco: detailed route leaves $markers violations"
 if {$markers > 0} {
