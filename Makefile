@@ -136,8 +136,9 @@ signoff-grades:
 
 # A metal-only release (RELEASE, eco/releases.txt): its base rebuilt and checked, the change
 # wired (make eco), and views, power sources and the project's checks taken from its layout.
+# Its checks read the pending list under release-RELEASE/NAME.
 RELEASE_MAKE = $(MAKE) --no-print-directory RELEASE=$(RELEASE) $(ECO_VARIANT_MAKE) -o $(ECO_LAYOUT_DIR)/11_fill.odb \
-  LAYOUT_DIR=$(ECO_LAYOUT_DIR) STAMP_DIR=$(ECO_DIR)/stamps CHECK_SYNTH_NETLIST=$(ECO_NETLIST)
+  LAYOUT_DIR=$(ECO_LAYOUT_DIR) STAMP_DIR=$(ECO_DIR)/stamps CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_PENDING_SCOPE=release-$(RELEASE)
 release-signoff:
 	$(MAKE) --no-print-directory eco
 	$(RELEASE_MAKE) handoff
@@ -160,7 +161,7 @@ bench: tb-verilator
 sim: tb-fourstate
 
 # continuous integration
-CI_STEPS := ci-signoff tb-assert-cases tb-random-start design-files kit-test synth $(PLACE_TARGET) equivalence early $(LAYOUT_CHECK_TARGET) floorplan-check-bad \
+CI_STEPS := ci-signoff checks-pending-cases tb-assert-cases tb-random-start design-files kit-test synth $(PLACE_TARGET) equivalence early $(LAYOUT_CHECK_TARGET) floorplan-check-bad \
   compact-layout compact-floorplan-check compact-floorplan-check-bad
 .PHONY: compact-layout compact-floorplan-check compact-floorplan-check-bad
 compact-layout compact-floorplan-check compact-floorplan-check-bad: compact-%:

@@ -4,7 +4,13 @@ PYTHON_EXE ?= python3
 LAYOUT_TOOL ?= openroad -threads 4 -no_splash -exit
 
 CHECK_BUILD ?= build/checks
-CHECK_RUN := sh checks/run_check.sh
+# A release's checks read the pending list under release-RELEASE/NAME (checks/run_check.sh):
+# a failing check with a row there is open, and a passing check with a row fails. The checks of
+# bad inputs never read it.
+CHECK_PENDING_SCOPE ?=
+CHECK_PENDING ?= tb/pending
+CHECK_RUN := CHECK_PENDING_SCOPE= sh checks/run_check.sh
+CHECK_RUN_LISTED = CHECK_PENDING_SCOPE='$(CHECK_PENDING_SCOPE)' CHECK_PENDING='$(CHECK_PENDING)' sh checks/run_check.sh
 CHECK_LAYOUT = $(LAYOUT_TOOL)
 
 # design inputs
@@ -41,13 +47,15 @@ CHECK_NAMES := withdrawn_macro slvt_share clock_tree idle_power idle_power_1100 
 
 .PHONY: checks checks_cases checks_scan_cut checks_spares_bad $(CHECK_NAMES:%=check_%)
 
+# the project's checks of a layout: each fails, passes, or with a row in the pending list is open
 checks:
-	@failed=""; \
+	@failed=""; open=$(CHECK_BUILD)/open.txt; mkdir -p $(CHECK_BUILD); : > $$open; \
 	for name in $(CHECK_NAMES); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check_$$name || failed="$$failed $$name"; \
+	  CHECK_OPEN_FILE=$$open $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check_$$name || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
-	echo "checks passed"
+	if [ -s $$open ]; then echo "checks passed but $$(wc -l < $$open), open in $(CHECK_PENDING):" $$(cut -d' ' -f1 $$open); \
+	else echo "checks passed"; fi
 
 $(CHECK_BUILD)/cells.v: checks/cell_models.py
 	@mkdir -p $(@D)
@@ -55,23 +63,23 @@ $(CHECK_BUILD)/cells.v: checks/cell_models.py
 	  $(CHECK_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $@
 
 check_withdrawn_macro:
-	@$(CHECK_RUN) withdrawn_macro $(CHECK_BUILD)/withdrawn_macro.log \
+	@$(CHECK_RUN_LISTED) withdrawn_macro $(CHECK_BUILD)/withdrawn_macro.log \
 	  $(PYTHON_EXE) checks/withdrawn_macro.py --netlist $(CHECK_SYNTH_NETLIST) --netlist $(CHECK_FINAL_NETLIST) \
 	  --def $(CHECK_FINAL_DEF) --gds $(CHECK_FINAL_GDS) --kit $(KIT_DIR) --kit kit/memories.txt
 
 check_slvt_share:
-	@$(CHECK_RUN) slvt_share $(CHECK_BUILD)/slvt_share.log $(PYTHON) checks/slvt_share.py $(CHECK_FINAL_DEF)
+	@$(CHECK_RUN_LISTED) slvt_share $(CHECK_BUILD)/slvt_share.log $(PYTHON) checks/slvt_share.py $(CHECK_FINAL_DEF)
 
 check_clock_tree:
 	@CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_DEF=$(CHECK_FINAL_DEF) \
 	CHECK_SPEF=$(CHECK_FINAL_SPEF) CHECK_SDC=$(CHECK_FUNC_SDC) CHECK_REPORT=$(CHECK_BUILD)/clock_tree_latency.txt \
-	$(CHECK_RUN) clock_tree $(CHECK_BUILD)/clock_tree.log $(CHECK_LAYOUT) checks/clock_tree.tcl
+	$(CHECK_RUN_LISTED) clock_tree $(CHECK_BUILD)/clock_tree.log $(CHECK_LAYOUT) checks/clock_tree.tcl
 
 # idle power of each clock grade, with the workload run at its period
 check_idle_power check_idle_power_1100: check_idle_power%: $(CHECK_BUILD)/cells.v
 	@CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_TYPICAL_LIBS)" CHECK_DEF=$(CHECK_FINAL_DEF) \
 	CHECK_SPEF=$(CHECK_FINAL_SPEF) CHECK_SDC=$(CHECK_FUNC_SDC) CORE_CLK_PERIOD=$(if $*,909,1000) \
-	$(CHECK_RUN) idle_power$* $(CHECK_BUILD)/idle_power$*.log \
+	$(CHECK_RUN_LISTED) idle_power$* $(CHECK_BUILD)/idle_power$*.log \
 	  $(PYTHON) checks/idle_power.py $< $(MACRO_MODELS) $(CHECK_FINAL_NETLIST) $(BENCH_FILES) \
 	  --bench-top "$(BENCH_TOP)" --plusargs "$(if $*,$(CHECK_WORKLOAD_ARGS_1100),$(CHECK_WORKLOAD_ARGS))" --simulator "$(SIM_RUN)" \
 	  --top-flag=$(SIM_TOP_FLAG) --trace-flag=$(SIM_TRACE_FLAG) --gate-flags="$(SIM_GATE_FLAGS)" \
@@ -80,20 +88,20 @@ check_idle_power check_idle_power_1100: check_idle_power%: $(CHECK_BUILD)/cells.
 # The design's assertions are left out, because they fire on the unknown reset before it is first
 # asserted. The RTL instantiates the kit's clock gate.
 check_reset_xstate: $(CHECK_BUILD)/cells.v
-	@$(CHECK_RUN) reset_xstate $(CHECK_BUILD)/reset_xstate.log \
+	@$(CHECK_RUN_LISTED) reset_xstate $(CHECK_BUILD)/reset_xstate.log \
 	  $(PYTHON) checks/reset_xstate.py $< $(MACRO_MODELS) $(RTL_FILES) --ports rtl/moth_pbc.sv \
 	  --simulator "$(SIM_RUN)" --top-flag=$(SIM_TOP_FLAG) --flags="$(SIM_GATE_FLAGS) $(SIM_NO_ASSERT_FLAGS)" \
 	  --work $(CHECK_BUILD)/reset_xstate
 
 check_reset_xstate_netlist: $(CHECK_BUILD)/cells.v
-	@$(CHECK_RUN) reset_xstate_netlist $(CHECK_BUILD)/reset_xstate_netlist.log \
+	@$(CHECK_RUN_LISTED) reset_xstate_netlist $(CHECK_BUILD)/reset_xstate_netlist.log \
 	  $(PYTHON) checks/reset_xstate.py $< $(MACRO_MODELS) $(CHECK_SYNTH_NETLIST) --ports rtl/moth_pbc.sv \
 	  --name reset_xstate_netlist --simulator "$(SIM_RUN)" --top-flag=$(SIM_TOP_FLAG) \
 	  --flags="$(SIM_GATE_FLAGS) $(SIM_NO_ASSERT_FLAGS)" \
 	  --work $(CHECK_BUILD)/reset_xstate_netlist
 
 check_scan_shift: $(CHECK_BUILD)/cells.v
-	@$(CHECK_RUN) scan_shift $(CHECK_BUILD)/scan_shift.log \
+	@$(CHECK_RUN_LISTED) scan_shift $(CHECK_BUILD)/scan_shift.log \
 	  $(PYTHON) checks/scan_shift.py $(CHECK_SCAN_NETLIST) --models $< $(MACRO_MODELS) \
 	  --simulator "$(SIM_RUN)" --top-flag=$(SIM_TOP_FLAG) --gate-flags="$(SIM_GATE_FLAGS)" --work $(CHECK_BUILD)/scan_shift
 
@@ -107,13 +115,13 @@ checks_scan_cut: $(CHECK_BUILD)/cells.v
 
 check_utilization:
 	@CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CHECK_FINAL_DEF) \
-	$(CHECK_RUN) utilization $(CHECK_BUILD)/utilization.log $(CHECK_LAYOUT) checks/utilization.tcl
+	$(CHECK_RUN_LISTED) utilization $(CHECK_BUILD)/utilization.log $(CHECK_LAYOUT) checks/utilization.tcl
 
 # spares of the final layout against the committed list that metal-only changes start from
 CHECK_SPARE_VIEW ?= $(or $(VIEWS_DIR),views)/moth_pbc_spares.csv
 CHECK_SETTINGS ?= $(or $(LAYOUT_SETTINGS),flow/settings.tcl)
 check_spares:
-	@$(CHECK_RUN) spares $(CHECK_BUILD)/spares.log \
+	@$(CHECK_RUN_LISTED) spares $(CHECK_BUILD)/spares.log \
 	  $(PYTHON) checks/spares.py --def $(CHECK_FINAL_DEF) --view $(CHECK_SPARE_VIEW) $(addprefix --settings ,$(CHECK_SETTINGS)) \
 	  --lef $(CHECK_LEFS)
 
@@ -145,6 +153,35 @@ checks_spares_bad:
 	@grep -q "^spares: .*listed free, but" $(SPARE_BAD)/used_listed_free.log || \
 	  { echo "used_listed_free: the check failed, but not on the used spare"; exit 1; }
 	@echo "used_listed_free: rejected ($$(grep -m 1 '^spares: .*listed free, but' $(SPARE_BAD)/used_listed_free.log))"
+
+# The pending list's reading, on made-up results (tests/cases/checks/pending): a failure with a
+# row is open and passes; a failure without a row, a pass under a row, a failure without a figure
+# under a row, a row without a reason, a missing list and a check that reads no list all fail.
+PENDING_CASES := $(CHECK_BUILD)/pending_cases
+PENDING_LIST := tests/cases/checks/pending
+pending_case = CHECK_PENDING_SCOPE=$(1) CHECK_PENDING=$(2) sh checks/run_check.sh demo $(PENDING_CASES)/$(3).log \
+  sh -c 'echo "CHECK demo $(4)"; exit $(5)'
+.PHONY: checks-pending-cases
+checks-pending-cases:
+	@mkdir -p $(PENDING_CASES)
+	@$(call pending_case,case-open,$(PENDING_LIST),open,FAIL 12.5 10,1) | tee $(PENDING_CASES)/open.txt
+	@grep -q '^CHECK demo OPEN 12.5 10 \[open: a made-up check' $(PENDING_CASES)/open.txt || { echo "the listed failure was not open"; exit 1; }
+	@echo "expect FAIL: a failure without a row"
+	@! $(call pending_case,case-none,$(PENDING_LIST),no_row,FAIL 12.5 10,1)
+	@echo "expect FAIL: a pass under a row"
+	@if $(call pending_case,case-pass,$(PENDING_LIST),pass_listed,PASS 3 10,0) > $(PENDING_CASES)/pass_listed.txt; then \
+	  cat $(PENDING_CASES)/pass_listed.txt; echo "a pass under a row passed"; exit 1; fi
+	@cat $(PENDING_CASES)/pass_listed.txt
+	@grep -q 'nothing fails under the pending row case-pass/demo' $(PENDING_CASES)/pass_listed.txt || { echo "a pass under a row failed for another reason"; exit 1; }
+	@echo "expect FAIL: a failure without a figure under a row"
+	@! $(call pending_case,case-bare,$(PENDING_LIST),bare,FAIL - -,1)
+	@echo "expect FAIL: a row without a reason"
+	@! $(call pending_case,case-empty,$(PENDING_LIST),empty,FAIL 12.5 10,1)
+	@echo "expect FAIL: a missing pending list"
+	@! $(call pending_case,case-open,$(PENDING_CASES)/missing,missing,FAIL 12.5 10,1)
+	@echo "expect FAIL: a listed failure where no list is read"
+	@! $(call pending_case,,$(PENDING_LIST),unscoped,FAIL 12.5 10,1)
+	@echo "checks-pending-cases: the listed failure was open, and every other case failed"
 
 # small designs, good and bad, with the stock kit since the kit copy lacks the withdrawn macro
 CASES := $(CHECK_BUILD)/cases
@@ -245,19 +282,20 @@ handoff_timing = $(PYTHON) checks/handoff_timing.py --corner $(2) --mode $(1) --
 .PHONY: handoff-check handoff-check-bad $(HANDOFF_CHECK_NAMES:%=check_%)
 
 handoff-check:
-	@failed=""; \
+	@failed=""; open=$(HANDOFF_CHECK)/open.txt; mkdir -p $(HANDOFF_CHECK); : > $$open; \
 	for name in $(HANDOFF_CHECK_NAMES); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check_$$name || failed="$$failed $$name"; \
+	  CHECK_OPEN_FILE=$$open $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check_$$name || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi; \
-	echo "hand-off checks passed"
+	if [ -s $$open ]; then echo "hand-off checks passed but $$(wc -l < $$open), open in $(CHECK_PENDING):" $$(cut -d' ' -f1 $$open); \
+	else echo "hand-off checks passed"; fi
 
 check_handoff_pins:
-	@$(CHECK_RUN) handoff_pins $(HANDOFF_CHECK)/pins.log \
+	@$(CHECK_RUN_LISTED) handoff_pins $(HANDOFF_CHECK)/pins.log \
 	  $(PYTHON) checks/handoff_pins.py --lef $(HANDOFF_DIR)/moth_pbc.lef --def $(HANDOFF_DIR)/moth_pbc.def
 
 check_handoff_views:
-	@$(CHECK_RUN) handoff_views $(HANDOFF_CHECK)/views.log \
+	@$(CHECK_RUN_LISTED) handoff_views $(HANDOFF_CHECK)/views.log \
 	  $(PYTHON) checks/handoff_views.py $(addprefix $(HANDOFF_DIR)/moth_pbc,.odb .def .gds .v .lef _ss.spef _ff.spef \
 	  _ss.lib _ff.lib _func.sdc _scan.sdc _1100_ss.lib _1100_ff.lib _1100_func.sdc _1100_scan.sdc)
 
@@ -269,7 +307,7 @@ handoff_grade = $(if $(filter 1100,$(call handoff_words,$(1))),1100_)
 HANDOFF_TIMING_CHECKS := $(filter check_handoff_timing_%,$(HANDOFF_CHECK_NAMES:%=check_%))
 # The 1.1 GHz grade's file comes first, so that its clocks bind ahead of the locked ones.
 $(HANDOFF_TIMING_CHECKS): check_handoff_timing_%:
-	@CORE_CLK_PERIOD=$(if $(call handoff_grade,$*),909,1000) $(CHECK_RUN) handoff_timing_$* $(HANDOFF_CHECK)/timing_$*.log \
+	@CORE_CLK_PERIOD=$(if $(call handoff_grade,$*),909,1000) $(CHECK_RUN_LISTED) handoff_timing_$* $(HANDOFF_CHECK)/timing_$*.log \
 	  $(call handoff_timing,$(call handoff_mode,$*),$(call handoff_corner,$*),$(HANDOFF_DIR)/moth_pbc_$(call handoff_grade,$*)$(call handoff_corner,$*).lib,$(if \
 	  $(call handoff_grade,$*),--config signoff/grade-1100.toml)) --name handoff_timing_$* --work $(HANDOFF_CHECK)/timing_$*
 

@@ -62,6 +62,31 @@ Any variable can be set on the command line, for example to check the placed
 design before it is routed (``make check_utilization
 CHECK_FINAL_DEF=build/layout/placed.def``).
 
+Misses that stand in the pending list
+-------------------------------------
+
+The requirements let a miss stand in the pending list with its figure until the
+design is signed off, a row whose key has no colon for one of the project's own
+scripts. A release's checks (``make release-signoff RELEASE=R``, which ``make
+signoff`` and ``make signoff-2.3`` run) read ``tb/pending`` under the key
+``release-R/NAME``, for example ``release-3.1/scan_shift``; ``checks/run_check.sh``
+judges each result line:
+
+- a check that fails with a figure and has a row is open: it prints ``CHECK
+  NAME OPEN FIGURE LIMIT [open: REASON]`` and does not fail the run;
+- a check that passes under a row fails, since the row must go;
+- a check that fails without a figure (it could not run or read its inputs)
+  fails with or without a row, and so does a row without a reason or a
+  missing pending list.
+
+``make checks`` and ``make handoff-check`` then end with the names of the open
+checks, and fail on any other failure. Checks run outside a release
+(``make checks``, ``make check_NAME``) and the checks of bad inputs read no
+pending list. ``make checks-pending-cases`` shows each rule on made-up results
+(``tests/cases/checks/pending``): the listed failure is open, and a failure
+without a row, a pass under a row, a failure without a figure under a row, a
+row without a reason, a missing list and a check that reads no list all fail.
+
 Withdrawn macro
 ---------------
 
