@@ -901,8 +901,11 @@ wired layout equal to the RTL and finds no base cell moved, but fails
 electrical (x1 spares on long nets) and clock slew at the new flops. Release
 3.1 meets setup and hold at 1.0 GHz and misses setup by 77.9 ps at 1.1 GHz
 (run 46); its sign-off misses, port buffers at seven register port inputs
-among them, stand in ``tb/pending`` with their figures (run 47). On release 2.3 the 17 flops of the register port's gated clock stand
-on the spares clocked earliest on it and meet hold and port skew, but setup
-misses by 358.3 ps and 540.3 ps, and the write data and strobe inputs run
-unbuffered to gates at the far right, for the want of spares that L1 describes
-(runs 45 and 46). L1 stays open for release 2.3.
+among them, stand in ``tb/pending`` with their figures (run 47), as do the
+misses of the project's checks (run 48). On release 2.3 the 17 flops of the
+register port's gated clock stand on the spares clocked earliest on it and
+meet hold and port skew, but setup misses by 341.1 ps and 523.1 ps, and the
+write data inputs run unbuffered to gates at the far right, for the want of
+spares that L1 describes; the write strobes reach the write decode through
+spare repeaters from beside the port (runs 45, 46 and 48). L1 stays open for
+release 2.3.

@@ -286,13 +286,21 @@ at 1.1 GHz by 77.9 ps, while its x1 spares break the slew and capacitance
 limits, the new flops' clock breaks the clock slew limit, and seven register
 port inputs (``csr_awaddr[3]``, ``csr_wdata[3]``, ``[5]``, ``[6]``, ``[8]``,
 ``[9]`` and ``csr_wstrb[1]``) reach its spare gates with no input buffer. Each
-of these misses is listed with its figure in ``tb/pending``. Release 2.3 meets
-hold and the port skew of cfg_clk, and misses setup by 358.3 ps (540.3 ps at
-1.1 GHz), because release 2.2's spares beside the register port are used; its
-abstracts differ from flat timing by up to 129.3 ps at SS and 76.3 ps at FF, on
-the write data and strobe inputs. Both LEFs are their bases' byte for byte, and
-the timing abstracts change with the layouts. The figures and what limits them
-are in the project's run records 43 to 47.
+of these misses is listed with its figure in ``tb/pending``, and so are its
+abstracts' differences from flat timing, up to 53.5 ps at SS and 47.3 ps at FF.
+Release 2.3 meets hold and the port skew of cfg_clk, and misses setup by
+341.1 ps (523.1 ps at 1.1 GHz), because release 2.2's spares beside the
+register port are used; its abstracts differ from flat timing by up to
+100.2 ps at SS and 64.5 ps at FF, on the write data inputs, which run
+unbuffered to gates at the far right. Its write strobes reach the write decode
+through spare repeaters that start beside the port. On both releases the
+abstract's latest cfg_clk insertion is set by the new flip-flops at the far
+end of the register port's gated clock, so that in the abstract every ``csr_``
+input's setup slack is lower than in flat timing and every ``csr_`` output's
+higher: at SS by 55 to 100 ps and by about 60 ps on release 2.3, by 28 to 54 ps
+and by about 28 ps on release 3.1. Both LEFs are their bases' byte for
+byte, and the timing abstracts change with the layouts. The figures and what
+limits them are in the project's run records 43 to 48.
 
 Timing at the ports
 -------------------

@@ -80,6 +80,9 @@ Run                                  Commit    Stage reached    Setup    TNS    
 46 release 3.1 sign-off (`46`_)      4405616   sign-off         -77.9             +31.4 / +7.0                 0       34,995   44,806
 46 release 2.3 sign-off (`46`_)      4405616   sign-off         -540.3            +3.5 / +0.5                  0       42,994   43,960
 47 release 3.1 open items (`47`_)    02d73ce   sign-off         -77.9             +23.1 / +7.0                 0       34,995   44,806
+48 release 2.3, repeaters (`48`_)    977f2c7+  sign-off, slack  -523.1            met / +4.5                   0       42,994
+48 release 3.1 sign-off (`48`_)      4790e02   sign-off         -77.9             +23.1 / +7.0                 0       34,995   44,806
+48 release 2.3 sign-off (`48`_)      4790e02   sign-off         -523.1            +7.2 / +4.5                  0       42,994   43,960
 ==================================== ========= ================ ======== ======== ================= ========== ======= ======== ========
 
 .. _01: 01-cts-memory-clocks.rst
@@ -129,3 +132,4 @@ Run                                  Commit    Stage reached    Setup    TNS    
 .. _45: 45-release-2.3-port-clock-spares.rst
 .. _46: 46-releases-3.1-2.3-port-clock-signoff.rst
 .. _47: 47-release-3.1-open-items.rst
+.. _48: 48-release-2.3-strobe-repeaters.rst

@@ -12,14 +12,14 @@ moth_pbc,die_area_um2,43918.5
 moth_pbc,excepted_endpoints,16
 moth_pbc,exceptions,9
 moth_pbc,hit_rate_pct_of_plan,100
-moth_pbc,hold_slack_ns,0.000526
+moth_pbc,hold_slack_ns,0.004452
 moth_pbc,max_delays_ns,1.5
 moth_pbc,period_ns,1
-moth_pbc,power_mw,120.967
-moth_pbc,setup_slack_ns,-0.358284
+moth_pbc,power_mw,120.968
+moth_pbc,setup_slack_ns,-0.341049
 moth_pbc,synth_cells,38109
 moth_pbc,timed_endpoints,64227
-moth_pbc,wire_length_um,711849
+moth_pbc,wire_length_um,711850
 moth_pbc-1100,bench_decomp_width,16
 moth_pbc-1100,bench_hit_latency_cycles,8
 moth_pbc-1100,bench_hit_prims_per_kcycle,1000
@@ -33,14 +33,14 @@ moth_pbc-1100,die_area_um2,43918.5
 moth_pbc-1100,excepted_endpoints,16
 moth_pbc-1100,exceptions,9
 moth_pbc-1100,hit_rate_pct_of_plan,100
-moth_pbc-1100,hold_slack_ns,0.000526
+moth_pbc-1100,hold_slack_ns,0.004452
 moth_pbc-1100,max_delays_ns,1.5
 moth_pbc-1100,period_ns,0.909
-moth_pbc-1100,power_mw,128.687
-moth_pbc-1100,setup_slack_ns,-0.540284
+moth_pbc-1100,power_mw,128.688
+moth_pbc-1100,setup_slack_ns,-0.523049
 moth_pbc-1100,synth_cells,38109
 moth_pbc-1100,timed_endpoints,64227
-moth_pbc-1100,wire_length_um,711849
+moth_pbc-1100,wire_length_um,711850
 moth_pbc-compact,bench_decomp_width,16
 moth_pbc-compact,bench_hit_latency_cycles,8
 moth_pbc-compact,bench_hit_prims_per_kcycle,1000

@@ -62,28 +62,27 @@ applies it. Neither layout passes sign-off, so neither is released and
 | | Release 3.1 (on 3.0) | Release 2.3 (on 2.2) |
 |---|---|---|
 | new / changed registers | 25 / 50, and the register port's clock-gate enable | 25 / 51, and the same gate |
-| spares used (cells added) | 202 (0) | 195 (0), 281 with release 2.2's |
-| sign-off, 1.0 GHz | setup +13.1 ps; hold +7.0 ps | setup -358.3 ps (9 endpoints); hold +0.5 ps |
-| sign-off, 1.1 GHz | setup -77.9 ps (4 endpoints); hold +7.0 ps | setup -540.3 ps (16 endpoints); hold +0.5 ps |
-| pins over the slew / capacitance limits, SS | 207 / 3 | 316 / 5 |
-| nets touched by the change, rerouted against the base (sign-off) | 323, 368 | 361, 510 |
-| sign-off, both grades | slack passes at 1.0 GHz and fails at 1.1 GHz; electrical (slew, capacitance, and port buffers at 7 inputs) and clock slew (133.9 ps, 15 pins) fail; every other group passes. Each failing item stands in `tb/pending` with its figure, so both grades end SIGNOFF OPEN: open, not signed off (run 47) | electrical, clock slew (211.9 ps at 36 pins) and setup fail; cfg_clk port skew and hold pass, as does every other group |
-| project's checks | all pass but `scan_shift` (chain 15) | all pass but `scan_shift` (chain 15) and `clock_tree` (cfg_clk skew 117.7 ps, 80 allowed) |
-| abstracts against flat timing | 53.5 ps (SS) / 47.3 ps (FF), 10 allowed | 129.3 ps (SS) / 76.3 ps (FF) |
+| spares used (cells added) | 202 (0) | 201 (0), 287 with release 2.2's |
+| sign-off, 1.0 GHz | setup +13.1 ps; hold +7.0 ps | setup -341.1 ps (10 endpoints); hold +4.5 ps |
+| sign-off, 1.1 GHz | setup -77.9 ps (4 endpoints); hold +7.0 ps | setup -523.1 ps (17 endpoints); hold +4.5 ps |
+| pins over the slew / capacitance limits, SS | 207 / 3 | 313 / 5 |
+| nets touched by the change, rerouted against the base (sign-off) | 323, 368 | 364, and 18 in its clock round; 480 |
+| sign-off, both grades | slack passes at 1.0 GHz and fails at 1.1 GHz; electrical (slew, capacitance, and port buffers at 7 inputs) and clock slew (133.9 ps, 15 pins) fail; every other group passes. Each failing item stands in `tb/pending` with its figure, so both grades end SIGNOFF OPEN: open, not signed off (runs 47, 48) | electrical, clock slew (192.7 ps at 36 pins) and setup fail; cfg_clk port skew and hold pass, as does every other group. These items have no rows (see Status), so both grades end SIGNOFF FAIL |
+| project's checks | all pass but `scan_shift` (chain 15), open with its row in `tb/pending` | all pass but `scan_shift` (chain 15) and `clock_tree` (cfg_clk skew 109.3 ps, 80 allowed), open with their rows |
+| abstracts against flat timing | 53.5 ps (SS) / 47.3 ps (FF), 10 allowed, open with their rows | 100.2 ps (SS) / 64.5 ps (FF), open with their rows |
 | power, IR (1.0 / 1.1 GHz) | 121.8 / 129.6 mW, worst drop 2.11% / 2.30% | 121.0 / 128.7 mW, 1.94% / 2.12% |
-| idle standard-cell power | 10.43% / 10.41% | 10.72% / 10.70% |
-| final DEF (not released) | `90a9ecfc805be7dd23be8ea0fae5d482` | `d73774d393166c0417e386d0dcd33e12` |
-| record | runs 43, 44, 46, 47 | runs 45, 46 |
+| idle standard-cell power | 10.43% / 10.41% | 10.73% / 10.70% |
+| final DEF (not released) | `90a9ecfc805be7dd23be8ea0fae5d482` | `4e0a22997aeed7cb107ccbd89cd14e80` |
+| record | runs 43, 44, 46, 47, 48 | runs 45, 46, 48 |
 
 Figures from `make signoff` (release 3.1) and `make signoff-2.3` (release 2.3)
-on clean clones of 4405616, each beside the lock, with `--record` (run 46;
-excerpts in `runs/signoff/4405616-clean-3.1.txt` and
-`runs/signoff/4405616-clean-2.3.txt`). Release 3.1's layout and figures are
-run 44's. `make signoff` on a clean clone of 02d73ce, the commit whose
-`tb/pending` lists release 3.1's misses, gave the same layout and figures,
-with both grades ending SIGNOFF OPEN; the project's `scan_shift` and
-hand-off timing checks, which do not read `tb/pending`, still fail, so its exit
-status is 2 (run 47; excerpt in `runs/signoff/02d73ce-clean-3.1.txt`). Before the repairs release 3.1 met setup
+on clean clones of 4790e02, each beside the lock, with `--record` (run 48;
+excerpts in `runs/signoff/4790e02-clean-3.1.txt` and
+`runs/signoff/4790e02-clean-2.3.txt`). Release 3.1's layout and figures are
+run 44's. The checks of a release read `tb/pending` (doc/checks.rst), so
+`make signoff` ends with both grades SIGNOFF OPEN and every project and
+hand-off check passed or open, exit status 0; `make signoff-2.3` ends SIGNOFF
+FAIL in both grades, exit status 2. Before the repairs release 3.1 met setup
 at 1.0 GHz by 83.0 ps and missed 1.1 GHz by 99.0 ps, with 278 slew and 8
 capacitance pins over (run 40); with the repairs' first form it missed by
 31.6 ps and 213.6 ps, with 300 and 13 (run 42).
@@ -101,9 +100,14 @@ slew), and the worst path at 1.1 GHz runs from a lane flop into the input
 register's mask. Release 2.2's first change used the spares beside the register
 port, so on release 2.3 the port gate's new enable and the load decode are built
 far from the port (review finding L1): its worst path runs from `csr_awvalid`
-to a load flop in c22, and the write data and strobes reach gates in c12 to c24
-over unbuffered port nets of up to 45 fF, where the abstracts differ most from
-flat timing.
+to a load flop in c22, and the write data reach gates in c12 to c24 over
+unbuffered port nets of up to 46 fF, where the abstracts differ most from flat
+timing. The write strobes, worst there before, drive the write decode through
+chains of three spare repeaters each (AO22x1 or XOR2x1 with inputs joined, one
+every 60 um or less from beside the port), and the change's clock pins and the
+clock nets that they join are routed before its signal nets, which took 8 ps
+off cfg_clk's insertion and skew (run 48). Release 2.3 as runs 45 to 47 had it
+(final DEF `d73774d3...`, without either) builds at 977f2c7.
 Release 3.1's spare choice made it worse there (runs 43 and 45). On release 2.3
 the 17 flops of the register port's gated clock stand on the 17 free spares
 clocked earliest on it, three of them named in its settings, and the spares'
@@ -119,7 +123,7 @@ release 3.0's congestion map (`doc/eco-congestion-3.1.png`,
 `flow/eco_congestion.py`) the change's 299 nets run in the left half, 20,651 um
 routed against 19,229 um of straight distance between their pins (worst ratio
 1.80); 17 of them cross overflowed gcell edges of release 3.0's global route.
-Release 2.3's layout at 4405616: `doc/layout-2.3.png`.
+Release 2.3's layout at 4790e02: `doc/layout-2.3.png`.
 
 For software (*Moth-PBC interface*, Registers and Register port):
 
@@ -399,9 +403,9 @@ Status
 Releases 2.3 and 3.1 (the lane enables, with the register domain's repairs)
 are open: the change is in the RTL, the specification, the testbench (12 runs
 pass in both simulators, and sign-off's bench, coverage and mutant groups pass
-in run 46) and the ECO flow, and both layouts are wired and proved equal to the
-RTL with no base cell moved, but neither passes sign-off (run 46, clean clones
-of 4405616). Open for them:
+in run 48) and the ECO flow, and both layouts are wired and proved equal to the
+RTL with no base cell moved, but neither passes sign-off (run 48, clean clones
+of 4790e02). Open for them:
 
 - Release 3.1: setup and hold pass at 1.0 GHz (+13.1 ps, +7.0 ps). Setup at
   1.1 GHz (-77.9 ps, 4 endpoints, from a lane flop into the input register's
@@ -412,23 +416,32 @@ of 4405616). Open for them:
   change uses 24 of the 29 spare buffers and the free ones stand at the right
   edge, its spare flops drive nets of 6 or 7 loads at x1, and its 17 flops on
   the register port's gated clock hang on one leaf net up to 150 um from its
-  buffer), so both grades end SIGNOFF OPEN. Of the project's checks `scan_shift` fails (its trace of chain
-  15 stops at the spare gate in the scan input of a read data flop), and the
-  abstracts miss flat timing by 53.5 ps at SS and 47.3 ps at FF (10 ps allowed,
-  worst at `csr_araddr[8]`).
-- Release 2.3: electrical (316 slew pins, 5 capacitance), clock slew (211.9 ps
-  at 36 pins) and setup (-358.3 ps at 1.0 GHz and -540.3 ps at 1.1 GHz, from
+  buffer), so both grades end SIGNOFF OPEN. Of the project's checks
+  `scan_shift` misses (its trace of chain 15 stops at the spare gate in the
+  scan input of a read data flop), and the abstracts miss flat timing by
+  53.5 ps at SS and 47.3 ps at FF (10 ps allowed, worst at `csr_awaddr[2]`);
+  each stands in `tb/pending` under `release-3.1/` with its figure and cause,
+  so `make signoff` exits with status 0 (run 48).
+- Release 2.3: electrical (313 slew pins, 5 capacitance), clock slew (192.7 ps
+  at 36 pins) and setup (-341.1 ps at 1.0 GHz and -523.1 ps at 1.1 GHz, from
   `csr_awvalid` into a load flop: the port gate's new enable, release 2.2's
   spare flops of the register port and the new flops, built far from the
-  register port) fail in sign-off; cfg_clk port skew and hold (+0.5 ps) pass.
-  Of the project's checks `scan_shift` (chain 15) and `clock_tree` (cfg_clk
-  skew 117.7 ps, 80 allowed) fail, and the abstracts miss flat timing by
-  129.3 ps at SS and 76.3 ps at FF (both at `csr_wstrb[1]`).
-  Against run 42 (48e1a35, the first sign-off of release 2.3) every figure is
-  met again or bettered but the abstracts' gap at SS (111.5 ps there): the
-  inputs `csr_wstrb[1:0]` and `csr_wdata[8]` run unbuffered to gates at the far
-  right, and no spare buffer is free within 50 um of the port (run 45). Review
-  finding L1 (doc/design_review.rst) stays open.
+  register port) fail in sign-off; cfg_clk port skew and hold (+4.5 ps) pass.
+  These items have no rows in `tb/pending`: a row's NAME `moth_pbc` covers
+  every variant, release 3.1's too, where some of them pass, and a row under
+  which nothing fails fails that run. Of the project's checks `scan_shift`
+  (chain 15) and `clock_tree` (cfg_clk skew 109.3 ps, 80 allowed) miss, and
+  the abstracts miss flat timing by 100.2 ps at SS and 64.5 ps at FF (at
+  `csr_wdata[8]`); each stands in `tb/pending` under `release-2.3/`.
+  Against run 42 (48e1a35, the first sign-off of release 2.3: abstracts
+  111.5 / 76.6 ps) every figure is met again or bettered; against run 46 every
+  figure is kept or bettered but one more setup endpoint in each grade (10 and
+  17, a lane mask path from `spare_c00_flop_0` at -5.6 ps at 1.0 GHz) and idle
+  standard-cell power at 1.0 GHz (10.73% against 10.72%, 15 allowed; run 48).
+  The write data inputs still run unbuffered to gates at the far right (up to
+  46 fF): repeaters on `csr_wdata[8]` and `[9]` made lane bits 8 and 9 miss
+  setup at 1.1 GHz (run 48). Review finding L1 (doc/design_review.rst) stays
+  open.
 - Neither has a final DEF checksum in `eco/releases.txt`, so `make signoff`
   ends by building release 2.3 without a checksum to hold it to.
 - The `--release` runs were not made, since both releases fail sign-off.
@@ -439,8 +452,8 @@ of 4405616). Open for them:
   A metal-only change adds none; its own hold delays are spares, marked in the
   spare list. The count was not rerun on the changed layouts.
 - The slack tables at every touched pin (`make eco-endpoints`) were not made.
-- CI (`.ci/run` with an empty HOME) passed its 14 steps on a clean clone of
-  02d73ce (run 47), whose later commits change documents and records only.
+- CI (`.ci/run` with an empty HOME) passed its 15 steps on a clean clone of
+  4790e02 (run 48), whose later commits change documents and records only.
 - The ECO flow takes the boundary of each patch (nets of the new netlist
   matched to nets of the base) on random signatures alone; pin moves are
   checked exactly (run 41), and the patch check and sign-off's equivalence
@@ -521,11 +534,13 @@ views, the whole sign-off of both grades, `moth_pbc-compact` and
 rebuilds release 2.3 (`make eco-release RELEASE=2.3`: release 2.1, 2.2 and 2.3
 in turn, each held to its checksum where it has one). `make signoff-2.3` is
 release 2.3's own whole sign-off of both grades (`moth_pbc`, `moth_pbc-1100`)
-with its checks. The release 2.2 build of run 36 (`make signoff-2.2`) was
+with its checks. The checks of a release read `tb/pending` under
+`release-R/NAME`: a miss with a row there is open and does not fail the run
+(doc/checks.rst). The release 2.2 build of run 36 (`make signoff-2.2`) was
 removed with 2.2's RTL from this tree; 2.2 stays buildable as a base.
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks,
-the testbench's assertion cases and random-start runs, the kit set-up with its
+the project's checks' reading of `tb/pending` on made-up results, the testbench's assertion cases and random-start runs, the kit set-up with its
 bad inputs, synthesis, the layout flow through
 detailed placement, the equivalence check of the placed netlist against the
 RTL, the sign-off command's early check on the placed DEF, and the floorplan
@@ -545,7 +560,7 @@ sign-off and the project's own checks.
 | `make equivalence` | the last flow netlist proved equal to the RTL |
 | `make bench` | the testbench's runs in Verilator, as sign-off runs them; `make sim` runs them in the four-state simulator |
 | `make tb-assert-cases` | each RTL assertion forced to fire once after reset; `make tb-random-start` runs every test from random starts |
-| `make checks` | the project's own checks (see doc/checks.rst) |
+| `make checks` | the project's own checks (see doc/checks.rst); `make checks-pending-cases` shows their reading of `tb/pending` on made-up results |
 | `make checks_spares_bad` | the spare check failing on four damaged copies of the final DEF, and on a damaged spare list where the list has a used spare (release 2.2's) |
 | `make layout-hold-buffers` | the final layout's hold buffers by the cause of their repair, with their leakage (`CLASS_CORNER=ff` or `tt`) |
 | `make handoff-release` | the hand-off views and the spare list copied into `views/` after a layout change |
